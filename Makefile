@@ -1,0 +1,12 @@
+# Acamar-CSE build. Every result is rebuilt from committed files into build/.
+BUILD ?= build
+THREADS ?= 4
+export THREADS
+
+.PHONY: all
+all: cases bench synth place
+
+include tools/tools.mk
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
