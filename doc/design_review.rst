@@ -1,0 +1,138 @@
+Design review
+=============
+
+Before design work began, the design was checked against its targets by working
+concrete cases through it step by step and by recomputing its budgets. Each
+finding below is stated as the case that failed. The specification carries each
+fix, and the last column names the testbench run or layout run that shows the
+fault is gone. Bench runs are named by their ``+test`` argument. A later change
+to the architecture is checked the same way and adds rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Three atoms back to back. The z lookups of atom n+1 (its cycles 12 to
+       17) overwrite the weight set that the lanes are still reading for atom
+       n-1, so about 60 of the 216 products of n-1 use the z weights of n+1.
+     - high
+     - The six z weights, the footprint start and the tag move into the tensor
+       half with the T values.
+     - ``+test=workload`` and ``+test=overlap``, bit-exact against the model.
+   * - 2
+     - The table and the origin get a second master. A TABLE read while enabled
+       finds the single table port busy in every cycle. Clearing
+       ``CTRL.enable`` and writing TABLE or ORIGIN at once, while the core is
+       still weighting up to three accepted atoms, changes the table and origin
+       under them. A fab reset clears ORIGIN in the same way.
+     - high
+     - The core reports idle through a synchronizer, held low for a settle
+       count after enable is cleared. Any TABLE access and any ORIGIN write
+       while enabled or not idle takes ERROR, decided in the data phase. The
+       core latches ORIGIN when it becomes enabled.
+     - ``+test=ahb``: TABLE read and write while enabled, and writes just after
+       enable is cleared with atoms buffered, each ERROR. ``+test=reset_fab``:
+       fab reset in mid-step, brick bit-exact.
+   * - 3
+     - An access in the first cycle after a reset is lost. With a two-stage
+       release of ``fab_rst_n``, a transfer whose address phase falls on the
+       first or second edge after the release completes with OKAY and does
+       nothing. ``atom_ready`` is a synchronously reset flop, so an atom
+       offered in the cycle in which ``core_rst_n`` falls is taken and then
+       dropped.
+     - high
+     - ``fab_rst_n`` is timed as a ``fab_clk`` input and used directly as the
+       synchronous reset. The output of the core reset synchronizer forces
+       ``atom_ready`` and ``grid_valid`` low at once.
+     - ``+test=reset_fab`` and ``+test=reset_core``: an AHB transfer and an
+       atom in the first cycle after each reset ends, and an atom offered as
+       ``core_rst_n`` falls.
+   * - 4
+     - The done event crosses as a toggle that each side resets. After a core
+       reset alone the toggle returns from 1 to 0, and the fab domain sets
+       ``IRQ.done`` with no step ended. A step that ends during a fab reset is
+       lost, and software waits for ever.
+     - high
+     - Done is a four-phase request and acknowledge, each side reset in its
+       own domain, with the event taken on the rising request. All crossings
+       use the same scheme.
+     - ``+test=reset_core`` and ``+test=reset_fab``: each domain reset alone
+       around the end of a step, with ``IRQ.done`` set once for each drained
+       step.
+   * - 5
+     - Coarse clock gates close when there is no atom, but the resets are
+       synchronous. From a random power-up state the drain's gate stays closed
+       through reset, and ``grid_valid`` rises with no marker. The table and
+       handshake logic have no clock at boot, when the table is loaded, so the
+       load hangs.
+     - high
+     - Every gate is open during its domain's reset. The table and the
+       handshake logic are open while a table request is pending.
+     - Gate-level simulation from random starts, the four-state reset run, and
+       ``+test=idle``.
+   * - 6
+     - A bank channel of 14 um holds 470 um2, or about 336 um2 of rows,
+       against about 345 um2 for two bank pipelines with their hold buffers,
+       and 420 macro pins enter it. Placement cannot legalize the channel or
+       spills over the macros.
+     - high
+     - Channels of about 24 um. The 2x2 bank group measures about 82 x 75 um
+       from x = 70 um, with the route registers above and below it.
+     - Placement runs: channel density and legality, with the layout picture.
+   * - 7
+     - A drain FIFO of four entries is shorter than the loop from read request to FIFO of
+       about five cycles. The drain takes about 1,280 cycles, or loses a word
+       that was already zeroed when ``grid_ready`` stalls.
+     - medium
+     - Reads are requested against credits, with eight entries.
+     - ``+test=workload`` with ``grid_ready`` high throughout (1,024 cycles) and
+       ``+test=backpressure`` with random stalls, both bit-exact.
+   * - 8
+     - ``LANES`` = 8 fails elaboration, although 6 to 12 must be accepted.
+     - medium
+     - Row-major windows of ``ceil(216 / LANES)`` cycles per atom, each atom
+       on a fresh cycle. A window of any width from 6 to 12 never asks a bank
+       for two words in one cycle.
+     - Testbench runs at ``LANES`` = 6 and 9 beside the planned 12.
+   * - 9
+     - A core reset alone in mid-step. The core clears the banks, takes the
+       rest of the step and drains a brick with part of the charge, leaving
+       only a short status level as a trace. In mid-drain the mesh block sees a
+       brick with no ``grid_last``.
+     - medium
+     - After its reset the core stays disabled until enable falls and rises
+       again, and it sets the sticky ``IRQ.core_reset``. The mesh block
+       discards a brick without ``grid_last``, as the integration notes
+       require.
+     - ``+test=reset_core``: core reset in mid-step and in mid-drain.
+   * - 10
+     - ``cycles_per_atom`` measured from the first to the last acceptance reads
+       below 18 on short runs, because the skid buffer takes the first atoms at
+       once. An overlapping run of one chain of three atoms is too short to
+       reach the steady rate.
+     - low
+     - The figure is measured from atom 16 to the last of at least 200 atoms.
+       The overlapping-atom run uses many chains of three atoms, at least 210
+       atoms in all, at forwarding distances one and two.
+     - ``+test=workload`` and ``+test=overlap``.
+   * - 11
+     - The read-modify-write loop was estimated at 620 ps. With the derated
+       clock-to-output of the macro, a 3:1 select, a 32-bit adder, setup,
+       uncertainty and OCV it comes to about 800 ps with LVT cells and 910 ps
+       with RVT.
+     - low
+     - Estimate corrected. The loop still closes, with less margin than first
+       planned.
+     - Placement runs: placed timing at the slow corner.
+
+The remaining budgets were recomputed and found within their limits: the cell
+count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
+of five cycles, the port budgets, clock gating and idle power, static IR drop
+(about 0.9% at the assumed macro power), the SLVT share and scan. These figures
+come from calculation, and the run records hold the measured ones.

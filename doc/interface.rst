@@ -1,0 +1,358 @@
+Acamar-CSE interface
+====================
+
+The engine takes atoms on a particle input at the west edge and returns the
+brick on a grid output at the east edge, both on ``core_clk``. Software reaches
+the table, the origin and the status through a 32-bit AHB-Lite slave on
+``fab_clk`` at the south edge, which also drives the done interrupt. Clock,
+reset and scan ports sit at the north edge, except ``fab_clk`` and
+``fab_rst_n``, which sit with the AHB port. The number formats of the data
+fields are those of *Arithmetic and unit boundaries*.
+
+Ports
+-----
+
+The budget is the part of the clock period that is spent outside the block. An
+input arrives that long after the clock edge at the block's registers, and an
+output must be there that long before the next edge. The minimum external
+delay is 0 ps on all ports. In the ``shift`` mode all ports have a budget of
+2.0 ns both ways.
+
+=================  ====  =====  ==============  =====  ============
+Port               Dir   Width  Clock           Edge   Budget
+=================  ====  =====  ==============  =====  ============
+``core_clk``       in    1      clock           north
+``core_rst_n``     in    1      ``core_clk``    north  in 400 ps
+``test_mode``      in    1      static          north  in 400 ps
+``scan_en``        in    1      static          north  in 400 ps
+``scan_in``        in    16     shift           north  in 400 ps
+``scan_out``       out   16     shift           north  out 400 ps
+``atom_valid``     in    1      ``core_clk``    west   in 400 ps
+``atom_ready``     out   1      ``core_clk``    west   out 400 ps
+``atom_data``      in    96     ``core_clk``    west   in 400 ps
+``atom_step_end``  in    1      ``core_clk``    west   in 400 ps
+``grid_valid``     out   1      ``core_clk``    east   out 500 ps
+``grid_ready``     in    1      ``core_clk``    east   in 500 ps
+``grid_data``      out   64     ``core_clk``    east   out 500 ps
+``grid_last``      out   1      ``core_clk``    east   out 500 ps
+``fab_clk``        in    1      clock           south
+``fab_rst_n``      in    1      ``fab_clk``     south  in 1.1 ns
+``ahb_hsel``       in    1      ``fab_clk``     south  in 1.1 ns
+``ahb_haddr``      in    12     ``fab_clk``     south  in 1.1 ns
+``ahb_htrans``     in    2      ``fab_clk``     south  in 1.1 ns
+``ahb_hwrite``     in    1      ``fab_clk``     south  in 1.1 ns
+``ahb_hsize``      in    3      ``fab_clk``     south  in 1.1 ns
+``ahb_hwdata``     in    32     ``fab_clk``     south  in 1.1 ns
+``ahb_hready``     in    1      ``fab_clk``     south  in 1.1 ns
+``ahb_hrdata``     out   32     ``fab_clk``     south  out 1.1 ns
+``ahb_hreadyout``  out   1      ``fab_clk``     south  out 1.1 ns
+``ahb_hresp``      out   1      ``fab_clk``     south  out 1.1 ns
+``irq_done``       out   1      ``fab_clk``     south  out 1.1 ns
+=================  ====  =====  ==============  =====  ============
+
+``test_mode`` and ``scan_en`` are 0 in functional operation. ``scan_out`` is
+tied low in the RTL and is driven by the chains once they are stitched. The
+block has no ``ahb_hburst`` or ``ahb_hprot``, which an AHB-Lite slave may ignore.
+
+After a reset, ``atom_ready``, ``grid_valid``, ``ahb_hreadyout``, ``ahb_hresp``
+and ``irq_done`` are never unknown. ``grid_data`` and ``grid_last`` are defined
+while ``grid_valid`` is high, and ``ahb_hrdata`` in the last cycle of a read
+answered OKAY.
+
+Particle input
+--------------
+
+An atom is one transfer with ``atom_step_end`` low.
+
+=========  ==========  ========================================
+Bits       Field       Format
+=========  ==========  ========================================
+95:88      ``tag``     8 bits, reported back in ``LAST_TAG``
+87:72      ``charge``  signed integer
+71:48      ``z``       unsigned 8.16 grid units from the brick
+                       origin
+47:24      ``y``       as ``z``
+23:0       ``x``       as ``z``
+=========  ==========  ========================================
+
+A transfer with ``atom_step_end`` high is the end-of-step marker. It carries no
+atom, and ``atom_data`` is ignored with it.
+
+The sender guarantees that each footprint lies inside the brick, so for each
+axis the footprint start (see *Arithmetic and unit boundaries*, section
+"Distances and table index") is 0 to 10 on x and y and 0 to 2 on z.
+
+The handshake follows the usual valid and ready rules:
+
+* A transfer takes place on a ``core_clk`` edge at which ``atom_valid`` and
+  ``atom_ready`` are both high.
+* Once ``atom_valid`` is high, the sender holds it, ``atom_data`` and
+  ``atom_step_end`` unchanged until the transfer.
+* The sender must not wait for ``atom_ready`` before raising ``atom_valid``.
+  ``atom_ready`` does not depend on ``atom_valid`` within a cycle.
+* ``atom_ready`` is low while the core is in reset, while it is disabled and
+  while its two-entry input buffer is full.
+* Transfers are processed in the order they are taken.
+
+Grid output
+-----------
+
+Each step ends in one brick of 1,024 words. Word ``k`` is column ``(x, y)``,
+z word ``w``, with ``k = 64x + 4y + w``, so ``w`` changes fastest.
+
+=========  ==========================================================
+Bits       Content
+=========  ==========================================================
+63:32      point ``(x, y, 2w+1)``, 32-bit two's complement with 10
+           fraction bits
+31:0       point ``(x, y, 2w)``, same format
+=========  ==========================================================
+
+=====  =====  =====  ====================
+k      x      y      z of low, high half
+=====  =====  =====  ====================
+0      0      0      0, 1
+1      0      0      2, 3
+4      0      1      0, 1
+64     1      0      0, 1
+1023   15     15     6, 7
+=====  =====  =====  ====================
+
+``grid_last`` is high with word 1023 and low with all others. The rules
+of the handshake are these:
+
+* A transfer takes place on a ``core_clk`` edge at which ``grid_valid`` and
+  ``grid_ready`` are both high.
+* Once ``grid_valid`` is high, the block holds it, ``grid_data`` and
+  ``grid_last`` unchanged until the transfer. A core reset is the one
+  exception. It drops ``grid_valid`` at once, and the brick ends without
+  ``grid_last``.
+* ``grid_valid`` does not depend on ``grid_ready`` within a cycle. The
+  receiver may hold ``grid_ready`` low at any time for any length, and no word
+  is lost.
+* With ``grid_ready`` high throughout, the 1,024 words leave in 1,024
+  consecutive cycles.
+
+Control port
+------------
+
+The slave takes a transfer when ``ahb_hsel`` and ``ahb_hready`` are high and
+``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get OKAY with no wait
+state and no action. An access must be a word (``ahb_hsize`` = 2) at an
+address with bits 1:0 clear.
+
+======================  ===========================================================
+Access                  Response
+======================  ===========================================================
+register                OKAY with no wait state. Read data is driven in the data
+                        phase.
+TABLE                   wait states while the request crosses to the core, then
+                        OKAY. Read data is driven in the last cycle.
+refused                 ERROR in two cycles, first ``ahb_hreadyout`` low with
+                        ``ahb_hresp`` high, then both high.
+======================  ===========================================================
+
+Whether an access is refused is decided in the first cycle of its data phase,
+from the register values in that cycle. A write in the transfer just before
+therefore counts. For example, a write that sets ``CTRL.enable`` followed at
+once by a TABLE write makes the TABLE write take ERROR.
+
+===================  ==============================================================
+Refused access       Condition
+===================  ==============================================================
+TABLE read or write  ``CTRL.enable`` is 1, ``STATUS.idle`` is 0, or
+                     ``STATUS.core_in_reset`` is 1
+ORIGIN write         ``CTRL.enable`` is 1 or ``STATUS.idle`` is 0
+unmapped offset      any offset outside the register map, such as 0x018, 0x0FC
+                     or 0x200
+size                 ``ahb_hsize`` other than 2
+alignment            ``ahb_haddr[1:0]`` not zero
+===================  ==============================================================
+
+Writes to read-only registers and to unused bits are ignored with OKAY. Unused
+bits read 0.
+
+Registers
+---------
+
+========  ==============  ======  =====================  ==========================
+Offset    Register        Access  Reset                  Fields
+========  ==============  ======  =====================  ==========================
+0x000     ``CTRL``        RW      0                      0 ``enable``,
+                                                         1 ``irq_enable``
+0x004     ``STATUS``      RO      follows the core       4:0, below
+0x008     ``IRQ``         W1C     0                      0 ``done``,
+                                                         1 ``core_reset``
+0x00C     ``ORIGIN``      RW      0                      7:0 ``ox``, 15:8 ``oy``,
+                                                         23:16 ``oz``
+0x010     ``ATOM_COUNT``  RO      0                      15:0
+0x014     ``LAST_TAG``    RO      0                      7:0
+0x100     ``TABLE[64]``   RW      none, kept through     27:14 ``slope``,
+to 0x1FC                          both resets            13:0 ``base``
+========  ==============  ======  =====================  ==========================
+
+``CTRL.enable`` lets the core take transfers. The core sees it through a
+synchronizer. After a core reset the core waits until it has seen enable low
+and then high. ``CTRL.irq_enable`` lets the ``IRQ`` bits drive ``irq_done``.
+
+``STATUS`` shows levels of the core through synchronizers, a few fab cycles
+behind the core.
+
+=====  =================  =========================================================
+Bit    Field              Meaning
+=====  =================  =========================================================
+0      ``idle``           The core is out of reset and disabled, holds no transfer,
+                          has nothing in flight and is neither draining nor
+                          clearing. It also reads 0 for the settle count of fab
+                          cycles after a write that clears ``CTRL.enable`` and
+                          after a fab reset, which covers the round trip of enable
+                          to the core and idle back.
+1      ``busy``           The core is out of reset and neither idle nor clearing.
+2      ``draining``       The brick is being drained.
+3      ``clearing``       The banks are being cleared after a core reset.
+4      ``core_in_reset``  The core is in reset.
+=====  =================  =========================================================
+
+``IRQ.done`` is set by each done event, one per drained step. ``IRQ.core_reset``
+is set after every core reset, so it is also set after power-up. Writing 1 to a
+bit clears it, and writing 0 leaves it. ``irq_done`` is a register, high while
+``IRQ.done`` or ``IRQ.core_reset`` is set together with ``CTRL.irq_enable``. It
+follows them one fab cycle later.
+
+``ORIGIN`` is the brick origin in grid units on each axis. The core latches it
+when it becomes enabled, and uses it for all atoms until it is disabled.
+
+``ATOM_COUNT`` is the number of atoms in the last completed step, saturating at
+65535. ``LAST_TAG`` is the tag of the last atom of that step, or 0 if the step
+had none. Both are taken with the done event.
+
+``TABLE`` entry ``e`` sits at offset ``0x100 + 4e``. It holds ``{slope, base}``
+as *Arithmetic and unit boundaries* defines them, and bits 31:28 read 0. The
+table macro has no reset, so its contents are unknown until software loads
+them, and neither reset changes them.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two points of one word in one cycle (the even and odd z points of a
+       row, on two lanes)
+     - The route merges them into one write with both halves enabled.
+   * - One word in bank cycles one or two apart (overlapping atoms)
+     - The later contribution is added to the forwarded sum. No contribution
+       is lost.
+   * - Several contributions to one point
+     - The point holds their sum modulo 2^32, so the order is free.
+   * - Drain or clear against contributions
+     - They never meet. The marker barrier holds contributions back until the
+       drain has finished, and no atom is taken before the post-reset clear has
+       ended.
+   * - TABLE access against the weight unit
+     - They never meet. A TABLE access is served only while the core is
+       disabled and idle, and a CTRL write that follows a TABLE access on the
+       bus takes effect only after the TABLE access has completed.
+   * - TABLE access or ORIGIN write right after the write that sets
+       ``CTRL.enable``
+     - ERROR.
+   * - TABLE access or ORIGIN write right after the write that clears
+       ``CTRL.enable``, with atoms still buffered or in flight
+     - ERROR, until the core has finished them and reported idle and the
+       settle count has run out.
+   * - ORIGIN write while allowed
+     - Takes effect for the atoms after the next enable.
+   * - Marker behind atoms in flight
+     - The brick holds all atoms taken before the marker and none taken after
+       it. The drain starts once the last of them has been added.
+   * - Transfer taken behind a marker
+     - Belongs to the next step. It waits in the input buffer until the drain
+       has finished.
+   * - Two markers back to back
+     - The second drains a brick of zeros, and its done event reports
+       ``ATOM_COUNT`` 0 and ``LAST_TAG`` 0.
+   * - ``CTRL.enable`` cleared with a marker already taken
+     - The drain and the done event go ahead. Nothing more is taken.
+   * - ``CTRL.enable`` cleared in mid-step
+     - The atoms already taken are finished and the partial brick is kept.
+       The step goes on after the next enable.
+   * - Done event while ``IRQ.done`` is still set
+     - ``IRQ.done`` stays set, and ``ATOM_COUNT`` and ``LAST_TAG`` take the
+       newer step's values.
+   * - Step end while the previous done handshake is unfinished
+     - The marker waits until the handshake has finished, so no done event is
+       lost.
+   * - Event and a write of 1 to the same ``IRQ`` bit in one fab cycle
+     - The bit stays set.
+
+Resets at the ports
+-------------------
+
+The first cycle after a reset is the cycle that ends on the first
+edge at which the reset input is sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``core_rst_n`` falls while an atom is offered
+     - ``atom_ready`` falls at once and no transfer takes place at the next
+       edge. The atom stays offered and is taken once the core is enabled
+       again.
+   * - ``core_rst_n`` falls during a drain
+     - ``grid_valid`` falls at once. The brick ends without ``grid_last``, and
+       no done event is raised for it.
+   * - ``core_rst_n`` falls just after the last word of a step
+     - If the fab domain has not yet seen the done request, that done event
+       is lost. ``IRQ.core_reset`` is set in any case.
+   * - ``core_rst_n`` falls while a TABLE access waits
+     - The access waits until the core has left reset and then completes with
+       OKAY. A write takes effect in full.
+   * - Core in reset
+     - ``atom_ready`` and ``grid_valid`` are low. Register accesses are
+       answered normally, and TABLE accesses and ORIGIN writes take ERROR.
+   * - First cycles after a core reset
+     - ``atom_ready`` stays low until the clear has ended and the core has seen
+       ``CTRL.enable`` low and then high. An atom offered meanwhile waits and is
+       not lost. ``IRQ.core_reset`` is set.
+   * - ``fab_rst_n`` falls during an AHB transfer
+     - The transfer is abandoned. ``ahb_hreadyout`` is high and ``ahb_hresp``
+       is OKAY while the reset lasts.
+   * - ``fab_rst_n`` falls during a TABLE write
+     - The write takes effect in full or not at all, because the address and
+       data held for the core have no reset.
+   * - ``fab_rst_n`` falls with a done handshake in flight
+     - The step is reported once after the reset, whether or not it was
+       reported before it.
+   * - ``fab_rst_n`` falls in mid-step
+     - ``CTRL.enable`` is cleared and the core stops taking transfers a few
+       core cycles later. Transfers taken before that are processed normally
+       with the origin and table the core had.
+   * - First cycle after a fab reset
+     - An AHB transfer whose address phase ends on that edge is answered
+       normally. TABLE accesses and ORIGIN writes take ERROR until the settle
+       count has run out and the core reports idle.
+
+Figures fixed by the RTL
+------------------------
+
+These figures are set by the RTL and will be entered here from it.
+
+=================================================  ============================
+Figure                                             Value
+=================================================  ============================
+Wait states of a TABLE read, fab cycles            *to be entered from the RTL*
+Wait states of a TABLE write, fab cycles           *to be entered from the RTL*
+Settle count of ``STATUS.idle``, fab cycles        *to be entered from the RTL*
+Lag of ``STATUS`` behind the core, fab cycles      *to be entered from the RTL*
+Done request to ``IRQ.done``, fab cycles           *to be entered from the RTL*
+Core reset release to ``IRQ.core_reset``, cycles   *to be entered from the RTL*
+Fab reset to ``atom_ready`` low, core cycles       *to be entered from the RTL*
+Window after the last word in which a core reset   *to be entered from the RTL*
+loses the done event, core cycles
+=================================================  ============================

@@ -1,0 +1,464 @@
+Acamar-CSE specification
+========================
+
+Acamar-CSE is the charge-spreading engine of the molecular dynamics ASIC. In
+each time step it takes the atoms of its node, spreads the charge of each atom
+onto a 16x16x8 brick of the long-range mesh with a separable Gaussian kernel,
+and at the end of the step streams the brick to the mesh convolution block,
+clearing it as it goes. For the rest of the step it sits idle with its clocks gated.
+
+The engine is one flat ASAP7 macro, ``acamar_cse``, of about 50,000 cells with
+eight ``fakeregfile_128x64`` grid macros and one ``fakeram7_64x28`` table macro.
+It runs at 1.0 GHz on ``core_clk``, and its control port runs on ``fab_clk``.
+Number formats and rounding are fixed in *Arithmetic and unit boundaries*, the
+ports and registers in *Acamar-CSE interface*, and the placement on the die in
+*Floorplan*.
+
+Normal operation
+----------------
+
+Software loads the 64-entry Gaussian table and the brick origin over the AHB
+port while the engine is disabled, and then sets ``CTRL.enable``. The import
+block sends one atom per 96-bit transfer on the particle port and ends each
+time step with a marker, a transfer with ``atom_step_end`` high that carries no
+atom. The import block guarantees that each footprint lies inside the brick.
+
+For each atom the engine looks up 18 weights (six support points on each of
+three axes), forms the 36 products of charge, x weight and y weight, scales each
+by the six z weights and adds the 216 results into the brick. With the planned
+12 lanes it takes one atom every 18 cycles, so a step of 256 atoms is spread in
+4,608 cycles. When the marker reaches the head of the input buffer and all
+atoms before it have been added, the engine drains the brick on the grid port,
+one 64-bit word per cycle while ``grid_ready`` is high, and writes zero behind
+each word it reads. After the last word it raises the done event, which sets
+``IRQ.done`` and records the step's atom count and last tag. Atoms of the next
+step follow the marker with no action from software.
+
+To change the table or the origin, software clears ``CTRL.enable``, waits for
+``STATUS.idle``, writes, and sets ``CTRL.enable`` again, normally between
+steps. The engine picks up the origin when it sees enable rise, so all atoms of
+one enabled period use the same origin.
+
+Units
+-----
+
+=================  ==========================================  ====================================
+Unit               Function                                    Main state
+=================  ==========================================  ====================================
+``cse_atom_in``    Skid buffer, field split, marker at head    2 x 97 bits
+``cse_weight``     Distance, square, table lookup,             weight set 18 x 14 bits, double
+                   interpolation and saturation, one lookup    buffered
+                   per cycle
+``cse_table``      Wrapper of ``fakeram7_64x28``, one port     table macro
+                   on the core clock
+``cse_tensor``     ``A = q wx`` (6 per atom) and ``T = A wy``  two halves, each with 36 T values,
+                   (36 per atom, two per cycle)                six z weights, footprint start, tag
+``cse_lane``       ``C = T wz`` with rounding, ``LANES``       two stages each
+                   copies
+``cse_route``      Steers each product to its bank and word    two register stages
+                   half, merges halves, builds the mask
+``cse_bank``       Read-modify-write with forwarding, clear    8 copies, each around one
+                   and drain access                            ``cse_grid_ram``
+``cse_drain``      Drain sequencer, credit-counted FIFO,       8 x 64-bit FIFO
+                   grid port
+``cse_ctrl``       Enable, marker barrier, post-reset clear,   step count and last tag
+                   done event
+``cse_ahb``        AHB-Lite slave, registers, table access,    fab domain
+                   interrupt
+``cse_cdc``        Handshakes between the two clocks
+=================  ==========================================  ====================================
+
+Clock gates, synchronizers and the two SRAM types sit behind wrappers
+(``cse_clock_gate``, ``cse_sync``, ``cse_reset_sync``, ``cse_table`` and
+``cse_grid_ram``), so no unit instantiates a library cell directly.
+
+Pipeline
+--------
+
+At 12 lanes three stages each spend 18 cycles on an atom and hand it on
+through double buffers: the weight unit, the tensor unit and the lanes. While atom n+1 is
+weighted, atom n is formed into its tensor and atom n-1 is multiplied. Atom
+n+1's weights overwrite the weight set that atom n-1 came from, so everything
+the lanes still need moves into the tensor half together with the T values:
+the six z weights, the footprint start and the tag.
+
+The weight unit makes its 18 lookups in the order x0 to x5, y0 to y5, z0 to z5,
+one per cycle on the single table port. The tensor unit forms the six ``A``
+values and then two ``T`` values per cycle, in row order. The lanes take the
+216 points of an atom in row-major order, row ``r = 6i + j`` with z fastest,
+``LANES`` points per cycle, and each atom starts on a fresh cycle. At 12 lanes
+cycle ``c`` of an atom carries the two rows ``(i, 2m)`` and ``(i, 2m+1)`` of
+footprint column ``i``, with ``c = 3i + m``.
+
+The timeline below follows one atom at 12 lanes. Cycle 0 is the atom's first
+lookup and cycle ``L`` its first lane cycle. A value is listed in the cycle in
+which it sits in the stage's register. Nothing after the input can stall,
+because each bank takes one word per cycle, so the timeline holds for all atoms
+in the pipeline.
+
+================  ==============  ==================================================
+Cycle             Unit            Work on the atom
+================  ==============  ==================================================
+0 to 5            weight          lookups of x0 to x5
+6 to 11           weight          lookups of y0 to y5
+12 to 17          weight          lookups of z0 to z5
+``T`` to          tensor          the six A values and the 36 T values, two per
+``T+17``                          cycle, into a free half
+``L+c``           lane stage 1    rows 2c and 2c+1 (``c`` = 0 to 17), T times z
+                                  weight
+``L+c+1``         lane stage 2    product rounded, leaves the lane
+``L+c+2``         route stage 1   bank and word half decoded
+``L+c+3``         route stage 2   one word and mask per bank
+``L+c+4``         bank stage 1    contribution registered, read address to macro
+``L+c+5``         bank stage 2    read data or forwarded sum plus contribution
+``L+c+6``         bank stage 3    sum written at the end of the cycle
+``L+c+7``         bank stage 4    written sum held for forwarding
+================  ==============  ==================================================
+
+A contribution reaches its bank in the third cycle after it leaves the lane,
+inside the limit of five. The RTL fixes ``T`` and ``L``, which depend on the
+depth of the lookup and multiplier pipelines. They are listed with the other
+such figures at the end of this page. The last word of a lone atom is written
+in cycle ``L+23``.
+
+Throughput
+----------
+
+An atom takes ``ceil(216 / LANES)`` cycles in the lanes, which is 18 at the
+planned 12 lanes and 36 at 6. The weight and tensor units take 18 cycles at any
+lane count, so the lanes set the rate. The only stalls are an empty input, the
+marker barrier and the drain.
+
+The figure ``cycles_per_atom`` is measured from the acceptance of atom 16 to
+the acceptance of the last atom, divided by the number of atoms between them,
+over a run of at least 200 atoms with the input and output at full rate. It must
+not exceed 18 at 12 lanes. Starting at atom 16 keeps the skid buffer, which
+takes the first atoms at once, out of the figure. The overlapping-atom run also
+reports ``overlap_cycles``, its cycle count from the first atom accepted to the
+last grid word.
+
+Lane count
+----------
+
+``LANES`` may be set from 6 to 12. The windows stay row-major at any width.
+Consecutive rows differ in y parity, because a column has six rows. A window
+that touches three rows holds at most five points of the first and third
+together, and those points fall in different z words. As a result no bank is
+asked for two words in one cycle at any lane count.
+
+Scatter-add banks
+-----------------
+
+The brick holds 2,048 points of 32 bits as 1,024 words of two points. The word
+of point ``(x, y, z)`` is ``w = z >> 1`` of column ``(x, y)``, and it lives in
+bank ``b = {y[0], w[1:0]}`` at address ``{x[3:0], y[3:1]}``. A row of six points
+starting at ``z0`` touches three or four words, each in a different bank, and
+the two rows of a 12-lane cycle have opposite y parity, so they do not share a
+bank.
+
+=====  ===============  ====================================
+z0     Words touched    Halves written
+=====  ===============  ====================================
+0      0, 1, 2          both halves
+1      0, 1, 2, 3       high half of word 0, low half of 3
+2      1, 2, 3          both halves
+=====  ===============  ====================================
+
+A word with only one point in the row is written with the other half masked.
+The route sets the masked half's contribution to zero, so the whole word can be
+forwarded and added.
+
+Each bank is a three-stage read-modify-write around its macro, which it reads
+and writes through separate ports on the core clock, with a fourth register
+for forwarding.
+
+1. The contribution is registered at the bank, and its address goes to the
+   macro's read port.
+2. The word's current value is added to the contribution, point by point with a
+   32-bit adder each, and the sum is registered.
+3. The sum is written to the macro at the end of the cycle.
+4. The sum that was just written is held for one more cycle.
+
+Atoms that overlap can bring a word back in consecutive cycles, so the value in
+stage 2 comes from one of three sources, newest first:
+
+* The stage 3 sum, which is not yet written. It serves a word that returns
+  after one cycle (distance one).
+* The stage 4 sum, written on the edge on which this read was taken (distance
+  two).
+* The read data of the macro (distance three or more).
+
+The macro's output for a read and a write of one address on one edge is not
+relied on, and our behavioural model of the macro returns X for it, so a missing
+forward shows up in simulation. The select is decoded from address compares
+in stage 1, a cycle early, so only a 3:1 select and the adders follow the
+clock-to-output of the macro in stage 2. This loop sets the frequency. By
+estimate it holds about 800 ps of work in the 1,000 ps cycle at the slow corner
+with LVT cells, and about 910 ps with RVT. The estimate counts the 218 ps
+clock-to-output of the macro with the 10% derate of its typical-only timing,
+the uncertainty and 5% OCV.
+
+Example of overlapping atoms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take atom P with footprint start ``(x0, y0, z0) = (2, 3, 1)``. Its last cycle
+carries rows ``(x, y) = (7, 7)`` and ``(7, 8)`` with z from 1 to 6. Row
+``(7, 7)`` has odd y, so it goes to banks 4 to 7 at address 59, and row
+``(7, 8)`` to banks 0 to 3 at address 60. Its last but one cycle carries rows
+``(7, 5)`` (banks 4 to 7, address 58) and ``(7, 6)`` (banks 0 to 3, address 59).
+
+Atom Q starts at ``(7, 7, 1)``, which is ``x0 + 5`` and ``y0 + 4``. Its first
+cycle carries rows ``(7, 7)`` and ``(7, 8)`` again, so all eight banks see the
+same words in two consecutive cycles. Bank 5 (odd y, word 1, points z = 2 and 3)
+goes as follows, with P's last cycle in stage 1 in cycle ``B``:
+
+=========  ===========  ===========  ==============  ===========  =====================
+Cycle      Stage 1      Stage 2      Stage 3         Stage 4      Stage 2 adds to
+=========  ===========  ===========  ==============  ===========  =====================
+``B``      P, 59        P, 58
+``B+1``    Q, 59        P, 59        P, 58                        macro data of 59
+``B+2``    Q, 60        Q, 59        P, 59           P, 58        stage 3 sum (P, 59)
+``B+3``                 Q, 60        Q, 59           P, 59        macro data of 60
+=========  ===========  ===========  ==============  ===========  =====================
+
+Atom R instead starts at ``(7, 5, 1)``, which is ``x0 + 5`` and ``y0 + 2``. Its
+first cycle carries rows ``(7, 5)`` and ``(7, 6)``, the words of P's last but
+one cycle, two cycles later:
+
+=========  ===========  ===========  ==============  ===========  =====================
+Cycle      Stage 1      Stage 2      Stage 3         Stage 4      Stage 2 adds to
+=========  ===========  ===========  ==============  ===========  =====================
+``B``      P, 59        P, 58
+``B+1``    R, 58        P, 59        P, 58                        macro data of 59
+``B+2``    R, 59        R, 58        P, 59           P, 58        stage 4 sum (P, 58)
+``B+3``                 R, 59        R, 58           P, 59        stage 4 sum (P, 59)
+=========  ===========  ===========  ==============  ===========  =====================
+
+At the end of cycle ``B+1`` the macro writes the sum of P for address 58 on
+the same edge on which it reads 58 for R, so R must take that sum from stage 4.
+In cycle ``B+3`` the second word of R (address 59) follows the last word of P
+by two cycles as well. The overlapping-atom run builds chains of such atoms,
+some at distance one and some at distance two, so both forwarding paths are
+used at every atom boundary.
+
+Grid sums wrap in 32-bit two's complement, so the order in which contributions
+reach a point never changes the result, and the brick is bit-exact against the
+reference model.
+
+Drain
+-----
+
+The drain sends the brick in the order ``k = 64x + 4y + w``, so the z word
+changes fastest and eight consecutive words visit all eight banks once. Word
+``k`` carries ``{point(x, y, 2w+1), point(x, y, 2w)}``, and ``grid_last`` marks
+word 1023.
+
+The drain uses the bank pipelines. A drain read enters stage 1 like a
+contribution, takes the word's current value (forwarded if need be), hands it
+to the drain FIFO and writes zero in its place. A word takes about five cycles
+from its read request to the FIFO (the RTL fixes the figure), so the drain
+requests a read only against a free FIFO credit. The FIFO has eight entries,
+which keeps the drain at one word per cycle while ``grid_ready`` is high, and
+1,024 words take 1,024 cycles. When ``grid_ready`` falls the credits run out
+and the reads stop, and the words already read and zeroed stay in the FIFO
+until they are sent.
+
+Step sequencing
+---------------
+
+The step controller in ``cse_ctrl`` runs the engine through these states.
+
+========  ===============================================================
+State     Operation
+========  ===============================================================
+CLEAR     After a core reset, zero is written to all addresses of
+          the eight banks in parallel, in 128 cycles.
+RUN       Atoms are taken while the core is enabled.
+BARRIER   A marker is at the head of the input buffer. The controller
+          waits until the weight unit, tensor, lanes, route and banks are
+          empty.
+DRAIN     The brick is drained and cleared.
+FINISH    The done event is raised with the step's count and last tag,
+          and the marker leaves the input buffer.
+========  ===============================================================
+
+The marker is a barrier. All atoms accepted before it are in the drained brick,
+and no atom behind it is weighted before the drain has finished. A bank is
+therefore never offered more than one of a contribution, a clear and a drain
+read in one cycle. The two-entry skid buffer can hold one transfer behind the
+marker, after which ``atom_ready`` stays low until the marker leaves. A step
+with no atom drains a brick of zeros and reports a count of 0 and a tag of 0.
+
+The done event is a four-phase request to the fab domain. The controller holds
+the count and tag until the acknowledge and raises the next request only after
+the previous handshake has finished. If a second step reaches FINISH before
+that, its marker waits.
+
+The core is enabled when it sees ``CTRL.enable`` high after having seen it low
+since its last reset, and only while the engine is empty. At that moment it
+latches ``ORIGIN``. When it sees enable low it stops taking transfers,
+finishes the atoms and the marker it has already accepted with the origin and
+table it started with, and then reports idle. The partial brick stays in the
+banks, and the step goes on when software enables the engine again.
+
+The core reports ``idle`` when it is disabled, holds no transfer, has nothing
+in flight and is neither draining nor clearing. ``idle`` and the other status
+levels reach the fab domain through synchronizers.
+
+Resets
+------
+
+``core_rst_n`` passes through ``cse_reset_sync``, which asserts at once and
+releases after two ``core_clk`` edges. Its output is the synchronous reset of
+every core control register, and it also forces ``atom_ready`` and
+``grid_valid`` low at once, so no transfer is taken in the cycle in which
+``core_rst_n`` falls. ``fab_rst_n`` is the AHB's HRESETn, released in step with
+``fab_clk``, so it is used directly as the synchronous reset of the fab domain
+with no release stages. Datapath registers have no reset. ASAP7 has no scan flop
+with an asynchronous reset, so only the two flops of the reset synchronizer
+reset asynchronously. A reset must last at least four cycles of its own clock
+with the clock running. The clock gates are open during their domain's reset,
+so gated control registers see it.
+
+A reset of one domain leaves the other running.
+
+Core reset alone
+  ``atom_ready`` and ``grid_valid`` go low at once, and the atoms, markers and
+  partial sums of the step are lost. A drain cut short ends without
+  ``grid_last``, and the mesh block discards that brick. A TABLE access that
+  starts while the core is in reset gets ERROR, because the table lives in
+  the core domain. After the reset the core clears the banks, sets the sticky
+  ``IRQ.core_reset`` through a second handshake, and stays disabled until it
+  sees ``CTRL.enable`` low and then high again. A step that a reset cut short
+  is therefore never drained as if it were whole. The table macro has no reset
+  and keeps its contents.
+
+Fab reset alone
+  The AHB registers return to their reset values, which clears
+  ``CTRL.enable``, ``CTRL.irq_enable``, ``ORIGIN`` and ``IRQ``. The core sees
+  enable low, finishes the atoms it has already accepted with the origin and
+  table it started with, and takes no more. A done event whose handshake is in
+  flight is reported after the reset ends. Software restores ``ORIGIN`` and
+  ``CTRL`` to go on with the step.
+
+Both, at power-up
+  The core clears the banks, and ``IRQ.core_reset`` is set once the fab domain
+  has left reset. The table holds no valid contents until software loads it.
+
+Clocks and modes
+----------------
+
+==============  =========  ==================================  =============
+Clock           Period     Domain                              Uncertainty,
+                                                               setup / hold
+==============  =========  ==================================  =============
+``core_clk``    1000 ps    everything but the control port     30 / 8 ps
+``fab_clk``     2500 ps    AHB slave, registers, fab side of   75 / 8 ps
+                           the handshakes
+==============  =========  ==================================  =============
+
+The two clocks are asynchronous. Setup is timed at the slow corner (SS,
+0.63 V, 100 C) and hold at the slow and fast (FF, 0.77 V, 0 C) corners, with
+5% on-chip variation. Both SRAM types have typical timing only and take a
+10% derate at each corner, so figures that rest on them are estimates. Power
+is taken at the typical corner (TT, 0.7 V, 25 C).
+
+There are two timing modes. In ``func``, ``test_mode`` and ``scan_en`` are held
+at 0. In ``shift`` both are held at 1, and both clock ports carry a 10 ns shift
+clock that keeps the names ``core_clk`` and ``fab_clk``.
+
+A signal that crosses between the clocks is either a level through a two-flop
+``cse_sync`` or part of a four-phase request and acknowledge built from such
+levels. Each side of a handshake is reset in its own domain, so a reset returns that
+side to the idle level and the other side sees no false event.
+
+=========================  ===============  ======================================
+Crossing                   Direction        Kind
+=========================  ===============  ======================================
+``CTRL.enable``            fab to core      level
+``ORIGIN``                 fab to core      24 bits, stable whenever the core
+                                            latches them
+status, core in reset      core to fab      levels
+done event                 core to fab      handshake, count and tag held
+core reset event           core to fab      handshake
+table access               fab to core      handshake, address and write data
+                                            held, read data held until the
+                                            request falls
+=========================  ===============  ======================================
+
+The buses that cross are held stable from before their request rises until
+after it is acknowledged, so they need only a bounded delay of one core period
+and no synchronizer. ``ORIGIN`` is covered by the same rule, because the fab
+domain refuses ORIGIN writes until the core has reported idle.
+
+Clock gating and idle power
+---------------------------
+
+The engine spends most of each time step idle, and its ungated clock tree
+alone would exceed the idle budget. Each unit therefore has a coarse clock
+gate, and synthesis adds enable gates for the remaining registers, so that at
+least 90% of the flops sit behind a gate.
+
+=========================  ==================================================
+Gate                       Open while
+=========================  ==================================================
+weight unit                an atom is being weighted
+table                      an atom is being weighted or a table request is
+                           pending
+each tensor half           the half is being filled or read
+lanes                      a lane cycle is in the lanes
+route                      a contribution is in the route
+each bank                  a request arrives or the pipeline holds one
+drain                      the drain runs or the FIFO holds a word
+=========================  ==================================================
+
+The clocks of a grid macro share the gate of its bank. The gates are also open
+while their domain is in reset and while ``test_mode`` is high. The handshake
+logic and the table are open while a table request is
+pending, so the table can be loaded at boot with the rest of the engine gated.
+With no atom arriving, only ``cse_atom_in``, ``cse_ctrl``, the core side of the
+handshakes and the fab domain keep a running clock. The RTL fixes the exact
+enable terms.
+
+Standard-cell idle power at the typical corner must stay at or below 15% of the
+power under the sustained workload. The workload figure takes its activity
+from the workload run and the idle figure from the idle run of the testbench.
+
+Scan
+----
+
+Every flop except the two asynchronous flops of the reset synchronizer is a
+scan flop, swapped in after the floorplan, on one of 16 chains of equal length
+(within one flop). The chains are stitched by placement after the first
+global placement, so the RTL ties ``scan_out`` low. Where a chain passes between
+``fab_clk`` and ``core_clk`` flops it goes through a lockup latch, and no chain
+ends on the first stage of a synchronizer. ``test_mode`` hands ``core_rst_n``
+straight to the core, bypassing the synchronizer, and opens all clock gates,
+so scan reaches all flops. Shift runs at 100 MHz.
+
+Floorplan
+---------
+
+Data flows west to east, from the particle port past the table macro, the
+tensor unit, the lanes and the route to the bank group and the drain at the
+grid port. The outline, the macro placement, the bank channels, the pins and
+the power grid are derived in *Floorplan*.
+
+Figures fixed by the RTL
+------------------------
+
+These figures are set by the RTL and will be entered here from it.
+
+==========================================  ===========================
+Figure                                      Value
+==========================================  ===========================
+``T``, first tensor cycle of a lone atom    *to be entered from the RTL*
+``L``, first lane cycle of a lone atom      *to be entered from the RTL*
+Acceptance of a lone atom to its first      *to be entered from the RTL*
+lookup
+Drain read request to FIFO, cycles          *to be entered from the RTL*
+Marker at head of buffer to first grid      *to be entered from the RTL*
+word, with the engine empty
+Last grid word to done request, cycles      *to be entered from the RTL*
+Clock-gate enable terms                     *to be entered from the RTL*
+==========================================  ===========================
