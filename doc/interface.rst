@@ -311,8 +311,12 @@ edge at which the reset input is sampled high.
      - If the fab domain has not yet seen the done request, that done event
        is lost. ``IRQ.core_reset`` is set in any case.
    * - ``core_rst_n`` falls while a TABLE access waits
-     - The access waits until the core has left reset and then completes with
-       OKAY. A write takes effect in full.
+     - The access ends with ERROR once the fab domain sees the core reset,
+       unless its acknowledge has already arrived. The core never serves a
+       request that was pending across its reset, so the access is not
+       repeated afterwards. A write that the core had served just before the
+       reset stays in the table, so software must reload an entry whose write
+       took ERROR.
    * - Core in reset
      - ``atom_ready`` and ``grid_valid`` are low. Register accesses are
        answered normally, and TABLE accesses and ORIGIN writes take ERROR.
