@@ -1,0 +1,141 @@
+Timing constraints
+==================
+
+The engine has two clocks that never share a phase in normal operation. The
+core clock runs the whole datapath at 1.0 GHz, and the fab clock runs the AHB
+slave and its registers at 400 MHz. Everything between them crosses through
+two-stage synchronizers. We time the block in two modes, ``func`` and
+``shift``, with one SDC file for each in ``constraints/``. Both are in ps and
+fF, the units of the ASAP7 Liberty files, and both keep the clock names
+``core_clk`` and ``fab_clk`` because the specification's limits are written
+against them.
+
+Clocks
+------
+
+==========  =====  ===========  ========================  =======================
+Clock       Mode   Period (ps)  Setup uncertainty (ps)    Hold uncertainty (ps)
+==========  =====  ===========  ========================  =======================
+core_clk    func   1000         30                        8
+fab_clk     func   2500         75                        8
+core_clk    shift  10000        75                        8
+fab_clk     shift  10000        75                        8
+==========  =====  ===========  ========================  =======================
+
+In ``shift`` the tester drives one 100 MHz clock into both clock ports, so the
+two clocks have the same waveform and we time paths between them like any
+other path. That is what the scan chains need, because a chain may run from
+fab flops into core flops through a lockup latch.
+
+Port budgets
+------------
+
+Every budget is the time that the neighbouring block takes, and counts from
+the mean clock arrival at our own registers. The SDC gets that reference from
+the sign-off helper (``at_mean_arrival``), which gives the plain clock before
+the clock tree exists and the register nearest the mean arrival after it.
+Because of that, the insertion delay of our own tree never eats into a
+budget. Only the skew between a port register and the mean does.
+
+=============================================  =========  ========  =========  ======
+Ports                                          Clock      In (ps)   Out (ps)   Load
+=============================================  =========  ========  =========  ======
+``atom_valid``, ``atom_data``,                 core_clk   400       400        5 fF
+``atom_step_end``, ``atom_ready``
+``grid_ready``, ``grid_valid``,                core_clk   500       500        10 fF
+``grid_data``, ``grid_last``
+``ahb_*``, ``irq_done``                        fab_clk    1100      1100       5 fF
+``fab_rst_n``                                  fab_clk    400
+``test_mode``, ``scan_en``, ``scan_in``,       core_clk   400       400        5 fF
+``scan_out``
+``core_rst_n``                                 none       bounded
+=============================================  =========  ========  =========  ======
+
+Every input is driven by ``BUFx2_ASAP7_75t_R``, and every ``-min`` delay is 0,
+so a port register must hold its data through the hold uncertainty and the
+skew on its own. In ``shift`` every port has 2000 ps on the clock of its
+domain, and scan ports go on ``core_clk``.
+
+The budgets leave the following time inside the block, before the 5% late
+derate:
+
+* an atom input has 1000 - 400 - 30 = 570 ps to its first register, less setup.
+* ``grid_data`` has 1000 - 500 - 30 = 470 ps from its register, and the drain
+  drives every grid output straight from a register.
+* an AHB input has 2500 - 1100 - 75 = 1325 ps, so the address and control
+  decode of the slave fits in one fab cycle with room to spare.
+
+``fab_rst_n`` is the HRESETn of the bus. It is released synchronously to
+``fab_clk`` and used directly as the fab domain's synchronous reset, so it is
+an ordinary fab_clk input with the 400 ps budget of the other ports.
+
+On-chip variation
+-----------------
+
+Every cell and net delay is derated by 5% early and late, on clock and data
+paths alike. The two SRAM types (``fakeregfile_128x64`` and
+``fakeram7_64x28``) have a typical view only, so their own delays take 10% at
+every corner. For example, the grid macro's read clock-to-output of 218 ps
+counts as 240 ps late and 196 ps early, and that late figure is where the
+bank's read-modify-write loop starts.
+
+Case analysis
+-------------
+
+===========  ======  =======  =====================================================
+Port         func    shift    Reason
+===========  ======  =======  =====================================================
+test_mode    0       1        selects the reset synchronizer's output and lets the
+                              clock gates follow their enables in ``func``, and
+                              bypasses the synchronizer and opens every gate in
+                              ``shift``
+scan_en      0       1        scan flops take functional data in ``func`` and their
+                              scan input throughout ``shift``
+===========  ======  =======  =====================================================
+
+Neither port is held at the same value in both modes, so both values are
+timed somewhere.
+
+Exceptions
+----------
+
+Only ``func`` has path exceptions. Each one keeps a bound, because a false
+path or a clock group would leave the path with no limit at all.
+
+``core_rst_n``
+  The core reset asserts at any time and only its release is synchronized, so
+  the port has no input delay. All its paths, through the synchronizer's clear
+  to every core control register and to ``atom_ready`` and ``grid_valid``, get
+  ``set_max_delay 1000 -ignore_clock_latency``. Output delays still count at
+  the end of such a path, so ``atom_ready`` and ``grid_valid`` are low at the
+  neighbour within one core period of the reset falling. Hold and removal are
+  cut with ``set_false_path -hold``, because an asynchronous assertion has no
+  edge to hold against.
+
+``core_clk`` to ``fab_clk`` and back
+  Every crossing is a level into a two-stage synchronizer, or data that its
+  sender holds until the handshake's acknowledge (the origin, the table access,
+  the step figures and the table read data). The receiver uses held data no
+  sooner than two of its own cycles after the request arrives, so the data only
+  has to settle well inside that. We bound every crossing path in both
+  directions to one core period with ``set_max_delay 1000
+  -ignore_clock_latency``, which is the shortest period of the two and still
+  far from binding. Hold across the crossing is cut with ``set_false_path
+  -hold``, because the clocks have no phase relation.
+
+``shift`` has no path exceptions.
+
+Synthesis margins
+-----------------
+
+Synthesis reads ``func`` at the slow corner and builds paths between registers
+as if they were 5% longer, to leave room for what placement and the clock
+tree take. It takes the clocks as arriving at every register at once, which is
+the same reference as the port budgets.
+
+Open items
+----------
+
+Clock gates that synthesis infers have their test enable tied low. The layout
+flow must connect it to ``test_mode`` when it inserts scan, or flops behind
+those gates get no clock in ``shift``.
