@@ -1,0 +1,141 @@
+Floorplan and power grid
+========================
+
+Acamar-CSE is one flat block in which data flows from west to east. Atoms
+enter at the west edge, pass the weight unit and its table macro, the tensor
+unit and the twelve lanes in the western half, and are steered by the route
+stage into a group of eight grid banks in the eastern half. The drain reads
+the banks and leaves through the east edge. The control port sits at the
+south-west corner and the clock, reset and scan ports on the north edge.
+
+Die size
+--------
+
+We sized the die once, from the first synthesis of the full design, and froze
+it in the floorplan script. The core holds the synthesized cells and the nine
+macros at 54% utilization, and the die is a 1.4:1 rectangle with a 2.16 um
+margin (8 rows) between core and die on every side for the pins.
+
+============================  ===================================
+Item                          Value
+============================  ===================================
+Standard cells, first netlist 5,942 um2 (37,581 cells)
+Grid macros                   8 x 8.36 x 33.6 um = 2,247 um2
+Table macro                   14.63 x 6.0 um = 88 um2
+Core area at 54%              (5,942 + 2,335) / 0.54 = 15,327 um2
+Core                          385 rows x 2,729 sites = 147.366 x 103.950 um
+Die                           151.686 x 108.270 um (1.401:1)
+Utilization of the frozen core 54.0%
+============================  ===================================
+
+The die height ``H`` follows from ``(1.4 H - 2m)(H - 2m) = A`` with the
+margin ``m`` and the core area ``A``. It gives ``H`` = 108.34 um, which rounds
+to 385 rows of 0.27 um, and a width of 2,729 sites of 0.054 um. The plan had
+estimated 7,500 um2 of cells and a core of about 160 x 114 um. The first
+netlist came out smaller, so every position below is taken from the core's
+edges, not from the plan's absolute figures.
+
+Scan flops, the placer's buffers and the taps raise the utilization after
+placement to about 61%. The floorplan check allows 70% there, and holds the
+synthesized netlist to 54 +/- 3% of the frozen core, so a netlist that has
+outgrown the die is noticed before routing.
+
+Macros
+------
+
+Every macro is placed by the floorplan script, which finds the macros by
+master name. Corners lie on the site grid in x and on a 2.16 um grid in y,
+which is both a row boundary and an M4 track, so the macros' M4 pins line up
+with the routing tracks.
+
+==========================  ===========  =============  =====================
+Macro                       Orientation  Pins face      Position
+==========================  ===========  =============  =====================
+Table, fakeram7_64x28       MY           east           flush with the west
+                                                        core edge, 62% up
+Grid bank, west of a pair   MY           east           see below
+Grid bank, east of a pair   R0           west           see below
+==========================  ===========  =============  =====================
+
+The eight banks stand in four pairs. Each pair is a mirrored bank and a plain
+bank with their pin edges facing each other across a 24 um channel that holds
+both banks' read-modify-write pipelines. A pair is 40.72 um wide, and two
+pairs side by side with a 0.54 um gap make a row of the group. Two rows with a
+7.8 um gap between them give a group of 81.98 x 75.0 um. The group's east edge
+is 14 um inside the core's east edge, which leaves rows long enough for the
+tap cells and room for the drain and its FIFO next to the grid pins. That puts
+the group at x = 53.6 um, and it is centred in y (17.3 to 92.3 um). The route
+registers are placed in the rows above and below the group.
+
+The table macro is flush with the west core edge, because rows shorter than
+about 14 um between a macro and the core edge receive no tap. Its pins face
+east towards the weight unit, and the atom pins lie below it on the same edge.
+
+Keep-outs
+---------
+
+Rows are cut 2 um around every macro, which keeps cells off the macros' pin
+edges and gives each M4 pin a clear approach. The four channels are exclusive
+regions (fences). A fence holds exactly the cells of its two banks and keeps
+every other cell out, so the lanes and route logic cannot fill the channel.
+A bank's cells are found by the path of its macro, and the
+floorplan script also assigns to a bank every cell that synthesis left at the
+top level when all its loads lie in that bank. The two banks of a channel have about 2,100 cells and
+345 um2 of cells after scan insertion and repair, about half of the
+channel's 672 um2 of rows. Buffers
+that repair inserts on a bank's nets join its fence.
+
+Pins
+----
+
+=====================================================  ======  =======
+Ports                                                  Edge    Layer
+=====================================================  ======  =======
+``atom_*``                                             west    M4
+``grid_*``                                             east    M4
+``ahb_*``, ``irq_done``, ``fab_clk``, ``fab_rst_n``    south   M5
+``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*`` north   M5
+=====================================================  ======  =======
+
+The ports of each edge are kept in bus order as one group, so the pin plan
+does not move when the netlist changes. The atom pins stay below the table
+macro, and the control port pins stay west of the bank group.
+
+Power grid
+----------
+
+The supply nets are VDD and VSS. The standard-cell rails run on M1 and M2
+(0.018 um, every row). Vertical M5 straps (0.12 um, 4.32 um pitch) and
+horizontal M6 straps (0.288 um, 4.32 um pitch) form the mesh, and the M6
+straps are the block's supply pins, to which the level above connects. The
+mesh is joined M2 to M5 and M5 to M6 at every crossing.
+
+Both macro types carry their supply on horizontal M4 bars. Every macro gets
+its own grid of M5 straps at a 2.16 um pitch across its full height, with
+vias down to the M4 bars and up to the core's M6 straps. The core's straps
+stop 1 um from a macro, and the rows stop 2 um from it, so the first rail
+beside a macro still has a strap above it. The grid stays on M6 and below,
+which keeps clear of the via spacing rules between M6 and M7 straps.
+
+Tap cells (TAPCELL_ASAP7_75t_R) stand at both ends of every row piece and
+every 50 um along a row, offset by 25 um from one row to the next, which keeps
+every cell within the kit's distance of a tap. The 20 um rows in the bank
+channels and the rows between the two rows of banks get their own taps at
+their ends.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the cell
+pins and the rails. The global router takes a capacity reduction of 25% on
+every layer.
+
+Checks
+------
+
+``make picture`` draws the placed block. ``make check-floorplan`` holds the placed design and the flow's settings to
+this page: utilization, halos and fences, pin edges, macro orientation and
+pairing, supply vias on every macro, routing and pin layers, and the scan
+chains. ``make check-floorplan-selftest`` cuts the macros and pins out of the
+placed DEF, once as they are and once with a bank turned or a grid pin moved
+to the north edge, and the check must pass the first and fail the others.
