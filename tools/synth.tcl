@@ -38,9 +38,9 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
-# Paths between registers are built 5% longer than the constraints say, to
+# Paths between registers are built 10% longer than the constraints say, to
 # leave room for what placement and the clock tree lose.
-set_layout_estimate -figures {derate 0.05}
+set_layout_estimate -figures {derate 0.10}
 
 # constraints
 read_sdc -read_dir /opt/signoff $sdc
