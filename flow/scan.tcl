@@ -53,6 +53,34 @@ if {$scan_step eq "swap"} {
     puts "scan: left off the chains: [$inst getName]"
   }
   puts "scan: $swapped flops swapped, [llength $kept] left plain"
+
+  # clock gate test enables
+  # Synthesis ties the test enable of the gates it infers low. In shift every
+  # gate must pass the clock, so each one's SE goes to test_mode, and the tie
+  # cells left without a load are removed.
+  set test_mode [[$block findBTerm test_mode] getNet]
+  set retied 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICGx} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set se [$inst findITerm SE]
+    set old_net [$se getNet]
+    if {$old_net eq $test_mode} {
+      continue
+    }
+    $se disconnect
+    $se connect $test_mode
+    incr retied
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      set tie [[lindex [$old_net getITerms] 0] getInst]
+      if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  puts "scan: $retied clock gate test enables moved to test_mode"
   save_stage 3_scan
 
 } else {
@@ -205,7 +233,7 @@ if {$scan_step eq "swap"} {
       set inst_domain [dict get $domain $inst]
       if {$last_domain eq "fab_clk" && $inst_domain eq "core_clk"} {
         set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
-        set lockup_net [odb::dbNet_create $block scan_lockup_$chain]
+        set lockup_net [odb::dbNet_create $block scan_lockup_${chain}_q]
         [$lockup findITerm D] connect $previous
         [$lockup findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
         [$lockup findITerm Q] connect $lockup_net
