@@ -10,3 +10,10 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+-include flow/back.mk
+-include scripts/scripts.mk
+
+# landing checks, as continuous integration runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
