@@ -1,0 +1,26 @@
+Runs
+====
+
+These are the runs of the layout flow and of the sign-off command that decided
+something, oldest first. Slack is in ps at the slow corner for setup and the
+worst corner and mode for hold. Figures come from the router's own reports,
+except in the sign-off rows, which give sign-off's. Area counts cells and the
+nine macros (2434 um2) in a core of 15319 um2. Overflow is what the global
+route left, and DRC the router's markers after the detailed route.
+
+===  ====================================  =================  =========  =====  ==================  ========  ====  ==========
+Run  What changed                          Stage reached      WNS        TNS    Hold                Overflow  DRC   Area (um2)
+===  ====================================  =================  =========  =====  ==================  ========  ====  ==========
+01   macros joined by nearest net          clock tree         +27.7      0      +5.2                                 
+01   last-level nets, table clock buffer   clock tree         +23.3      0      +6.6                                9765
+02   first route, functional mode only     GDS                +35.0      0      +7.4                0         0     9878
+03   first whole sign-off                  sign-off, 13 fail  +40        0      -230 (shift)        0         0     9878
+04   both modes, root and port buffers     final              +5.8       0      -9.3 (shift, FF)    0         0     9987
+04   macros on copies of leaf buffers      final              +0.4       0      +2.2 (shift, FF)    0         0     10019
+05   new netlist, all of the above         GDS                +18.3      0      +3.4 (shift, FF)    0         0     10002
+05   second whole sign-off                 sign-off, 5 fail   +13.8      0      +7.3 (FF)           0         0     10002
+===  ====================================  =================  =========  =====  ==================  ========  ====  ==========
+
+The rows of record 04 were run on one placement of the earlier netlist and
+not taken through sign-off. The first row of record 01 stopped at the clock
+tree, so its area was not reported.
