@@ -8,6 +8,21 @@ switch [file rootname [file tail $::env(PNR_SCRIPT)]] {
   place {
     check_run {placement power_grid clocked timed}
   }
+  cts - eco - route - finish {
+    # Two modes and two corners are loaded from here on: the functional mode
+    # replaces the default one (STA-3451), the fast libraries repeat the slow
+    # ones' cells (STA-9719), and the fast RVT XOR and XNOR views miss an arc
+    # group (STA-1122). The end checks time the first scene (STA-1556). The
+    # kit's LEF has density rules that the router doesn't apply (DRT-9890)
+    # and no antenna rules (ANT-9700). The timed check is left to the stage's
+    # own reports, because unloaded input ports count as untimed ends once
+    # port delays take a reference pin.
+    set checks {placement power_grid clocked}
+    if {[file rootname [file tail $::env(PNR_SCRIPT)]] in {route finish}} {
+      lappend checks routed route_violations antennas
+    }
+    check_run -allow {STA-9719 STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3451} $checks
+  }
   default {
     check_run -note {stage pass {no end checks before the power grid}}
   }
