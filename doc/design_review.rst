@@ -5,8 +5,11 @@ Before design work began, the design was checked against its targets by working
 concrete cases through it step by step and by recomputing its budgets. Each
 finding below is stated as the case that failed. The specification carries each
 fix, and the last column names the testbench run or layout run that shows the
-fault is gone. Bench runs are named by their ``+test`` argument. A later change
-to the architecture is checked the same way and adds rows here.
+fault is gone, and whether that run has passed. Bench runs are named by their
+``+test`` argument and pass on the RTL and testbench as they stand (``make
+bench``, and ``make bench-lanes`` for the other lane counts). Layout runs are
+those of the run records. A later change to the architecture is checked the
+same way and adds rows here.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +28,7 @@ to the architecture is checked the same way and adds rows here.
      - The six z weights, the footprint start and the tag move into the tensor
        half with the T values.
      - ``+test=workload`` and ``+test=overlap``, bit-exact against the model.
+       Both pass.
    * - 2
      - The table and the origin get a second master. A TABLE read while enabled
        finds the single table port busy in every cycle. Clearing
@@ -38,7 +42,7 @@ to the architecture is checked the same way and adds rows here.
        core latches ORIGIN when it becomes enabled.
      - ``+test=ahb``: TABLE read and write while enabled, and writes just after
        enable is cleared with atoms buffered, each ERROR. ``+test=reset_fab``:
-       fab reset in mid-step, brick bit-exact.
+       fab reset in mid-step, brick bit-exact. Both pass.
    * - 3
      - An access in the first cycle after a reset is lost. With a two-stage
        release of ``fab_rst_n``, a transfer whose address phase falls on the
@@ -52,7 +56,7 @@ to the architecture is checked the same way and adds rows here.
        ``atom_ready`` and ``grid_valid`` low at once.
      - ``+test=reset_fab`` and ``+test=reset_core``: an AHB transfer and an
        atom in the first cycle after each reset ends, and an atom offered as
-       ``core_rst_n`` falls.
+       ``core_rst_n`` falls. Both pass.
    * - 4
      - The done event crosses as a toggle that each side resets. After a core
        reset alone the toggle returns from 1 to 0, and the fab domain sets
@@ -64,7 +68,9 @@ to the architecture is checked the same way and adds rows here.
        use the same scheme.
      - ``+test=reset_core`` and ``+test=reset_fab``: each domain reset alone
        around the end of a step, with ``IRQ.done`` set once for each drained
-       step.
+       step. ``+test=events``: a done event while ``IRQ.done`` is set, two
+       markers back to back, and a done handshake held across a stopped
+       ``fab_clk``. All three pass.
    * - 5
      - Coarse clock gates close when there is no atom, but the resets are
        synchronous. From a random power-up state the drain's gate stays closed
@@ -74,8 +80,11 @@ to the architecture is checked the same way and adds rows here.
      - high
      - Every gate is open during its domain's reset. The table and the
        handshake logic are open while a table request is pending.
-     - Gate-level simulation from random starts, the four-state reset run, and
-       ``+test=idle``.
+     - ``+test=idle`` and ``+test=test_mode`` pass, and so does the
+       four-state reset run (``make reset-x``). Gate-level simulation from
+       random starts (the sign-off's gatesim) has not passed yet: in the
+       first whole sign-off run it could not read the netlist and did not
+       run.
    * - 6
      - A bank channel of 14 um holds 470 um2, or about 336 um2 of rows,
        against about 345 um2 for two bank pipelines with their hold buffers,
@@ -84,7 +93,10 @@ to the architecture is checked the same way and adds rows here.
      - high
      - Channels of about 24 um. The 2x2 bank group measures about 82 x 75 um
        from x = 70 um, with the route registers above and below it.
-     - Placement runs: channel density and legality, with the layout picture.
+     - Placement and routing runs (*First route to GDS*, *Both modes in the
+       layout*): placement legal and the detailed route clean, with the
+       tightest routing at the east side of the bank group. The channel
+       density and a layout picture are not in the run records yet.
    * - 7
      - A drain FIFO of four entries is shorter than the loop from read request to FIFO of
        about five cycles. The drain takes about 1,280 cycles, or loses a word
@@ -92,14 +104,16 @@ to the architecture is checked the same way and adds rows here.
      - medium
      - Reads are requested against credits, with eight entries.
      - ``+test=workload`` with ``grid_ready`` high throughout (1,024 cycles) and
-       ``+test=backpressure`` with random stalls, both bit-exact.
+       ``+test=backpressure`` with random stalls (seeds 1 to 3), both
+       bit-exact. All pass.
    * - 8
      - ``LANES`` = 8 fails elaboration, although 6 to 12 must be accepted.
      - medium
      - Row-major windows of ``ceil(216 / LANES)`` cycles per atom, each atom
        on a fresh cycle. A window of any width from 6 to 12 never asks a bank
        for two words in one cycle.
-     - Testbench runs at ``LANES`` = 6 and 9 beside the planned 12.
+     - The testbench at ``LANES`` = 6 and 9 (``make bench-lanes``) beside the
+       planned 12. Every run passes at both.
    * - 9
      - A core reset alone in mid-step. The core clears the banks, takes the
        rest of the step and drains a brick with part of the charge, leaving
@@ -110,7 +124,7 @@ to the architecture is checked the same way and adds rows here.
        again, and it sets the sticky ``IRQ.core_reset``. The mesh block
        discards a brick without ``grid_last``, as the integration notes
        require.
-     - ``+test=reset_core``: core reset in mid-step and in mid-drain.
+     - ``+test=reset_core``: core reset in mid-step and in mid-drain. Passes.
    * - 10
      - ``cycles_per_atom`` measured from the first to the last acceptance reads
        below 18 on short runs, because the skid buffer takes the first atoms at
@@ -120,7 +134,8 @@ to the architecture is checked the same way and adds rows here.
      - The figure is measured from atom 16 to the last of at least 200 atoms.
        The overlapping-atom run uses many chains of three atoms, at least 210
        atoms in all, at forwarding distances one and two.
-     - ``+test=workload`` and ``+test=overlap``.
+     - ``+test=workload`` and ``+test=overlap``. Both pass and report 18
+       cycles per atom.
    * - 11
      - The read-modify-write loop was estimated at 620 ps. With the derated
        clock-to-output of the macro, a 3:1 select, a 32-bit adder, setup,
@@ -129,10 +144,17 @@ to the architecture is checked the same way and adds rows here.
      - low
      - Estimate corrected. The loop still closes, with less margin than first
        planned.
-     - Placement runs: placed timing at the slow corner.
+     - Placement and routing runs: setup met at the slow corner in the router's
+       view (*Both modes in the layout*), and in the functional mode of the
+       first whole sign-off run (*First whole sign-off run*).
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
 of five cycles, the port budgets, clock gating and idle power, static IR drop
 (about 0.9% at the assumed macro power), the SLVT share and scan. These figures
 come from calculation, and the run records hold the measured ones.
+
+The specification lists, in its section "Changes after the review", four
+changes that the RTL made later: the lane operand registers, the copy of the z
+weights in the issue window, the copied bank selects and the single clock gate
+of the tensor unit. They have not yet been checked in the same way.

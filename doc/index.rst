@@ -2,15 +2,22 @@ Acamar-CSE
 ==========
 
 Acamar-CSE is the Gaussian charge-spreading engine of the molecular dynamics
-ASIC, one flat ASAP7 macro at 1.0 GHz.
+ASIC, one flat ASAP7 macro at 1.0 GHz. These pages describe it, starting with
+the specification.
 
-.. toctree::
-   :maxdepth: 2
-
-   spec
-   arithmetic
-   model
-   floorplan
-   interface
-   integration
-   design_review
+=====================================  ==================================================
+Page                                   Content
+=====================================  ==================================================
+*Acamar-CSE specification*             operation, units, pipeline, banks, drain, step
+                                       sequencing, resets, clocks, clock gating and scan
+*Arithmetic and unit boundaries*       number formats, rounding and the signals between
+                                       units
+*Reference model*                      the C model and the generator of the test cases
+*Floorplan and power grid*             die size, macros, pins and the power grid
+*Timing constraints*                   the ``func`` and ``shift`` modes and every budget
+*Acamar-CSE interface*                 ports, registers and what is seen at them
+*Acamar-CSE integration notes*         what the chip provides around the macro, and the
+                                       hand-off views
+*Design review*                        faults found in the design and the runs that
+                                       cover them
+=====================================  ==================================================

@@ -46,9 +46,9 @@ chains run from ``scan_in`` to ``scan_out`` at the north edge.
 
 A core reset drops the atoms of the step in progress. Software sees
 ``IRQ.core_reset``, clears ``CTRL.enable`` and sets it again, and the import
-block must send the step again from its start. A core reset also holds any
-TABLE access that is waiting for the core until the reset ends, so the chip
-should keep a core reset short while software may be using the control port.
+block must send the step again from its start. A core reset also ends a TABLE
+access that is waiting for the core with ERROR. Software then reloads that
+entry, because a write that took ERROR may already have reached the table.
 
 Ports and neighbours
 --------------------
@@ -106,8 +106,8 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS``, on the top layer of the block's power
-grid as *Floorplan* places them. The chip connects to all straps of both
-from above. Signals inside the block use M1 to M7, so chip wiring crosses the
+grid as *Floorplan and power grid* places them. The chip connects to all straps
+of both from above. Signals inside the block use M1 to M7, so chip wiring crosses the
 block only above M7, and the block's M7 routing must leave room for the chip's
 vias down to the straps.
 

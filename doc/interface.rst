@@ -146,8 +146,9 @@ Access                  Response
 ======================  ===========================================================
 register                OKAY with no wait state. Read data is driven in the data
                         phase.
-TABLE                   wait states while the request crosses to the core, then
-                        OKAY. Read data is driven in the last cycle.
+TABLE                   wait states while the request crosses to the core and the
+                        acknowledge returns, then OKAY. Read data is driven in
+                        the last cycle.
 refused                 ERROR in two cycles, first ``ahb_hreadyout`` low with
                         ``ahb_hresp`` high, then both high.
 ======================  ===========================================================
@@ -207,7 +208,9 @@ Bit    Field              Meaning
                           cycles after a write that clears ``CTRL.enable`` and
                           after a fab reset, which covers the round trip of enable
                           to the core and idle back.
-1      ``busy``           The core is out of reset and neither idle nor clearing.
+1      ``busy``           The core is out of reset and neither clearing nor idle,
+                          where idle leaves out the settle count. Both bits can
+                          read 0 while the count runs.
 2      ``draining``       The brick is being drained.
 3      ``clearing``       The banks are being cleared after a core reset.
 4      ``core_in_reset``  The core is in reset.
@@ -309,7 +312,8 @@ edge at which the reset input is sampled high.
        no done event is raised for it.
    * - ``core_rst_n`` falls just after the last word of a step
      - If the fab domain has not yet seen the done request, that done event
-       is lost. ``IRQ.core_reset`` is set in any case.
+       is lost. The window is given below. ``IRQ.core_reset`` is set in any
+       case.
    * - ``core_rst_n`` falls while a TABLE access waits
      - The access ends with ERROR once the fab domain sees the core reset,
        unless its acknowledge has already arrived. The core never serves a
@@ -345,18 +349,41 @@ edge at which the reset input is sampled high.
 Figures fixed by the RTL
 ------------------------
 
-These figures are set by the RTL and will be entered here from it.
+These figures follow from the RTL at the nominal periods (1.0 ns and 2.5 ns).
+They were counted from the code and checked in simulation at 25 phases of
+``fab_clk`` against ``core_clk``. A range covers those phases. Each
+synchronizer that resolves one cycle late in silicon can add one cycle of its
+receiving clock.
 
-=================================================  ============================
-Figure                                             Value
-=================================================  ============================
-Wait states of a TABLE read, fab cycles            *to be entered from the RTL*
-Wait states of a TABLE write, fab cycles           *to be entered from the RTL*
-Settle count of ``STATUS.idle``, fab cycles        *to be entered from the RTL*
-Lag of ``STATUS`` behind the core, fab cycles      *to be entered from the RTL*
-Done request to ``IRQ.done``, fab cycles           *to be entered from the RTL*
-Core reset release to ``IRQ.core_reset``, cycles   *to be entered from the RTL*
-Fab reset to ``atom_ready`` low, core cycles       *to be entered from the RTL*
-Window after the last word in which a core reset   *to be entered from the RTL*
-loses the done event, core cycles
-=================================================  ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Wait states of a TABLE read or write
+     - 6 fab cycles, so the data phase lasts 7 cycles. With late
+       synchronizers, up to 8.
+   * - Settle count of ``STATUS.idle``
+     - 8 fab cycles (``SETTLE_CYCLES`` in ``cse_ahb``), counted from the end of
+       the write that clears ``CTRL.enable`` and from the end of a fab reset.
+   * - Lag of ``STATUS`` behind the core
+     - 1 to 2 fab cycles after the core's status register changes, which is
+       one core cycle after the state it reports.
+   * - Done request to ``IRQ.done``
+     - 2 to 3 fab cycles. ``IRQ.done`` is set on the third ``fab_clk`` edge
+       after the core raises the request, and ``irq_done`` follows one fab
+       cycle later.
+   * - ``core_rst_n`` release to ``IRQ.core_reset``
+     - The core leaves reset on the second ``core_clk`` edge at which
+       ``core_rst_n`` is high and raises the request on the next edge.
+       ``IRQ.core_reset`` is set on the third ``fab_clk`` edge after that,
+       7.2 to 9.7 ns after ``core_rst_n`` rises.
+   * - Fab reset to ``atom_ready`` low
+     - 2 to 3 core cycles after the first ``fab_clk`` edge at which
+       ``fab_rst_n`` is low (on the third ``core_clk`` edge after it).
+   * - Core reset after the last grid word that loses the done event
+     - Counted in core cycles after the edge that takes the last word, a
+       ``core_rst_n`` that falls in cycle 1 or 2 always loses the event, one
+       that falls in cycle 3 or 4 loses it at some phases of ``fab_clk``, and
+       one that falls in cycle 5 or later never does.

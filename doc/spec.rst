@@ -12,7 +12,7 @@ eight ``fakeregfile_128x64`` grid macros and one ``fakeram7_64x28`` table macro.
 It runs at 1.0 GHz on ``core_clk``, and its control port runs on ``fab_clk``.
 Number formats and rounding are fixed in *Arithmetic and unit boundaries*, the
 ports and registers in *Acamar-CSE interface*, and the placement on the die in
-*Floorplan*.
+*Floorplan and power grid*.
 
 Normal operation
 ----------------
@@ -52,15 +52,16 @@ Unit               Function                                    Main state
 ``cse_table``      Wrapper of ``fakeram7_64x28``, one port     table macro
                    on the core clock
 ``cse_tensor``     ``A = q wx`` (6 per atom) and ``T = A wy``  two halves, each with 36 T values,
-                   (36 per atom, two per cycle)                six z weights, footprint start, tag
-``cse_lane``       ``C = T wz`` with rounding, ``LANES``       two stages each
-                   copies
+                   (36 per atom, two per cycle), issue to the  six z weights, footprint start, tag,
+                   lanes                                       and the issue window
+``cse_lane``       ``C = T wz`` with rounding, ``LANES``       operand register and two multiply
+                   copies                                      stages each
 ``cse_route``      Steers each product to its bank and word    two register stages
                    half, merges halves, builds the mask
 ``cse_bank``       Read-modify-write with forwarding, clear    8 copies, each around one
                    and drain access                            ``cse_grid_ram``
-``cse_drain``      Drain sequencer, credit-counted FIFO,       8 x 64-bit FIFO
-                   grid port
+``cse_drain``      Drain sequencer, credit-counted FIFO,       7 x 64-bit FIFO and the port
+                   grid port                                   register, 8 credits
 ``cse_ctrl``       Enable, marker barrier, post-reset clear,   step count and last tag
                    done event
 ``cse_ahb``        AHB-Lite slave, registers, table access,    fab domain
@@ -76,50 +77,62 @@ Pipeline
 --------
 
 At 12 lanes three stages each spend 18 cycles on an atom and hand it on
-through double buffers: the weight unit, the tensor unit and the lanes. While atom n+1 is
-weighted, atom n is formed into its tensor and atom n-1 is multiplied. Atom
+through double buffers: the weight unit, the tensor unit and the lanes. While
+atom n+1 is weighted, atom n is formed into its tensor and atom n-1 is
+multiplied. Atom
 n+1's weights overwrite the weight set that atom n-1 came from, so everything
 the lanes still need moves into the tensor half together with the T values:
 the six z weights, the footprint start and the tag.
 
 The weight unit makes its 18 lookups in the order x0 to x5, y0 to y5, z0 to z5,
-one per cycle on the single table port. The tensor unit forms the six ``A``
-values and then two ``T`` values per cycle, in row order. The lanes take the
-216 points of an atom in row-major order, row ``r = 6i + j`` with z fastest,
-``LANES`` points per cycle, and each atom starts on a fresh cycle. At 12 lanes
-cycle ``c`` of an atom carries the two rows ``(i, 2m)`` and ``(i, 2m+1)`` of
-footprint column ``i``, with ``c = 3i + m``.
+one per cycle on the single table port. The tensor unit works through the
+footprint column by column. It forms the column's ``A`` value on the first of
+three cycles and two ``T`` values on each of them, so an atom takes 18 cycles
+here too. On the last of these cycles it releases the weight set and copies
+the six z weights, the footprint start and the tag into the half.
 
-The timeline below follows one atom at 12 lanes. Cycle 0 is the atom's first
-lookup and cycle ``L`` its first lane cycle. A value is listed in the cycle in
-which it sits in the stage's register. Nothing after the input can stall,
-because each bank takes one word per cycle, so the timeline holds for all atoms
-in the pipeline.
+The lanes take the 216 points of an atom in row-major order, row ``r = 6i + j``
+with z fastest, ``LANES`` points per cycle, and each atom starts on a fresh
+cycle. At 12 lanes cycle ``c`` of an atom carries the two rows ``(i, 2m)`` and
+``(i, 2m+1)`` of footprint column ``i``, with ``c = 3i + m``. Each cycle the
+tensor unit loads the rows of the cycle into an issue window, together with a
+copy of the z weights, so every lane multiplier starts from registers. A half
+is given back for forming after the first issue cycle of its atom, because the
+rows written later can no longer overtake the issue.
+
+The timeline below follows one atom at 12 lanes. Cycle 0 is the cycle in
+which the atom's first lookup starts, and cycle ``L`` the first cycle of its
+issue window. A value is listed in the cycle in which it sits in the stage's
+register. Nothing after the input can stall, because each bank takes one word
+per cycle, so the timeline holds for all atoms in the pipeline.
 
 ================  ==============  ==================================================
 Cycle             Unit            Work on the atom
 ================  ==============  ==================================================
-0 to 5            weight          lookups of x0 to x5
-6 to 11           weight          lookups of y0 to y5
-12 to 17          weight          lookups of z0 to z5
-``T`` to          tensor          the six A values and the 36 T values, two per
-``T+17``                          cycle, into a free half
-``L+c``           lane stage 1    rows 2c and 2c+1 (``c`` = 0 to 17), T times z
-                                  weight
-``L+c+1``         lane stage 2    product rounded, leaves the lane
-``L+c+2``         route stage 1   bank and word half decoded
-``L+c+3``         route stage 2   one word and mask per bank
-``L+c+4``         bank stage 1    contribution registered, read address to macro
-``L+c+5``         bank stage 2    read data or forwarded sum plus contribution
-``L+c+6``         bank stage 3    sum written at the end of the cycle
-``L+c+7``         bank stage 4    written sum held for forwarding
+0 to 17           weight          lookups of x0 to x5, y0 to y5 and z0 to z5 start,
+                                  one per cycle
+3 to 20           table           the macro is read for each lookup
+7 to 24           weight          interpolated and saturated weights written to the
+                                  weight set
+``T`` to          tensor          forming, one column every three cycles, into a
+``T+17``                          free half
+``L+c``           tensor          issue window holds rows 2c and 2c+1
+                                  (``c`` = 0 to 17)
+``L+c+1``         lane            operands registered
+``L+c+2``         lane            two partial products of T times z weight
+``L+c+3``         lane            product rounded, leaves the lane
+``L+c+4``         route stage 1   bank and word half decoded
+``L+c+5``         route stage 2   one word and mask per bank
+``L+c+6``         bank stage 1    contribution registered, read address to macro
+``L+c+7``         bank stage 2    read data or forwarded sum plus contribution
+``L+c+8``         bank stage 3    sum written at the end of the cycle
+``L+c+9``         bank stage 4    written sum held for forwarding
 ================  ==============  ==================================================
 
 A contribution reaches its bank in the third cycle after it leaves the lane,
-inside the limit of five. The RTL fixes ``T`` and ``L``, which depend on the
-depth of the lookup and multiplier pipelines. They are listed with the other
-such figures at the end of this page. The last word of a lone atom is written
-in cycle ``L+23``.
+inside the limit of five. ``T`` and ``L`` are listed with the other figures
+that the RTL fixes at the end of this page. The last word of a lone atom is
+written at the end of cycle ``L+25``.
 
 Throughput
 ----------
@@ -192,9 +205,11 @@ The macro's output for a read and a write of one address on one edge is not
 relied on, and our behavioural model of the macro returns X for it, so a missing
 forward shows up in simulation. The select is decoded from address compares
 in stage 1, a cycle early, so only a 3:1 select and the adders follow the
-clock-to-output of the macro in stage 2. This loop sets the frequency. By
-estimate it holds about 800 ps of work in the 1,000 ps cycle at the slow corner
-with LVT cells, and about 910 ps with RVT. The estimate counts the 218 ps
+clock-to-output of the macro in stage 2. Each of the three select registers
+is held in four copies, one for each 16 bits of the word, to keep buffers out
+of the loop. This loop sets the frequency. By estimate it holds about 800 ps of
+work in the 1,000 ps cycle at the slow corner with LVT cells, and about 910 ps
+with RVT. The estimate counts the 218 ps
 clock-to-output of the macro with the 10% derate of its typical-only timing,
 the uncertainty and 5% OCV.
 
@@ -253,15 +268,17 @@ changes fastest and eight consecutive words visit all eight banks once. Word
 ``k`` carries ``{point(x, y, 2w+1), point(x, y, 2w)}``, and ``grid_last`` marks
 word 1023.
 
-The drain uses the bank pipelines. A drain read enters stage 1 like a
-contribution, takes the word's current value (forwarded if need be), hands it
-to the drain FIFO and writes zero in its place. A word takes about five cycles
-from its read request to the FIFO (the RTL fixes the figure), so the drain
-requests a read only against a free FIFO credit. The FIFO has eight entries,
-which keeps the drain at one word per cycle while ``grid_ready`` is high, and
-1,024 words take 1,024 cycles. When ``grid_ready`` falls the credits run out
-and the reads stop, and the words already read and zeroed stay in the FIFO
-until they are sent.
+The drain uses the bank pipelines. A drain read is registered in the drain
+unit, enters bank stage 1 in the next cycle like a contribution, takes the
+word's current value (forwarded if need be) and hands it from stage 3 to the
+drain FIFO while it writes zero in its place. The delay from issue to the FIFO
+is given at the end of this page. The drain issues a read only against a free
+credit. There are eight credits, for the seven FIFO entries and the port
+register, and a credit taken at issue comes back when its word leaves the
+port, seven cycles later while ``grid_ready`` is high. Eight credits therefore
+keep the drain at one word per cycle, and 1,024 words take 1,024 cycles. When
+``grid_ready`` falls the credits run out and the reads stop, and the words
+already read and zeroed wait in the FIFO until they are sent.
 
 Step sequencing
 ---------------
@@ -325,13 +342,15 @@ A reset of one domain leaves the other running.
 Core reset alone
   ``atom_ready`` and ``grid_valid`` go low at once, and the atoms, markers and
   partial sums of the step are lost. A drain cut short ends without
-  ``grid_last``, and the mesh block discards that brick. A TABLE access that
-  starts while the core is in reset gets ERROR, because the table lives in
-  the core domain. After the reset the core clears the banks, sets the sticky
-  ``IRQ.core_reset`` through a second handshake, and stays disabled until it
-  sees ``CTRL.enable`` low and then high again. A step that a reset cut short
-  is therefore never drained as if it were whole. The table macro has no reset
-  and keeps its contents.
+  ``grid_last``, and the mesh block discards that brick. The table lives in
+  the core domain, so a TABLE access that starts while the core is in reset
+  gets ERROR, and so does one that is waiting for the core when the reset
+  comes, unless its acknowledge has already arrived. As soon as the reset
+  ends the core raises the sticky ``IRQ.core_reset`` through its own
+  handshake and starts to clear the banks. It stays disabled until it sees
+  ``CTRL.enable`` low and then high again, so a step that a reset cut short is
+  never drained as if it were whole. The table macro has no reset and keeps
+  its contents.
 
 Fab reset alone
   The AHB registers return to their reset values, which clears
@@ -395,30 +414,51 @@ Clock gating and idle power
 ---------------------------
 
 The engine spends most of each time step idle, and its ungated clock tree
-alone would exceed the idle budget. Each unit therefore has a coarse clock
-gate, and synthesis adds enable gates for the remaining registers, so that at
-least 90% of the flops sit behind a gate.
+alone would exceed the idle budget. Each unit of the core therefore sits
+behind a coarse clock gate, a ``cse_clock_gate`` around the kit's ICG cell,
+and synthesis adds enable gates for the registers behind it, so that at least
+90% of the flops sit behind a gate. The enables are put together in
+``cse_ctrl``, each from signals that show work in its unit or on the way to
+it, and a gate opens in the cycle in which the work arrives.
 
-=========================  ==================================================
-Gate                       Open while
-=========================  ==================================================
-weight unit                an atom is being weighted
-table                      an atom is being weighted or a table request is
-                           pending
-each tensor half           the half is being filled or read
-lanes                      a lane cycle is in the lanes
-route                      a contribution is in the route
-each bank                  a request arrives or the pipeline holds one
-drain                      the drain runs or the FIFO holds a word
-=========================  ==================================================
+========================  ============================  ==============================================
+Gate                      Clocks                        Open while (besides the core reset)
+========================  ============================  ==============================================
+``weight_clock_gate``     ``cse_weight``                an atom is at the head of the input buffer,
+                                                        or the weight unit holds an atom, a lookup in
+                                                        its pipeline or a full weight set
+``table_clock_gate``      ``cse_table`` and the table   the weight gate is open, or a table request
+                          macro                         is pending (request seen, access issued or
+                                                        acknowledge high)
+``tensor_clock_gate``     ``cse_tensor``, both halves   a weight set is offered, or the tensor unit
+                          and the issue window          is forming, holds a locked or full half, or
+                                                        is issuing
+``lane_clock_gate``       all ``LANES`` lanes           a lane is enabled at the issue window, or a
+                                                        lane holds an operand, partial products or a
+                                                        product
+``route_clock_gate``      ``cse_route``                 a product enters, or either route stage
+                                                        holds one
+``bank_clock_gate`` of     bank ``b`` and its grid       a contribution, clear or drain read arrives
+``g_bank_gate[b]``        macro                         for the bank, or stage 1, 2 or 3 holds one
+``drain_clock_gate``      ``cse_drain``                 the drain starts, runs or signals done
+========================  ============================  ==============================================
 
-The clocks of a grid macro share the gate of its bank. The gates are also open
-while their domain is in reset and while ``test_mode`` is high. The handshake
-logic and the table are open while a table request is
-pending, so the table can be loaded at boot with the rest of the engine gated.
-With no atom arriving, only ``cse_atom_in``, ``cse_ctrl``, the core side of the
-handshakes and the fab domain keep a running clock. The RTL fixes the exact
-enable terms.
+Each enable is ORed with the inverted core reset, so the gates are open while
+the core is in reset and gated control registers see their reset. The ICG's
+test enable is driven by ``test_mode``, which opens every gate in test. Both
+clock pins of a grid macro hang on its bank's gate. The table gate also opens
+for a pending table request, so the table can be loaded at boot with the rest
+of the engine gated. The step controller, the input buffer, the core side of
+the crossings and the reset synchronizer run on the free-running ``core_clk``,
+and the fab domain has no coarse gate. With no atom arriving, these are the
+only registers that keep a running clock.
+
+The tensor unit has one gate, not one for each half. ``cse_tensor`` has a
+single clock input, which both halves, the forming pipeline and the issue
+window share, so a coarse gate can only switch them together. The rows of
+each half load only on their own write enables, and synthesis infers an
+enable gate for them, so a half that is not being written takes no clock on
+its rows in any case.
 
 Standard-cell idle power at the typical corner must stay at or below 15% of the
 power under the sustained workload. The workload figure takes its activity
@@ -442,23 +482,55 @@ Floorplan
 Data flows west to east, from the particle port past the table macro, the
 tensor unit, the lanes and the route to the bank group and the drain at the
 grid port. The outline, the macro placement, the bank channels, the pins and
-the power grid are derived in *Floorplan*.
+the power grid are derived in *Floorplan and power grid*.
+
+Changes after the review
+------------------------
+
+The design was reviewed as described in *Design review*. The RTL then changed
+it in four places, each described in its own section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - Each lane registers its operands ahead of its two multiply stages, so
+       a product leaves the lane three cycles after its input.
+     - The first placement missed ``core_clk`` by 44 ps in the lanes, whose
+       multipliers started from the half select and a broadcast to six lanes.
+   * - The issue window holds a copy of the z weights.
+     - Same path. The lane operands now come from registers.
+   * - Each bank holds its forwarding selects in four copies.
+     - The first placement missed ``core_clk`` by 18.7 ps in the bank adders,
+       where one select register drove 64 gates through two buffer levels.
+   * - The tensor unit has one clock gate instead of one for each half.
+     - The unit has one clock, and synthesis gates the rows of each half on
+       their write enables.
 
 Figures fixed by the RTL
 ------------------------
 
-These figures are set by the RTL and will be entered here from it.
+These figures follow from the RTL at 12 lanes. They were counted from the
+code and checked in a simulation of a lone atom and of a step with no atom.
 
-==========================================  ===========================
-Figure                                      Value
-==========================================  ===========================
-``T``, first tensor cycle of a lone atom    *to be entered from the RTL*
-``L``, first lane cycle of a lone atom      *to be entered from the RTL*
-Acceptance of a lone atom to its first      *to be entered from the RTL*
-lookup
-Drain read request to FIFO, cycles          *to be entered from the RTL*
-Marker at head of buffer to first grid      *to be entered from the RTL*
-word, with the engine empty
-Last grid word to done request, cycles      *to be entered from the RTL*
-Clock-gate enable terms                     *to be entered from the RTL*
-==========================================  ===========================
+=============================================  ===============================
+Figure                                         Value
+=============================================  ===============================
+``T``, first forming cycle of a lone atom      25
+``L``, first issue-window cycle of a lone      49
+atom
+Transfer of a lone atom to its first lookup    2 cycles (taken at the end of
+                                               cycle ``a``, first lookup in
+                                               ``a+2``)
+Drain issue to FIFO                            5 cycles (issued in cycle
+                                               ``D``, in the FIFO from
+                                               ``D+5``, on the port from
+                                               ``D+6``)
+Marker at the head of the buffer to the first  8 cycles
+grid word, with the engine empty
+Last grid word to done request                 3 cycles (last word taken at the
+                                               end of cycle ``G``, request high
+                                               from ``G+3``)
+=============================================  ===============================
