@@ -56,8 +56,10 @@ if {$scan_step eq "swap"} {
 
   # clock gate test enables
   # Synthesis ties the test enable of the gates it infers low. In shift every
-  # gate must pass the clock, so each one's SE goes to test_mode, and the tie
-  # cells left without a load are removed.
+  # gate must pass the clock, so each one's SE goes to scan_en, and the tie
+  # cells left without a load are removed. The gates that the RTL instantiates
+  # keep theirs on test_mode. With scan_en low in capture, an inferred gate
+  # still follows its enable, which the registers behind it have given up.
   set test_mode [[$block findBTerm test_mode] getNet]
   set retied 0
   foreach inst [$block getInsts] {
@@ -70,7 +72,7 @@ if {$scan_step eq "swap"} {
       continue
     }
     $se disconnect
-    $se connect $test_mode
+    $se connect $scan_en
     incr retied
     if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
       set tie [[lindex [$old_net getITerms] 0] getInst]
@@ -80,7 +82,7 @@ if {$scan_step eq "swap"} {
       }
     }
   }
-  puts "scan: $retied clock gate test enables moved to test_mode"
+  puts "scan: $retied clock gate test enables moved to scan_en"
   save_stage 3_scan
 
 } else {
