@@ -102,7 +102,7 @@ weight to tensor       ``set_valid`` with the oldest complete weight set:
                        ``set_release`` (one cycle) frees it.
 tensor to lanes        per cycle ``lane_valid``, and per lane ``enable``,
                        ``t`` (26), ``wz`` (14), ``x``, ``y`` (4), ``z`` (3).
-lane to route          two cycles later: ``enable``, ``product`` (26),
+lane to route          three cycles later: ``enable``, ``product`` (26),
                        ``x``, ``y``, ``z``.
 route to bank          per bank ``valid``, ``address`` (7), ``data`` (64,
                        two sign-extended points), ``mask`` (2, bit 0 for

@@ -133,9 +133,10 @@ as if they were 5% longer, to leave room for what placement and the clock
 tree take. It takes the clocks as arriving at every register at once, which is
 the same reference as the port budgets.
 
-Open items
-----------
+Inferred clock gates in shift
+-----------------------------
 
-Clock gates that synthesis infers have their test enable tied low. The layout
-flow must connect it to ``test_mode`` when it inserts scan, or flops behind
-those gates get no clock in ``shift``.
+Clock gates that synthesis infers have their test enable tied low. The scan
+stage of the layout flow connects it to ``scan_en``, which ``shift`` holds at 1
+by case analysis, so the flops behind those gates are clocked and timed in
+``shift``.

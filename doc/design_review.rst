@@ -148,13 +148,61 @@ same way and adds rows here.
        view (*Both modes in the layout*), and in the functional mode of the
        first whole sign-off run (*First whole sign-off run*).
 
+   * - 12
+     - Six lanes, input at full rate, atoms n, n+1 and n+2 back to back. A half
+       given back after the first issue cycle of atom n is written with the
+       rows of n+2 from row 5 on before they are issued, and its z weights
+       from row 20, so 186 of the 216 points of n are wrong (126 and 36 at nine
+       lanes).
+     - high
+     - The specification gave the half back after the first issue cycle at
+       every width. It is given back in issue cycle ``ceil(216 / LANES) - 17``,
+       which is the first cycle only at 12 lanes, and the specification now
+       says so.
+     - ``make bench-lanes``: workload, overlap and backpressure at 6 and 9
+       lanes, input at full rate, bit-exact. Pass.
+   * - 13
+     - A TABLE write waits and ``core_rst_n`` is low for four cycles. If the
+       core's request synchronizer were reset with the core, it would read the
+       request low after the release, arm the host port and serve the stale
+       write after the fab domain had answered ERROR.
+     - medium
+     - The synchronizers have no reset and keep following the other side
+       through a reset, so the core sees the request high at once and serves
+       it only after it has fallen. An acknowledge that reaches the fab domain
+       in the same cycle as the core reset completes the access with OKAY.
+     - ``+test=reset_core``: core resets of four to six cycles at each
+       nanosecond of the data phase of a TABLE write and read. A write that
+       took ERROR leaves the old entry. Pass.
+   * - 14
+     - Synthesis joins equal registers, so the four copies of each bank select
+       go back to one, which drives 64 gates again, and the bank loop misses
+       ``core_clk`` as before.
+     - medium
+     - Synthesis keeps every register of the RTL under its own name. The
+       routed netlist holds all twelve select flops of each bank.
+     - Routed run *Clean sign-off configuration*: 96 select flops in the final
+       netlist, setup met at the slow corner.
+   * - 15
+     - The arithmetic page still gave the lane two cycles, the list of changes
+       named four of six, and the specification said ``test_mode`` opens every
+       clock gate, so a capture test written from it expects the gates that
+       synthesis inferred to be open.
+     - low
+     - The pages now give three lane cycles, list all six changes and describe
+       both test enables and the capture behaviour.
+     - Reading of the pages. No run.
+
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
 of five cycles, the port budgets, clock gating and idle power, static IR drop
 (about 0.9% at the assumed macro power), the SLVT share and scan. These figures
 come from calculation, and the run records hold the measured ones.
 
-The specification lists, in its section "Changes after the review", four
-changes that the RTL made later: the lane operand registers, the copy of the z
-weights in the issue window, the copied bank selects and the single clock gate
-of the tensor unit. They have not yet been checked in the same way.
+The specification lists, in its section "Changes after the review", six
+changes made after this review. They were checked in the same way, from the
+requirements and the specification alone, and rows 12 to 15 hold what was
+found. The cases worked without a fault were the route's five-cycle limit with
+the longer lanes, the marker barrier and drain start, forwarding across an atom
+boundary at 12 lanes, a core reset at each stage of a TABLE access, idle power
+with one tensor gate, and shift with both kinds of test enable.

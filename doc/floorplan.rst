@@ -16,17 +16,17 @@ it in the floorplan script. The core holds the synthesized cells and the nine
 macros at 54% utilization, and the die is a 1.4:1 rectangle with a 2.16 um
 margin (8 rows) between core and die on every side for the pins.
 
-============================  ===================================
-Item                          Value
-============================  ===================================
-Standard cells, first netlist 5,942 um2 (37,581 cells)
-Grid macros                   8 x 8.36 x 33.6 um = 2,247 um2
-Table macro                   14.63 x 6.0 um = 88 um2
-Core area at 54%              (5,942 + 2,335) / 0.54 = 15,327 um2
-Core                          385 rows x 2,729 sites = 147.366 x 103.950 um
-Die                           151.686 x 108.270 um (1.401:1)
-Utilization of the frozen core 54.0%
-============================  ===================================
+==============================  ===================================
+Item                            Value
+==============================  ===================================
+Standard cells, first netlist   5,942 um2 (37,581 cells)
+Grid macros                     8 x 8.36 x 33.6 um = 2,247 um2
+Table macro                     14.63 x 6.0 um = 88 um2
+Core area at 54%                (5,942 + 2,335) / 0.54 = 15,327 um2
+Core                            385 rows x 2,729 sites = 147.366 x 103.950 um
+Die                             151.686 x 108.270 um (1.401:1)
+Utilization of the frozen core  54.0%
+==============================  ===================================
 
 The die height ``H`` follows from ``(1.4 H - 2m)(H - 2m) = A`` with the
 margin ``m`` and the core area ``A``. It gives ``H`` = 108.34 um, which rounds
@@ -88,14 +88,14 @@ that repair inserts on a bank's nets join its fence.
 Pins
 ----
 
-=====================================================  ======  =======
-Ports                                                  Edge    Layer
-=====================================================  ======  =======
-``atom_*``                                             west    M4
-``grid_*``                                             east    M4
-``ahb_*``, ``irq_done``, ``fab_clk``, ``fab_rst_n``    south   M5
-``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*`` north   M5
-=====================================================  ======  =======
+=======================================================  ======  =======
+Ports                                                    Edge    Layer
+=======================================================  ======  =======
+``atom_*``                                               west    M4
+``grid_*``                                               east    M4
+``ahb_*``, ``irq_done``, ``fab_clk``, ``fab_rst_n``      south   M5
+``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``  north   M5
+=======================================================  ======  =======
 
 The ports of each edge are kept in bus order as one group, so the pin plan
 does not move when the netlist changes. The atom pins stay below the table

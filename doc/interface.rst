@@ -320,7 +320,8 @@ edge at which the reset input is sampled high.
        request that was pending across its reset, so the access is not
        repeated afterwards. A write that the core had served just before the
        reset stays in the table, so software must reload an entry whose write
-       took ERROR.
+       took ERROR. An acknowledge that the fab domain sees in the same cycle
+       as the core reset completes the access with OKAY.
    * - Core in reset
      - ``atom_ready`` and ``grid_valid`` are low. Register accesses are
        answered normally, and TABLE accesses and ORIGIN writes take ERROR.

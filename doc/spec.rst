@@ -97,8 +97,11 @@ cycle. At 12 lanes cycle ``c`` of an atom carries the two rows ``(i, 2m)`` and
 ``(i, 2m+1)`` of footprint column ``i``, with ``c = 3i + m``. Each cycle the
 tensor unit loads the rows of the cycle into an issue window, together with a
 copy of the z weights, so every lane multiplier starts from registers. A half
-is given back for forming after the first issue cycle of its atom, because the
-rows written later can no longer overtake the issue.
+is given back for forming in issue cycle ``ceil(216 / LANES) - 17`` of its atom
+(the first cycle at 12 lanes, the nineteenth at 6). Forming writes two rows a
+cycle and copies the z weights on its eighteenth cycle, so from that point the
+rows it writes can no longer overtake the issue, and the new z weights land
+after the last issue cycle.
 
 The timeline below follows one atom at 12 lanes. Cycle 0 is the cycle in
 which the atom's first lookup starts, and cycle ``L`` the first cycle of its
@@ -389,7 +392,10 @@ clock that keeps the names ``core_clk`` and ``fab_clk``.
 A signal that crosses between the clocks is either a level through a two-flop
 ``cse_sync`` or part of a four-phase request and acknowledge built from such
 levels. Each side of a handshake is reset in its own domain, so a reset returns that
-side to the idle level and the other side sees no false event.
+side to the idle level and the other side sees no false event. The
+synchronizers themselves have no reset. With the clock running through a reset
+they keep following the other side, so a level that was high before the reset
+is seen high at once after it.
 
 =========================  ===============  ======================================
 Crossing                   Direction        Kind
@@ -444,8 +450,12 @@ Gate                      Clocks                        Open while (besides the 
 ========================  ============================  ==============================================
 
 Each enable is ORed with the inverted core reset, so the gates are open while
-the core is in reset and gated control registers see their reset. The ICG's
-test enable is driven by ``test_mode``, which opens every gate in test. Both
+the core is in reset and gated control registers see their reset. The test
+enable of these coarse gates is driven by ``test_mode``, which opens them in
+test. The enable gates that synthesis infers get their test enable from
+``scan_en`` in the scan stage of the layout flow, so they open in shift and
+follow their enables in capture (``test_mode`` high, ``scan_en`` low), because
+the registers behind them no longer hold their value by a multiplexer. Both
 clock pins of a grid macro hang on its bank's gate. The table gate also opens
 for a pending table request, so the table can be loaded at boot with the rest
 of the engine gated. The step controller, the input buffer, the core side of
@@ -473,8 +483,9 @@ scan flop, swapped in after the floorplan, on one of 16 chains of equal length
 global placement, so the RTL ties ``scan_out`` low. Where a chain passes between
 ``fab_clk`` and ``core_clk`` flops it goes through a lockup latch, and no chain
 ends on the first stage of a synchronizer. ``test_mode`` hands ``core_rst_n``
-straight to the core, bypassing the synchronizer, and opens all clock gates,
-so scan reaches all flops. Shift runs at 100 MHz.
+straight to the core, bypassing the synchronizer, and opens the coarse clock
+gates, and ``scan_en`` opens the gates that synthesis inferred, so in shift
+every flop is clocked. Shift runs at 100 MHz.
 
 Floorplan
 ---------
@@ -487,8 +498,10 @@ the power grid are derived in *Floorplan and power grid*.
 Changes after the review
 ------------------------
 
-The design was reviewed as described in *Design review*. The RTL then changed
-it in four places, each described in its own section above.
+The design was reviewed as described in *Design review*. The RTL and the
+layout flow then changed it in six places, each described in its own section
+above. These changes were reviewed in the same way, and the findings are rows
+12 to 15 of the review table.
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +521,16 @@ it in four places, each described in its own section above.
    * - The tensor unit has one clock gate instead of one for each half.
      - The unit has one clock, and synthesis gates the rows of each half on
        their write enables.
+   * - A TABLE access that a core reset meets ends with ERROR, and the core
+       serves a table request only after it has seen the request low since
+       its reset.
+     - A request held across a core reset was otherwise served after the
+       reset, or, while ``core_rst_n`` stayed low, held the bus without limit.
+   * - The enable gates that synthesis infers take their test enable from
+       ``scan_en``, the coarse gates from ``test_mode``.
+     - Synthesis ties the inferred gates' test enable low, so no flop behind
+       them shifted. On ``scan_en`` they still follow their enables in
+       capture, where the netlist and the RTL agree.
 
 Figures fixed by the RTL
 ------------------------
