@@ -74,3 +74,15 @@ gds: $(FLOW_DIR)/6_final.gds
 # is started by hand and never beside another heavy job.
 signoff-full: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/acamar_cse.toml -j 8 --out $(BUILD)/signoff-full
+
+# picture of the routed layout for the README
+# doc/layout.png is committed; this target draws it again from the final DEF.
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: layout-picture
+layout-picture: $(FLOW_DIR)/final.png
+	cp $< doc/layout.png

@@ -61,8 +61,8 @@ puts "cts: clock pins of [dict size $macro_clocks] macros taken off the tree"
 # tree
 # The slew aim is sign-off's clock slew limit for the typical corner, here met
 # at the slow one, and the skew bound keeps port registers near the mean.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -apply_ndr half -max_skew 30 -max_slew 60 -sink_clustering_size 24
+build_clock_tree 30 60 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -apply_ndr half -sink_clustering_size 24
 
 # SRAM clocks on the register tree
 # Each macro hangs on a copy of the buffer that drives the nearest last-level

@@ -59,7 +59,7 @@ proc worst_slacks {} {
 }
 
 # misses on extracted wires
-set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set rc_rules $platform/rcx_patterns.rules
 lassign [worst_slacks] setup_before hold_before
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
@@ -77,8 +77,7 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
   }
   return
 }
-repair_routed_timing -rounds 2 -hold_margin 3 -design_args {-slew_margin 15 -cap_margin 10} \
-  -extract_args $extract_args
+repair_routed 2 3 15 10 $rc_rules
 check_antennas -report_file $out_dir/6_eco_antennas.rpt
 global_connect
 save_stage 6_eco

@@ -1,4 +1,4 @@
-# Layout picture of the placed design
+# Layout picture of a placed or routed design
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,7 +10,8 @@ read_lef $platform/lef/fakeram7_64x28.lef
 read_def $::env(PICTURE_DEF)
 
 # The supply straps would cover the cells at this scale, so they are left out.
-save_image -width 1000 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

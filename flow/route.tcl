@@ -96,8 +96,7 @@ if {$setup_worst < -15.0 || $hold_worst < 0.0} {
 detailed_route -output_drc $out_dir/6_route_drc.rpt -verbose 1
 
 # repair on extracted wires
-repair_routed_timing -hold_margin 3 -design_args {-slew_margin 15 -cap_margin 10} \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed 3 3 15 10 $platform/rcx_patterns.rules
 check_antennas -report_file $out_dir/6_route_antennas.rpt
 global_connect
 save_stage 6_route
