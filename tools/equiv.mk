@@ -33,10 +33,9 @@ $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha256 $(SYNTH_DIR)/acamar_
 
 equiv: $(EQUIV_DIR)/synth/passed
 
-# The placed netlist with scan: scan_en and test_mode are held at 0 (every
-# clock gate's test enable is on test_mode after the scan stage), and the scan
-# outputs, which the RTL ties low, are compared in neither design.
+# The placed netlist with scan: scan_en is held at 0, and the scan outputs,
+# which the RTL ties low, are compared in neither design.
 NETLIST ?= $(PLACED_NETLIST)
 equiv-placed:
 	@test -n "$(NETLIST)" || { echo "equiv-placed needs NETLIST=path"; exit 1; }
-	$(call equivalence,$(EQUIV_DIR)/placed,$(NETLIST),scan_en=0 test_mode=0,scan_out)
+	$(call equivalence,$(EQUIV_DIR)/placed,$(NETLIST),scan_en=0,scan_out)

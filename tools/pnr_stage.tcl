@@ -27,4 +27,5 @@ switch [file rootname [file tail $::env(PNR_SCRIPT)]] {
     check_run -note {stage pass {no end checks before the power grid}}
   }
 }
+source [file join [file dirname [info script]] pnr_hooks.tcl]
 source $::env(PNR_SCRIPT)
