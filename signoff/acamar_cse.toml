@@ -29,6 +29,17 @@ def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 # the core reset: asserted at once, released through two core_clk stages
+# The synchronizer's output is the synchronous reset of the core's control
+# registers and opens every core clock gate, so its assertion reaches them
+# without a synchronizer, as the plan intends. Its release reaches them
+# through the two stages, which the reset entry below checks.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["atom_in.*", "ctrl.*", "cdc.armed", "cdc.issued", "cdc.table_acknowledge", "weight.*", "tensor.*", "g_lane*", "route.*", "g_bank*", "drain.*", "gaussian_table.*", "*_clock_gate.gate.ENA"]
+modes = ["func"]
+reason = "reset assertion: the synchronizer's output falls with core_rst_n and drives the control registers' synchronous reset and the clock gates' enables; a reset lasts at least four core_clk cycles with the clock running, so every register has settled to its reset value before the synchronous release"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -62,3 +73,26 @@ reason = "origin and table access held stable while the enable or the table requ
 scheme = "qualified"
 from = ["ctrl.done_count*", "ctrl.done_tag*", "cdc.read_hold*"]
 reason = "step figures and table read data held until the fab side acknowledges"
+
+# scan is stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the clock gates' scan enables are added after synthesis; the RTL ties scan_out low"
+
+# lockup latches between the fab and core parts of a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from fab_clk to core_clk flops goes through a lockup latch on the fab clock"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register is wider than 28 bits, and the interface reads bits 31:28 as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "atom_data[20]", "atom_data[21]", "atom_data[22]", "atom_data[23]", "atom_data[44]", "atom_data[45]", "atom_data[46]", "atom_data[47]", "atom_data[67]", "atom_data[68]", "atom_data[69]", "atom_data[70]", "atom_data[71]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without bursts treats alike; the table is 28 bits wide; the footprint start keeps the low 4 (x, y) or 3 (z) bits of the integer position less 2 and the origin, so the upper integer bits of each position never reach a result"
