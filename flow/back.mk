@@ -7,7 +7,7 @@
 # or constraints changes, or when the stage before it is rebuilt.
 # Both modes are timed from the clock tree on.
 SHIFT_SDC = constraints/shift.sdc
-BACK_SCRIPTS = flow/setup.tcl $(FLOW_SDC) $(SHIFT_SDC)
+BACK_SCRIPTS = flow/setup.tcl flow/scenes.tcl $(FLOW_SDC) $(SHIFT_SDC)
 BACK_ENVIRONMENT = FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
 $(FLOW_DIR)/5_cts.sha256: content-check

@@ -3,28 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
-# modes and corners
-# In shift both clock ports carry one tester clock, so paths from fab_clk to
-# core_clk registers and the table get a hold check there. Each mode is timed
-# at the slow and the fast corner. Both SRAM types have one view for both.
-set_mode func
-read_sdc $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-set fast_files {}
-foreach vt {RVT LVT SLVT} {
-  foreach {group stamp} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_$stamp
-    read_liberty $file
-    lappend fast_files $file
-  }
-}
-lappend fast_files $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram7_64x28.lib
-define_scene slow -mode func -liberty $slow_libraries
-define_scene fast -mode func -liberty $fast_files
-define_scene shift_slow -mode shift -liberty $slow_libraries
-define_scene shift_fast -mode shift -liberty $fast_files
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] scenes.tcl]
 
 # port buffers
 # Every switching port meets the logic through a buffer of its own.
@@ -162,13 +141,7 @@ dict for {macro pins} $macro_clocks {
 
 # port budgets behind the tree
 # The budgets count from the mean register arrival, taken at the slow corner.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+read_budgets_behind_tree
 estimate_parasitics -placement
 
 # fab_clk latency
