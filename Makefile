@@ -1,6 +1,6 @@
 # Acamar-CSE build. Every result is rebuilt from committed files into build/.
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
 .PHONY: all
@@ -10,10 +10,17 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
--include flow/back.mk
--include scripts/scripts.mk
+include flow/back.mk
+include scripts/scripts.mk
 
 # landing checks, as continuous integration runs them
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# whole sign-off from the committed files: layout, the sign-off command, then
+# the project's own checks (the four-state reset run among them)
+.PHONY: signoff
+signoff: gds
+	$(MAKE) signoff-full
+	$(MAKE) checks reset-x
