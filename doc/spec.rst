@@ -532,6 +532,18 @@ above. These changes were reviewed in the same way, and the findings are rows
        them shifted. On ``scan_en`` they still follow their enables in
        capture, where the netlist and the RTL agree.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. At the
+freeze the synthesized netlist has 36,754 cells with 6,008 um2 of standard
+cells, and the nine macros take 2,335 um2, which is 54.5% of the frozen core
+of 147.366 x 103.950 um. The outline was fixed from the first netlist (5,942
+um2 of cells) and stays as *Floorplan and power grid* derives it. A change to
+the RTL after the freeze needs a reason from a report, a review or a failing
+test, and the line and branch coverage of the testbench (100% and 97.7%) now
+runs in continuous integration.
+
 Figures fixed by the RTL
 ------------------------
 

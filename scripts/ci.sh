@@ -27,7 +27,7 @@ step() {
 
 
 step model          make check-model check-cases
-step function       signoff run signoff/acamar_cse.toml -j "${THREADS:-8}" --only lock,design,bench,mutants --out "$build/ci/signoff-function"
+step function       signoff run signoff/acamar_cse.toml -j "${THREADS:-8}" --only lock,design,bench,coverage,mutants --out "$build/ci/signoff-function"
 step synthesis      make synth
 step placement      make place
 step equivalence    make equiv-placed
