@@ -26,6 +26,7 @@ step() {
 }
 
 
+step tools          make tools-present
 step model          make check-model check-cases
 step function       signoff run signoff/acamar_cse.toml -j "${THREADS:-8}" --only lock,design,bench,coverage,mutants --out "$build/ci/signoff-function"
 step synthesis      make synth
