@@ -15,3 +15,11 @@ content-check:
 # Synthesis first, since the others read its libraries and netlist paths.
 include tools/synth.mk
 include $(filter-out tools/tools.mk tools/synth.mk,$(sort $(wildcard tools/*.mk)))
+
+# The tools that the flow names here must be on the path.
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+		echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; \
+	done
