@@ -78,7 +78,7 @@ signoff-full: $(FLOW_DIR)/6_final.gds
 # picture of the routed layout for the README
 # doc/layout.png is committed; this target draws it again from the final DEF.
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 		> $(FLOW_DIR)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1; }
 	@test -s $@

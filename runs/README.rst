@@ -4,22 +4,29 @@ Runs
 These are the runs of the layout flow and of the sign-off command that decided
 something, oldest first. Slack is in ps at the slow corner for setup and the
 worst corner and mode for hold. Figures come from the router's own reports,
-except in the sign-off rows, which give sign-off's. Area counts cells and the
+except in the sign-off rows, which give sign-off's. The placement rows of
+record 00 time ideal clocks and give the placement stage's area. Area counts cells and the
 nine macros (2434 um2) in a core of 15319 um2. Overflow is what the global
 route left, and DRC the router's markers after the detailed route.
 
-===  ====================================  =================  =========  =====  ==================  ========  ====  ==========
-Run  What changed                          Stage reached      WNS        TNS    Hold                Overflow  DRC   Area (um2)
-===  ====================================  =================  =========  =====  ==================  ========  ====  ==========
-01   macros joined by nearest net          clock tree         +27.7      0      +5.2                                 
-01   last-level nets, table clock buffer   clock tree         +23.3      0      +6.6                                9765
-02   first route, functional mode only     GDS                +35.0      0      +7.4                0         0     9878
-03   first whole sign-off                  sign-off, 13 fail  +40        0      -230 (shift)        0         0     9878
-04   both modes, root and port buffers     final              +5.8       0      -9.3 (shift, FF)    0         0     9987
-04   macros on copies of leaf buffers      final              +0.4       0      +2.2 (shift, FF)    0         0     10019
-05   new netlist, all of the above         GDS                +18.3      0      +3.4 (shift, FF)    0         0     10002
-05   second whole sign-off                 sign-off, 5 fail   +13.8      0      +7.3 (FF)           0         0     10002
-===  ====================================  =================  =========  =====  ==================  ========  ====  ==========
+===  ===================================  =================  =====  ======  ================  ========  ===  ==========
+Run  What changed                         Stage reached      WNS    TNS     Hold              Overflow  DRC  Area (um2)
+===  ===================================  =================  =====  ======  ================  ========  ===  ==========
+00   first netlist, 5% margin             placement          -18.7  -28.9                                    9290
+00   10% margin in synthesis              placement          -44.4  -910.8                                   9329
+00   lane operands, copied selects        placement          -9.1   -28.5                                    9450
+01   macros joined by nearest net         clock tree         +27.7  0       +5.2
+01   last-level nets, table clock buffer  clock tree         +23.3  0       +6.6                             9765
+02   first route, functional mode only    GDS                +35.0  0       +7.4              0         0    9878
+03   first whole sign-off                 sign-off, 13 fail  +40    0       -230 (shift)      0         0    9878
+04   both modes, root and port buffers    final              +5.8   0       -9.3 (shift, FF)  0         0    9987
+04   macros on copies of leaf buffers     final              +0.4   0       +2.2 (shift, FF)  0         0    10019
+05   new netlist, all of the above        GDS                +18.3  0       +3.4 (shift, FF)  0         0    10002
+05   second whole sign-off                sign-off, 5 fail   +13.8  0       +7.3 (FF)         0         0    10002
+06   gate test enables on scan_en         GDS                +20.1  0       +6.8 (FF)         0         0    10035
+06   third whole sign-off                 sign-off, 1 fail   +10.7  0       +6.6 (FF)         0         0    10035
+06   fourth whole sign-off, recorded      SIGNOFF PASS       +10.7  0       +6.6 (FF)         0         0    10035
+===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first row of record 01 stopped at the clock

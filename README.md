@@ -1,0 +1,89 @@
+# Acamar-CSE
+
+Acamar-CSE is the charge-spreading engine of a molecular dynamics ASIC. Each
+time step it takes the node's atoms over a valid/ready port, spreads every
+atom's charge onto a 16x16x8 brick of the long-range mesh with a separable
+Gaussian kernel (216 grid points an atom, bit-exact against a C model), and at
+the end-of-step marker streams the brick to the mesh convolution block in
+1,024 cycles. It is one flat ASAP7 macro, `acamar_cse`, closed at 1.0 GHz at
+the slow corner, with twelve multiply lanes, eight 128x64 two-port grid SRAMs
+and one 64x28 Gaussian table SRAM behind a 32-bit AHB-Lite control port.
+
+<img src="doc/layout.png" width="480" alt="routed layout of acamar_cse">
+
+The routed layout (151.7 x 108.3 um): the table SRAM at the west edge, the
+eight grid banks in four facing pairs around their pipeline channels, the
+particle port west, the grid port east and the control port south. Drawn by
+`make layout-picture` from the final DEF of the run in the table below.
+
+## Status
+
+The block is signed off. The fourth whole run of the sign-off command on the
+routed layout ended in `SIGNOFF PASS acamar_cse: 28 passed` (run record
+[06](runs/06-signed-off.rst), layout built from commit 72e7ecb, recorded at
+commit 3359726), and the project's own checks pass on the same layout. The
+RTL is frozen from commit 3359726: the synthesized netlist has 36,754 cells
+(6,008 um2) and the macros 2,335 um2, 54.5% of the frozen core. Figures that
+touch the SRAMs rest on their typical-only timing and power views and are
+estimates.
+
+## Targets and results
+
+Each figure comes from the signed-off layout: `S` from the fourth whole
+sign-off run, `O` from the own checks (`make checks`) on it, `B` from the
+testbench runs inside that sign-off run, `F` from the floorplan.
+
+| Target | Limit | Result | From |
+|---|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +10.7 ps | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +6.6 ps | S |
+| fab_clk, asynchronous | 400 MHz, 75 ps | met (slack 45 of 45 items) | S |
+| Scan shift mode | 100 MHz, 16 balanced chains | timed at 10 ns; 16 chains of 608 and 609 flops shift in simulation | S, O |
+| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | sdc and constrained pass; port registers within 14.9 ps of the mean arrival | S |
+| Sustained throughput, 12 lanes | 18 cycles an atom | 18.000 (workload and overlap runs) | B |
+| Overlapping-atom run | bit-exact, 18 cycles an atom | 18.000, 4,977 cycles for 216 atoms in 72 chains | B |
+| Placed cells | about 50,000 | 45,842 (8% under; see [runs/00](runs/00-trial-netlist.rst)) | S |
+| Outline | 1.4:1, 54% at start | 151.686 x 108.270 um (1.401:1), 54.0% at the floorplan, 65.5% routed | F, S |
+| Pin edges | particle west, grid east, AHB and interrupt south | as specified (floorplan check) | F |
+| Signal routing | M1 to M7 | M2 to M7, nothing above M7 | S |
+| SLVT share | at most 28% of cells | 5.0% | O |
+| Clock-gated flops | at least 90% | 97.0% | O |
+| Idle standard-cell power, typical | at most 15% of sustained | 3.2% (0.829 of 25.689 mW) | O |
+| Static IR drop | at most 2% per rail | VDD 0.46%, VSS 0.72% | S |
+| Clock slew at registers, typical | 60 ps | 38.8 ps | S |
+| DRC, LVS, router | no marker | 0 judged DRC markers, LVS clean, 0 router violations | S |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 97.7%; 30 of 30 and 18 of 20 | S |
+
+Full power under the workload is 83.5 mW at the typical corner, of which
+58.4 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
+the table, as the limits state, plus their Liberty power).
+
+## Building and testing
+
+Every result is built from the committed files into `build/`, which may be a
+link to a cache folder. `make` runs each stage only when the content of its
+inputs has changed.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
+| `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, and at 6 and 9. |
+| `make reset-x` | The four-state reset run. |
+| `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
+| `make signoff` | The layout from a clean checkout, the whole sign-off run and the own checks. |
+| `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift. |
+
+Tools needed: the `signoff` command, which is the project's sign-off; the
+synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step; OpenROAD and KLayout for the pictures and the GDS merge; Verilator; gcc,
+Python 3, Tcl and GNU make. The ASAP7 kit is read where the installed flow
+keeps it (`$FLOW_HOME/platforms/asap7`).
+
+## Documents
+
+The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec.rst)),
+the number formats ([doc/arithmetic.rst](doc/arithmetic.rst)), the ports and
+registers ([doc/interface.rst](doc/interface.rst)), the floorplan and power
+grid, the constraints, the integration notes and the review table. The runs
+that decided something are recorded in [runs/](runs/README.rst).
