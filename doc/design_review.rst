@@ -81,10 +81,10 @@ same way and adds rows here.
      - Every gate is open during its domain's reset. The table and the
        handshake logic are open while a table request is pending.
      - ``+test=idle`` and ``+test=test_mode`` pass, and so does the
-       four-state reset run (``make reset-x``). Gate-level simulation from
-       random starts (the sign-off's gatesim) has not passed yet: in the
-       first whole sign-off run it could not read the netlist and did not
-       run.
+       four-state reset run (``make reset-x``). Gate-level simulation of
+       the synthesized and the final netlist from three random starts and
+       from all ones (the sign-off's gatesim, 22 of 22 items) passes in the
+       signed-off run (*Signed-off layout*).
    * - 6
      - A bank channel of 14 um holds 470 um2, or about 336 um2 of rows,
        against about 345 um2 for two bank pipelines with their hold buffers,
@@ -95,8 +95,10 @@ same way and adds rows here.
        from x = 70 um, with the route registers above and below it.
      - Placement and routing runs (*First route to GDS*, *Both modes in the
        layout*): placement legal and the detailed route clean, with the
-       tightest routing at the east side of the bank group. The channel
-       density and a layout picture are not in the run records yet.
+       tightest routing at the east side of the bank group. Each channel is a
+       fence of about 2,100 cells and 345 um2, about 51% of its rows
+       (*Floorplan and power grid*), and the README's picture shows the
+       routed group. Placement legal in the signed-off run.
    * - 7
      - A drain FIFO of four entries is shorter than the loop from read request to FIFO of
        about five cycles. The drain takes about 1,280 cycles, or loses a word
@@ -181,7 +183,7 @@ same way and adds rows here.
      - medium
      - Synthesis keeps every register of the RTL under its own name. The
        routed netlist holds all twelve select flops of each bank.
-     - Routed run *Clean sign-off configuration*: 96 select flops in the final
+     - Routed run *Signed-off layout*: 96 select flops in the final
        netlist, setup met at the slow corner.
    * - 15
      - The arithmetic page still gave the lane two cycles, the list of changes
