@@ -11,6 +11,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/back.mk
+include flow/views.mk
 include scripts/scripts.mk
 
 # landing checks, as continuous integration runs them
@@ -23,4 +24,4 @@ ci:
 .PHONY: signoff
 signoff: gds
 	$(MAKE) signoff-full
-	$(MAKE) checks reset-x
+	$(MAKE) checks reset-x views

@@ -54,8 +54,10 @@ Ports and neighbours
 --------------------
 
 The port budgets of *Acamar-CSE interface* assume the neighbours below. The
-timing views take a ``BUFx2_ASAP7_75t_R`` driver on each input and a 5 fF load
-on each output, and 10 fF on the grid outputs.
+block was closed with a ``BUFx2_ASAP7_75t_R`` driver on each input and a 5 fF
+load on each output, and 10 fF on the grid outputs. The Liberty views of the
+block are indexed by the transition at each port and carry no driver of
+their own.
 
 .. list-table::
    :header-rows: 1
@@ -127,31 +129,102 @@ in the run records.
 Hand-off views
 --------------
 
-The top Makefile builds all views from a clean checkout.
+``make views`` writes the views of the signed-off block into ``build/views/``
+from the final database of the layout flow. The GDS, netlist and SPEF are
+copies of the flow's final files, and the rest is written from the final
+database by the router.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 28 72
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Merged layout of the block with the kit's cells and the nine macros.
-   * - LEF
-     - Abstract with pins, supply straps and obstructions on M1 to M7.
-   * - Liberty
-     - Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-       (FF, 0.77 V, 0 C).
-   * - Netlist
-     - Signed-off Verilog netlist with the clock tree and the stitched scan
-       chains.
-   * - SPEF
-     - Extracted parasitics of the routed block.
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes.
-   * - Power figures
-     - Idle and full-load power at the typical corner, with their activity.
+   * - ``acamar_cse.gds``
+     - Layout of the block merged with the kit's cells. The two SRAM types
+       have an abstract only, so their cells are empty and the chip's merge
+       must bring their layouts.
+   * - ``acamar_cse.lef``
+     - Abstract of 151.686 x 108.27 um. Signal pins lie on M4 and M5 at the
+       die edges, and ``VDD`` and ``VSS`` on the M6 straps. The obstructions follow the routed metal on M1 to M7, so the
+       chip's vias can reach the straps through the gaps in M7.
+   * - ``acamar_cse_slow.lib``
+     - Timing model at the slow corner (SS, 0.63 V, 100 C).
+   * - ``acamar_cse_fast.lib``
+     - Timing model at the fast corner (FF, 0.77 V, 0 C).
+   * - ``acamar_cse.v``
+     - Final netlist with the clock tree, the stitched scan chains, and the
+       tap, filler and decap cells.
+   * - ``acamar_cse.spef``
+     - Parasitics extracted from the routed block. The kit has one set of
+       extraction rules, so the same file serves both corners.
+   * - ``acamar_cse_func.sdc``, ``acamar_cse_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes as signed off, written
+       by the timer with the clock tree built. Each port budget names the
+       register clock pin that stands for the mean clock arrival on this
+       layout, so the files need no other script.
 
-Both SRAM types have typical timing only, taken with a 10% derate at each
-corner, and an assumed power. Liberty timing through the macros, the IR-drop
-figure and the power figures therefore rest on those models and are estimates.
+Each timing model is written in a session that has only its own corner's
+libraries loaded. With both corners loaded, the fast model would get the slow
+clock-to-output and hide hold misses at the chip. The models are written from
+the functional constraints without the input drivers. Their tables are indexed
+by the transition at each port, so the chip's own drivers apply. They carry
+the block's 5% OCV derate and the 10% derate on the SRAMs, so the chip should
+not derate the model's arcs again.
+
+A model has setup and hold checks on each input against ``core_clk`` or
+``fab_clk``, clock-to-output arcs on each output, the clock insertion delay,
+the minimum period and pulse width, and the arcs from ``core_rst_n`` to
+``atom_ready`` and ``grid_valid``. Ports that the functional mode does not
+time have no arcs: ``test_mode`` and ``scan_en``, which are held at 0, the
+unread inputs and the constant ``ahb_hrdata[31:28]``. The bounds between
+``core_clk`` and ``fab_clk`` only concern registers inside the block and are
+left out. Scan shift has no model, and the chip times it on the netlist and
+SPEF with ``acamar_cse_shift.sdc``.
+
+Some arcs of the two models, at the smallest transition and load of each table
+(worse of rise and fall, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arc
+     - Related clock
+     - Slow
+     - Fast
+   * - Clock insertion, shortest to longest
+     - ``core_clk``
+     - 290 to 400
+     - 162 to 227
+   * - ``core_clk`` minimum period
+     - ``core_clk``
+     - 979.9
+     - 652.0
+   * - ``atom_ready`` clock-to-output
+     - ``core_clk``
+     - 642.2
+     - 362.4
+   * - ``grid_data[0]`` clock-to-output
+     - ``core_clk``
+     - 479.1
+     - 253.7
+   * - ``ahb_hrdata[0]`` clock-to-output
+     - ``fab_clk``
+     - 934.7
+     - 482.3
+   * - ``atom_data[0]`` setup
+     - ``core_clk``
+     - -5.6
+     - -38.7
+   * - ``atom_data[0]`` hold
+     - ``core_clk``
+     - 148.3
+     - 113.7
+   * - ``ahb_haddr[2]`` hold
+     - ``fab_clk``
+     - 292.1
+     - 180.1
+
+Both SRAM types have typical timing only, taken with the 10% derate at each
+corner, so the figures of any path through them are estimates.
