@@ -23,6 +23,13 @@ switch [file rootname [file tail $::env(PNR_SCRIPT)]] {
     }
     check_run -allow {STA-9719 STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3451} $checks
   }
+  views {
+    # The timing model leaves out the bounds between the two clocks (LPN-0006).
+    # They bound only paths between registers inside the block, which the
+    # model does not describe. The session reads the final database and
+    # changes nothing, so it has no end checks.
+    check_run -allow {LPN-0006} -note {views pass {hand-off views of the final database}}
+  }
   default {
     check_run -note {stage pass {no end checks before the power grid}}
   }
