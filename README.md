@@ -70,7 +70,8 @@ inputs has changed.
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, and at 6 and 9. |
 | `make reset-x` | The four-state reset run. |
 | `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
-| `make signoff` | The layout from a clean checkout, the whole sign-off run and the own checks. |
+| `make signoff` | The layout from a clean checkout, the whole sign-off run, the own checks and the hand-off views. |
+| `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the constraints of both modes. |
 | `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift. |
 
 Tools needed: the `signoff` command, which is the project's sign-off; the
