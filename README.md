@@ -58,6 +58,32 @@ Full power under the workload is 83.5 mW at the typical corner, of which
 58.4 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
 the table, as the limits state, plus their Liberty power).
 
+## What the figures leave out
+
+Nothing is pending in `signoff/` or `tb/`. These limits of the figures and
+checks are known:
+
+- The SRAMs have typical-only timing and power views (derated by 10% in
+  timing), so every path through them and the power and IR-drop figures are
+  estimates.
+- ASAP7 has no LVS deck: sign-off traced the GDS's metal to the cells' pins
+  and extracted no device. Its DRC deck ran on 36 of the die's 176 windows.
+  No metal fill was added.
+- The assertion of the core reset reaches the control registers' synchronous
+  reset and the clock-gate enables without a synchronizer, as the plan
+  intends; the crossing check takes it on its written reason and does not
+  verify it.
+- 919 of 30,545 compare points of the RTL check (inside the lane
+  multipliers) rest on 20,000 random cycles, not on a proof.
+- Two control mutants survive: a stall path of the weight unit that 12 lanes
+  never take, and the hold register of the table's read data, which no idle
+  read can tell apart.
+- Not tested by the bench: `ATOM_COUNT` saturating at 65,535, and a done event
+  and a write of 1 to the same `IRQ` bit in one fab cycle.
+- Signals route on M2 to M7; M1 carries only cell pins and rails.
+- The placed design has 45,842 cells, 8% under the planned 50,000, with 12
+  lanes, the top of the accepted range.
+
 ## Building and testing
 
 Every result is built from the committed files into `build/`, which may be a
