@@ -36,6 +36,20 @@ The same layout, run with ``--record`` at commit 3359726, which wrote
     N/A   record       20 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS acamar_cse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Fifth run
+---------
+
+``make signoff`` at commit f286f00, in the project's build folder: the layout
+stages were up to date, so only the GDS was streamed again. It then ran the
+whole sign-off, the own checks, the four-state reset run and the hand-off
+views, in 30 minutes at 8 threads. The figures equal the fourth run's, and
+the record now compares them::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS acamar_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS scan_shift: 16 chains, longest 609 flops, 1250 shift cycles
+    BENCH PASS
+
 The items that decide the targets::
 
     drop/VDD  pass 0.45643 % (at most 2), 3.19 mV at gaussian_table.u_macro (9.475, 70.08)

@@ -26,6 +26,7 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 06   gate test enables on scan_en         GDS                +20.1  0       +6.8 (FF)         0         0    10035
 06   third whole sign-off                 sign-off, 1 fail   +10.7  0       +6.6 (FF)         0         0    10035
 06   fourth whole sign-off, recorded      SIGNOFF PASS       +10.7  0       +6.6 (FF)         0         0    10035
+06   make signoff at commit f286f00       SIGNOFF PASS       +10.7  0       +6.6 (FF)         0         0    10035
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The rows of record 04 were run on one placement of the earlier netlist and

@@ -18,10 +18,12 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off. The fourth whole run of the sign-off command on the
-routed layout ended in `SIGNOFF PASS acamar_cse: 28 passed` (run record
-[06](runs/06-signed-off.rst), layout built from commit 72e7ecb, recorded at
-commit 3359726), and the project's own checks pass on the same layout. The
+The block is signed off. `make signoff` at commit f286f00 ran the whole
+sign-off command on the routed layout, which ended in `SIGNOFF PASS
+acamar_cse: 29 passed` with the figures recorded at commit 3359726, and the
+project's own checks, the four-state reset run and the hand-off views passed
+after it (run record [06](runs/06-signed-off.rst); the layout is the one
+built from commit 72e7ecb, which the later scripts rebuild to the same DEF). The
 RTL is frozen from commit 3359726: the synthesized netlist has 36,754 cells
 (6,008 um2) and the macros 2,335 um2, 54.5% of the frozen core. Figures that
 touch the SRAMs rest on their typical-only timing and power views and are
@@ -29,9 +31,10 @@ estimates.
 
 ## Targets and results
 
-Each figure comes from the signed-off layout: `S` from the fourth whole
-sign-off run, `O` from the own checks (`make checks`) on it, `B` from the
-testbench runs inside that sign-off run, `F` from the floorplan.
+Each figure comes from the signed-off layout: `S` from the whole sign-off
+runs of record 06 (the fourth and fifth, which agree), `O` from the own checks
+(`make checks`) on it, `B` from the testbench runs inside those sign-off runs,
+`F` from the floorplan.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
