@@ -30,8 +30,10 @@ Clocks and resets
      - Active low, at least four ``core_clk`` cycles with the clock running.
        It may be released at any time, because the block synchronizes the
        release. The block stops both data ports in the cycle in which the reset
-       falls only if the reset comes from a ``core_clk`` register within the
-       input budget. A reset from another source still resets the core, but a
+       falls only if the reset comes from a ``core_clk`` register and reaches
+       the block early enough for the one-period bound of *Timing
+       constraints* (its paths to ``atom_ready`` and ``grid_valid`` take the
+       rest of the cycle). A reset from another source still resets the core, but a
        transfer on the edge just after it may be taken and lost.
    * - ``fab_rst_n``
      - HRESETn of the AHB fabric, released in step with ``fab_clk``, at least

@@ -22,7 +22,7 @@ delay is 0 ps on all ports. In the ``shift`` mode all ports have a budget of
 Port               Dir   Width  Clock           Edge   Budget
 =================  ====  =====  ==============  =====  ============
 ``core_clk``       in    1      clock           north
-``core_rst_n``     in    1      ``core_clk``    north  in 400 ps
+``core_rst_n``     in    1      asynchronous    north  1 ns bound
 ``test_mode``      in    1      static          north  in 400 ps
 ``scan_en``        in    1      static          north  in 400 ps
 ``scan_in``        in    16     shift           north  in 400 ps
@@ -36,7 +36,7 @@ Port               Dir   Width  Clock           Edge   Budget
 ``grid_data``      out   64     ``core_clk``    east   out 500 ps
 ``grid_last``      out   1      ``core_clk``    east   out 500 ps
 ``fab_clk``        in    1      clock           south
-``fab_rst_n``      in    1      ``fab_clk``     south  in 1.1 ns
+``fab_rst_n``      in    1      ``fab_clk``     south  in 400 ps
 ``ahb_hsel``       in    1      ``fab_clk``     south  in 1.1 ns
 ``ahb_haddr``      in    12     ``fab_clk``     south  in 1.1 ns
 ``ahb_htrans``     in    2      ``fab_clk``     south  in 1.1 ns
@@ -50,7 +50,11 @@ Port               Dir   Width  Clock           Edge   Budget
 ``irq_done``       out   1      ``fab_clk``     south  out 1.1 ns
 =================  ====  =====  ==============  =====  ============
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. ``scan_out`` is
+``core_rst_n`` asserts at any time, so its paths carry a bound of one core
+period instead of a budget, and *Timing constraints* gives the reason.
+``fab_rst_n`` is the bus reset, released synchronously to ``fab_clk``, and its
+400 ps budget is tighter than the bus signals' 1.1 ns. ``test_mode`` and
+``scan_en`` are 0 in functional operation. ``scan_out`` is
 tied low in the RTL and is driven by the chains once they are stitched. The
 block has no ``ahb_hburst`` or ``ahb_hprot``, which an AHB-Lite slave may ignore.
 
