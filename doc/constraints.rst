@@ -32,8 +32,9 @@ Port budgets
 
 Every budget is the time that the neighbouring block takes, and counts from
 the mean clock arrival at our own registers. The SDC gets that reference from
-the sign-off helper (``at_mean_arrival``), which gives the plain clock before
-the clock tree exists and the register nearest the mean arrival after it.
+``at_mean_arrival`` in the sign-off command's SDC library, which gives the
+plain clock before the clock tree exists and the register nearest the mean
+arrival after it.
 Because of that, the insertion delay of our own tree never eats into a
 budget. Only the skew between a port register and the mean does.
 
@@ -59,10 +60,10 @@ domain, and scan ports go on ``core_clk``.
 The budgets leave the following time inside the block, before the 5% late
 derate:
 
-* an atom input has 1000 - 400 - 30 = 570 ps to its first register, less setup.
+* An atom input has 1000 - 400 - 30 = 570 ps to its first register, less setup.
 * ``grid_data`` has 1000 - 500 - 30 = 470 ps from its register, and the drain
   drives every grid output straight from a register.
-* an AHB input has 2500 - 1100 - 75 = 1325 ps, so the address and control
+* An AHB input has 2500 - 1100 - 75 = 1325 ps, so the address and control
   decode of the slave fits in one fab cycle with room to spare.
 
 ``fab_rst_n`` is the HRESETn of the bus. It is released synchronously to
@@ -129,7 +130,7 @@ Synthesis margins
 -----------------
 
 Synthesis reads ``func`` at the slow corner and builds paths between registers
-as if they were 5% longer, to leave room for what placement and the clock
+as if they were 10% longer, to leave room for what placement and the clock
 tree take. It takes the clocks as arriving at every register at once, which is
 the same reference as the port budgets.
 

@@ -19,7 +19,7 @@ margin (8 rows) between core and die on every side for the pins.
 ==============================  ===================================
 Item                            Value
 ==============================  ===================================
-Standard cells, first netlist   5,942 um2 (37,581 cells)
+Standard cells, first netlist   5,942 um2
 Grid macros                     8 x 8.36 x 33.6 um = 2,247 um2
 Table macro                     14.63 x 6.0 um = 88 um2
 Core area at 54%                (5,942 + 2,335) / 0.54 = 15,327 um2
@@ -32,7 +32,8 @@ The die height ``H`` follows from ``(1.4 H - 2m)(H - 2m) = A`` with the
 margin ``m`` and the core area ``A``. It gives ``H`` = 108.34 um, which rounds
 to 385 rows of 0.27 um, and a width of 2,729 sites of 0.054 um. The plan had
 estimated 7,500 um2 of cells and a core of about 160 x 114 um. The first
-netlist came out smaller, so every position below is taken from the core's
+netlist came out smaller (its cell count is in the run record *Trial netlist
+and first placements*), so every position below is taken from the core's
 edges, not from the plan's absolute figures.
 
 Scan flops, the placer's buffers and the taps raise the utilization after
@@ -76,14 +77,13 @@ Keep-outs
 
 Rows are cut 2 um around every macro, which keeps cells off the macros' pin
 edges and gives each M4 pin a clear approach. The four channels are exclusive
-regions (fences). A fence holds exactly the cells of its two banks and keeps
-every other cell out, so the lanes and route logic cannot fill the channel.
-A bank's cells are found by the path of its macro, and the
-floorplan script also assigns to a bank every cell that synthesis left at the
-top level when all its loads lie in that bank. The two banks of a channel have about 2,100 cells and
-345 um2 of cells after scan insertion and repair, about half of the
-channel's 672 um2 of rows. Buffers
-that repair inserts on a bank's nets join its fence.
+regions (fences). A fence holds the cells of its two banks and keeps every
+other cell out, so the lanes and route logic cannot fill the channel. A bank's
+cells are found by the path of its macro, and the floorplan script also
+assigns to a bank every cell that synthesis left at the top level when all its
+loads lie in that bank. The two banks of a channel have about 2,100 cells and
+345 um2 of cells after scan insertion and repair, about half of the channel's
+672 um2 of rows. Buffers that repair inserts on a bank's nets join its fence.
 
 Pins
 ----
@@ -133,9 +133,9 @@ every layer.
 Checks
 ------
 
-``make picture`` draws the placed block. ``make check-floorplan`` holds the placed design and the flow's settings to
-this page: utilization, halos and fences, pin edges, macro orientation and
-pairing, supply vias on every macro, routing and pin layers, and the scan
-chains. ``make check-floorplan-selftest`` cuts the macros and pins out of the
+``make picture`` draws the placed block. ``make check-floorplan`` holds the
+placed design and the flow's settings to this page. It covers utilization,
+halos and fences, pin edges, macro orientation and pairing, supply vias on
+every macro, routing and pin layers, and the scan chains. ``make check-floorplan-selftest`` cuts the macros and pins out of the
 placed DEF, once as they are and once with a bank turned or a grid pin moved
 to the north edge, and the check must pass the first and fail the others.

@@ -33,8 +33,8 @@ Clocks and resets
        falls only if the reset comes from a ``core_clk`` register and reaches
        the block early enough for the one-period bound of *Timing
        constraints* (its paths to ``atom_ready`` and ``grid_valid`` take the
-       rest of the cycle). A reset from another source still resets the core, but a
-       transfer on the edge just after it may be taken and lost.
+       rest of the cycle). A reset from another source still resets the core,
+       but a transfer on the edge just after it may be taken and lost.
    * - ``fab_rst_n``
      - HRESETn of the AHB fabric, released in step with ``fab_clk``, at least
        four ``fab_clk`` cycles with the clock running.
@@ -55,11 +55,9 @@ entry, because a write that took ERROR may already have reached the table.
 Ports and neighbours
 --------------------
 
-The port budgets of *Acamar-CSE interface* assume the neighbours below. The
-block was closed with a ``BUFx2_ASAP7_75t_R`` driver on each input and a 5 fF
-load on each output, and 10 fF on the grid outputs. The Liberty views of the
-block are indexed by the transition at each port and carry no driver of
-their own.
+The port budgets, drivers and loads of *Timing constraints*, section "Port
+budgets", assume the neighbours below. The Liberty views of the block are
+indexed by the transition at each port and carry no driver of their own.
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +109,16 @@ Power
 
 The supply pins are ``VDD`` and ``VSS``, on the top layer of the block's power
 grid as *Floorplan and power grid* places them. The chip connects to all straps
-of both from above. Signals inside the block use M1 to M7, so chip wiring crosses the
-block only above M7, and the block's M7 routing must leave room for the chip's
-vias down to the straps.
+of both from above. Signals inside the block route on M7 and below, so chip
+wiring crosses the block only above M7, and the block's M7 routing must leave
+room for the chip's vias down to the straps.
 
 The limit on static IR drop is 2% of the supply on each rail. In a hierarchy the
 drops of the levels add, so this 2% is the block's share, from its supply pins
 to any cell or macro pin with the pins held at the ideal supply. The chip must
 keep the drop of the chip grid down to the block's pins within the rest of its
 budget. The block's analysis assumes 2.5 mW for each grid macro and 0.8 mW for
-the table macro. By calculation before layout the drop is about 0.9%, and the
-run records hold the measured figure.
+the table macro, and the run records hold the measured drop.
 
 Between spreading phases the engine is near silent, because its clocks are
 gated (see *Acamar-CSE specification*, section "Clock gating and idle power").
@@ -147,8 +144,9 @@ database by the router.
        have an abstract only, so their cells are empty and the chip's merge
        must bring their layouts.
    * - ``acamar_cse.lef``
-     - Abstract of 151.686 x 108.27 um. Signal pins lie on M4 and M5 at the
-       die edges, and ``VDD`` and ``VSS`` on the M6 straps. The obstructions follow the routed metal on M1 to M7, so the
+     - Abstract of the die that *Floorplan and power grid* derives. Signal pins
+       lie on M4 and M5 at the die edges, and ``VDD`` and ``VSS`` on the M6
+       straps. The obstructions follow the routed metal on M1 to M7, so the
        chip's vias can reach the straps through the gaps in M7.
    * - ``acamar_cse_slow.lib``
      - Timing model at the slow corner (SS, 0.63 V, 100 C).
@@ -184,8 +182,9 @@ unread inputs and the constant ``ahb_hrdata[31:28]``. The bounds between
 left out. Scan shift has no model, and the chip times it on the netlist and
 SPEF with ``acamar_cse_shift.sdc``.
 
-Some arcs of the two models, at the smallest transition and load of each table
-(worse of rise and fall, in ps):
+Some arcs of the two models that ``make views`` wrote from the signed-off
+layout (run record *Signed-off layout*), at the smallest transition and load of
+each table (worse of rise and fall, in ps):
 
 .. list-table::
    :header-rows: 1

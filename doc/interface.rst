@@ -12,51 +12,45 @@ fields are those of *Arithmetic and unit boundaries*.
 Ports
 -----
 
-The budget is the part of the clock period that is spent outside the block. An
-input arrives that long after the clock edge at the block's registers, and an
-output must be there that long before the next edge. The minimum external
-delay is 0 ps on all ports. In the ``shift`` mode all ports have a budget of
-2.0 ns both ways.
-
-=================  ====  =====  ==============  =====  ============
-Port               Dir   Width  Clock           Edge   Budget
-=================  ====  =====  ==============  =====  ============
+=================  ====  =====  ==============  =====
+Port               Dir   Width  Clock           Edge
+=================  ====  =====  ==============  =====
 ``core_clk``       in    1      clock           north
-``core_rst_n``     in    1      asynchronous    north  1 ns bound
-``test_mode``      in    1      static          north  in 400 ps
-``scan_en``        in    1      static          north  in 400 ps
-``scan_in``        in    16     shift           north  in 400 ps
-``scan_out``       out   16     shift           north  out 400 ps
-``atom_valid``     in    1      ``core_clk``    west   in 400 ps
-``atom_ready``     out   1      ``core_clk``    west   out 400 ps
-``atom_data``      in    96     ``core_clk``    west   in 400 ps
-``atom_step_end``  in    1      ``core_clk``    west   in 400 ps
-``grid_valid``     out   1      ``core_clk``    east   out 500 ps
-``grid_ready``     in    1      ``core_clk``    east   in 500 ps
-``grid_data``      out   64     ``core_clk``    east   out 500 ps
-``grid_last``      out   1      ``core_clk``    east   out 500 ps
+``core_rst_n``     in    1      asynchronous    north
+``test_mode``      in    1      static          north
+``scan_en``        in    1      static          north
+``scan_in``        in    16     shift           north
+``scan_out``       out   16     shift           north
+``atom_valid``     in    1      ``core_clk``    west
+``atom_ready``     out   1      ``core_clk``    west
+``atom_data``      in    96     ``core_clk``    west
+``atom_step_end``  in    1      ``core_clk``    west
+``grid_valid``     out   1      ``core_clk``    east
+``grid_ready``     in    1      ``core_clk``    east
+``grid_data``      out   64     ``core_clk``    east
+``grid_last``      out   1      ``core_clk``    east
 ``fab_clk``        in    1      clock           south
-``fab_rst_n``      in    1      ``fab_clk``     south  in 400 ps
-``ahb_hsel``       in    1      ``fab_clk``     south  in 1.1 ns
-``ahb_haddr``      in    12     ``fab_clk``     south  in 1.1 ns
-``ahb_htrans``     in    2      ``fab_clk``     south  in 1.1 ns
-``ahb_hwrite``     in    1      ``fab_clk``     south  in 1.1 ns
-``ahb_hsize``      in    3      ``fab_clk``     south  in 1.1 ns
-``ahb_hwdata``     in    32     ``fab_clk``     south  in 1.1 ns
-``ahb_hready``     in    1      ``fab_clk``     south  in 1.1 ns
-``ahb_hrdata``     out   32     ``fab_clk``     south  out 1.1 ns
-``ahb_hreadyout``  out   1      ``fab_clk``     south  out 1.1 ns
-``ahb_hresp``      out   1      ``fab_clk``     south  out 1.1 ns
-``irq_done``       out   1      ``fab_clk``     south  out 1.1 ns
-=================  ====  =====  ==============  =====  ============
+``fab_rst_n``      in    1      ``fab_clk``     south
+``ahb_hsel``       in    1      ``fab_clk``     south
+``ahb_haddr``      in    12     ``fab_clk``     south
+``ahb_htrans``     in    2      ``fab_clk``     south
+``ahb_hwrite``     in    1      ``fab_clk``     south
+``ahb_hsize``      in    3      ``fab_clk``     south
+``ahb_hwdata``     in    32     ``fab_clk``     south
+``ahb_hready``     in    1      ``fab_clk``     south
+``ahb_hrdata``     out   32     ``fab_clk``     south
+``ahb_hreadyout``  out   1      ``fab_clk``     south
+``ahb_hresp``      out   1      ``fab_clk``     south
+``irq_done``       out   1      ``fab_clk``     south
+=================  ====  =====  ==============  =====
 
-``core_rst_n`` asserts at any time, so its paths carry a bound of one core
-period instead of a budget, and *Timing constraints* gives the reason.
-``fab_rst_n`` is the bus reset, released synchronously to ``fab_clk``, and its
-400 ps budget is tighter than the bus signals' 1.1 ns. ``test_mode`` and
-``scan_en`` are 0 in functional operation. ``scan_out`` is
-tied low in the RTL and is driven by the chains once they are stitched. The
-block has no ``ahb_hburst`` or ``ahb_hprot``, which an AHB-Lite slave may ignore.
+The timing budget of every port, in both modes, is given in *Timing
+constraints*, section "Port budgets". ``core_rst_n`` asserts at any time, so
+its paths carry a bound instead of a budget. ``fab_rst_n`` is the bus reset,
+released synchronously to ``fab_clk``. ``test_mode`` and ``scan_en`` are 0 in
+functional operation. ``scan_out`` is tied low in the RTL and is driven by the
+chains once they are stitched. The block has no ``ahb_hburst`` or
+``ahb_hprot``, which an AHB-Lite slave may ignore.
 
 After a reset, ``atom_ready``, ``grid_valid``, ``ahb_hreadyout``, ``ahb_hresp``
 and ``irq_done`` are never unknown. ``grid_data`` and ``grid_last`` are defined
@@ -355,8 +349,9 @@ Figures fixed by the RTL
 ------------------------
 
 These figures follow from the RTL at the nominal periods (1.0 ns and 2.5 ns).
-They were counted from the code and checked in simulation at 25 phases of
-``fab_clk`` against ``core_clk``. A range covers those phases. Each
+They were counted from the code and measured in a throwaway simulation
+(not kept in the repository) at 25 phases of ``fab_clk`` against
+``core_clk``. A range covers those phases. Each
 synchronizer that resolves one cycle late in silicon can add one cycle of its
 receiving clock.
 

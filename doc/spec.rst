@@ -5,7 +5,8 @@ Acamar-CSE is the charge-spreading engine of the molecular dynamics ASIC. In
 each time step it takes the atoms of its node, spreads the charge of each atom
 onto a 16x16x8 brick of the long-range mesh with a separable Gaussian kernel,
 and at the end of the step streams the brick to the mesh convolution block,
-clearing it as it goes. For the rest of the step it sits idle with its clocks gated.
+clearing it as it goes. For the rest of the step it sits idle with its clocks
+gated.
 
 The engine is one flat ASAP7 macro, ``acamar_cse``, of about 50,000 cells with
 eight ``fakeregfile_128x64`` grid macros and one ``fakeram7_64x28`` table macro.
@@ -79,8 +80,7 @@ Pipeline
 At 12 lanes three stages each spend 18 cycles on an atom and hand it on
 through double buffers: the weight unit, the tensor unit and the lanes. While
 atom n+1 is weighted, atom n is formed into its tensor and atom n-1 is
-multiplied. Atom
-n+1's weights overwrite the weight set that atom n-1 came from, so everything
+multiplied. Atom n+1's weights overwrite the weight set that atom n-1 came from, so everything
 the lanes still need moves into the tensor half together with the T values:
 the six z weights, the footprint start and the tag.
 
@@ -212,8 +212,7 @@ clock-to-output of the macro in stage 2. Each of the three select registers
 is held in four copies, one for each 16 bits of the word, to keep buffers out
 of the loop. This loop sets the frequency. By estimate it holds about 800 ps of
 work in the 1,000 ps cycle at the slow corner with LVT cells, and about 910 ps
-with RVT. The estimate counts the 218 ps
-clock-to-output of the macro with the 10% derate of its typical-only timing,
+with RVT. The estimate counts the 218 ps clock-to-output of the macro with the 10% derate of its typical-only timing,
 the uncertainty and 5% OCV.
 
 Example of overlapping atoms
@@ -370,20 +369,20 @@ Both, at power-up
 Clocks and modes
 ----------------
 
-==============  =========  ==================================  =============
-Clock           Period     Domain                              Uncertainty,
-                                                               setup / hold
-==============  =========  ==================================  =============
-``core_clk``    1000 ps    everything but the control port     30 / 8 ps
-``fab_clk``     2500 ps    AHB slave, registers, fab side of   75 / 8 ps
+==============  =========  ==================================
+Clock           Period     Domain
+==============  =========  ==================================
+``core_clk``    1000 ps    everything but the control port
+``fab_clk``     2500 ps    AHB slave, registers, fab side of
                            the handshakes
-==============  =========  ==================================  =============
+==============  =========  ==================================
 
 The two clocks are asynchronous. Setup is timed at the slow corner (SS,
-0.63 V, 100 C) and hold at the slow and fast (FF, 0.77 V, 0 C) corners, with
-5% on-chip variation. Both SRAM types have typical timing only and take a
-10% derate at each corner, so figures that rest on them are estimates. Power
-is taken at the typical corner (TT, 0.7 V, 25 C).
+0.63 V, 100 C) and hold at the slow and fast (FF, 0.77 V, 0 C) corners. The
+uncertainties, the on-chip variation and the derate of the SRAMs, which have
+typical timing only, are given in *Timing constraints*. Figures that rest on
+the SRAMs' timing are estimates. Power is taken at the typical corner (TT,
+0.7 V, 25 C).
 
 There are two timing modes. In ``func``, ``test_mode`` and ``scan_en`` are held
 at 0. In ``shift`` both are held at 1, and both clock ports carry a 10 ns shift
@@ -537,18 +536,18 @@ RTL freeze
 
 The RTL is frozen from the commit that declares it in the README. At the
 freeze the synthesized netlist has 36,754 cells with 6,008 um2 of standard
-cells, and the nine macros take 2,335 um2, which is 54.5% of the frozen core
-of 147.366 x 103.950 um. The outline was fixed from the first netlist (5,942
-um2 of cells) and stays as *Floorplan and power grid* derives it. A change to
-the RTL after the freeze needs a reason from a report, a review or a failing
-test, and the line and branch coverage of the testbench (100% and 97.7%) now
-runs in continuous integration.
+cells, which with the nine macros fill 54.5% of the frozen core. The outline
+was fixed from the first netlist and stays as *Floorplan and power grid*
+derives it. A change to the RTL after the freeze needs a reason from a report,
+a review or a failing test, and the line and branch coverage of the testbench
+now runs in continuous integration.
 
 Figures fixed by the RTL
 ------------------------
 
 These figures follow from the RTL at 12 lanes. They were counted from the
-code and checked in a simulation of a lone atom and of a step with no atom.
+code and measured in a throwaway simulation (not kept in the repository) of a
+lone atom and of a step with no atom.
 
 =============================================  ===============================
 Figure                                         Value

@@ -50,7 +50,7 @@ if {$corner eq "slow"} {
   # mode constraints
   # Both modes are read again in a session of their own scenes, so that the
   # written files give the port budgets against the reference pins chosen on
-  # this layout rather than through the sign-off helper.
+  # this layout rather than through the sign-off command's SDC library.
   unset ::clock_tree_built
   read_sdc $::env(FLOW_SDC)
   read_sdc -mode shift $::env(FLOW_SHIFT_SDC)

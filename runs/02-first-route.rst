@@ -29,5 +29,5 @@ Routed                 +35.3 ps        +7.3 ps         9878 um2
 Final                  +35.0 ps        +7.4 ps         9878 um2
 =====================  ==============  ==============  ==============
 
-Area counts the cells and the nine macros (2434 um2), over a core of
+Area counts the cells and the nine macros (2335 um2), over a core of
 15319 um2. The shift mode was not timed in this run.

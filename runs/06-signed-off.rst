@@ -45,6 +45,10 @@ whole sign-off, the own checks, the four-state reset run and the hand-off
 views, in 30 minutes at 8 threads. The figures equal the fourth run's, and
 the record now compares them::
 
+    PASS  coverage     3 of 3 items passed, 683 s
+    PASS  bench        15 of 15 items passed, 852 s
+    PASS  gatesim      22 of 22 items passed, 1348 s
+    PASS  mutants      2 of 2 items passed, 1504 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS acamar_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS scan_shift: 16 chains, longest 609 flops, 1250 shift cycles
@@ -58,18 +62,29 @@ The items that decide the targets::
     slew/func/TT pass 38.845 ps (at most 60); 0 of 9745 pins over
     routing top_layer pass 0 nets above M7
     lvs opens pass 0 of 49583 nets open
+    coverage lines pass 100 % (at least 90), 751 of 751 covered
+    coverage branches pass 97.701 % (at least 90), 340 of 348 covered
+    mutants all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants control pass 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
 
-The notes that bound these figures: the two SRAM types have typical views
-only, so paths through them and the power and drop figures are estimates; the
-DRC deck ran on 36 of the die's 176 windows, and 15,815 markers in 14 rules
-that stock blocks also break were not judged; ASAP7 has no LVS deck, so the
-GDS's metal was traced to the cells' pins and no device was extracted; 919 of
-30,545 compare points of the RTL check rest on 20,000 random cycles (the lane
-multipliers); two control mutants survive (``cse_weight.sv:301``, a stall
-path that 12 lanes never take, and ``cse_cdc.sv:161``, a read-data hold that
-no idle read can tell apart).
+The sign-off notes bound these figures. The two SRAM types have typical
+views only, so paths through them and the power and drop figures are
+estimates. The DRC deck ran on 36 of the die's 176 windows, and 15,815
+markers in 14 rules that stock blocks also break were not judged. ASAP7 has
+no LVS deck, so the GDS's metal was traced to the cells' pins and no device
+was extracted. 919 of 30,545 compare points of the RTL check (in the lane
+multipliers) rest on 20,000 random cycles. Two control mutants survive
+(``cse_weight.sv:301``, a stall path that 12 lanes never take, and
+``cse_cdc.sv:161``, a read-data hold that no idle read can tell apart).
 
-The own checks on the same layout (``make checks``, 4 threads):
+The own checks on the same layout (``make checks``, 4 threads) count the
+routed design's cells as follows::
+
+    utilization:   cells     45842      7616.5 um2
+    utilization:   taps       2868        83.6 um2
+    utilization:   macros        9      2334.9 um2
+
+Their figures against the limits are these:
 
 ==========================================  ===================  ==========
 Check                                       Figure               Limit
@@ -87,3 +102,6 @@ The idle figure comes from ``+test=idle`` (2,024.5 to 5,024.5 ns) and the
 sustained one from ``+test=workload`` (1,827 to 7,524 ns, 25.689 mW of
 standard cells), both on the final netlist with its SPEF at the typical
 corner, without the macros' power.
+
+The final netlist holds all 96 bank select flops, the three selects in four
+copies for each of the eight banks, so synthesis kept the copies apart.

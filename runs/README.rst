@@ -6,7 +6,7 @@ something, oldest first. Slack is in ps at the slow corner for setup and the
 worst corner and mode for hold. Figures come from the router's own reports,
 except in the sign-off rows, which give sign-off's. The placement rows of
 record 00 time ideal clocks and give the placement stage's area. Area counts cells and the
-nine macros (2434 um2) in a core of 15319 um2. Overflow is what the global
+nine macros (2335 um2) in a core of 15319 um2. Overflow is what the global
 route left, and DRC the router's markers after the detailed route.
 
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========

@@ -22,12 +22,11 @@ The block is signed off. `make signoff` at commit f286f00 ran the whole
 sign-off command on the routed layout, which ended in `SIGNOFF PASS
 acamar_cse: 29 passed` with the figures recorded at commit 3359726, and the
 project's own checks, the four-state reset run and the hand-off views passed
-after it (run record [06](runs/06-signed-off.rst); the layout is the one
-built from commit 72e7ecb, which the later scripts rebuild to the same DEF). The
-RTL is frozen from commit 3359726: the synthesized netlist has 36,754 cells
-(6,008 um2) and the macros 2,335 um2, 54.5% of the frozen core. Figures that
-touch the SRAMs rest on their typical-only timing and power views and are
-estimates.
+after it (run record [06](runs/06-signed-off.rst)). The layout is the one
+built from commit 72e7ecb, which the later scripts rebuild to the same DEF.
+The RTL is frozen from commit 3359726, and the specification gives the
+frozen netlist's size in its section "RTL freeze". Figures that touch the
+SRAMs rest on their typical-only timing and power views and are estimates.
 
 ## Targets and results
 
@@ -38,24 +37,25 @@ runs of record 06 (the fourth and fifth, which agree), `O` from the own checks
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +10.7 ps | S |
+| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +10.7 ps (worst path `scan_in[1]` to a scan input of an AHB register), +26.8 ps between core_clk registers (a lane multiplier) | S |
 | Hold at the fast corner, both modes | 8 ps uncertainty | +6.6 ps | S |
-| fab_clk, asynchronous | 400 MHz, 75 ps | met (slack 45 of 45 items) | S |
-| Scan shift mode | 100 MHz, 16 balanced chains | timed at 10 ns; 16 chains of 608 and 609 flops shift in simulation | S, O |
-| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | sdc and constrained pass; port registers within 14.9 ps of the mean arrival | S |
+| fab_clk, asynchronous | 400 MHz, 75 ps | met (45 of 45 slack items pass) | S |
+| Scan shift mode | 100 MHz, 16 balanced chains | timed at 10 ns, and 16 chains of 608 and 609 flops shift in simulation | S, O |
+| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | met, with the port registers within 12.3 ps of the mean arrival (limit 50 ps) | S |
 | Sustained throughput, 12 lanes | 18 cycles an atom | 18.000 (workload and overlap runs) | B |
 | Overlapping-atom run | bit-exact, 18 cycles an atom | 18.000, 4,977 cycles for 216 atoms in 72 chains | B |
-| Placed cells | about 50,000 | 45,842 (8% under; see [runs/00](runs/00-trial-netlist.rst)) | S |
+| Placed cells | about 50,000 | 45,842, 8% under (see below) | O |
 | Outline | 1.4:1, 54% at start | 151.686 x 108.270 um (1.401:1), 54.0% at the floorplan, 65.5% routed | F, S |
 | Pin edges | particle west, grid east, AHB and interrupt south | as specified (floorplan check) | F |
-| Signal routing | M1 to M7 | M2 to M7, nothing above M7 | S |
+| Signal routing | M1 to M7 | M2 to M7 (M1 holds only cell pins and rails), nothing above M7 | S |
 | SLVT share | at most 28% of cells | 5.0% | O |
 | Clock-gated flops | at least 90% | 97.0% | O |
 | Idle standard-cell power, typical | at most 15% of sustained | 3.2% (0.829 of 25.689 mW) | O |
 | Static IR drop | at most 2% per rail | VDD 0.46%, VSS 0.72% | S |
 | Clock slew at registers, typical | 60 ps | 38.8 ps | S |
-| DRC, LVS, router | no marker | 0 judged DRC markers, LVS clean, 0 router violations | S |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 97.7%; 30 of 30 and 18 of 20 | S |
+| DRC, LVS, router | no marker | 0 judged DRC markers, 0 opens and shorts in the metal trace, 0 router violations | S |
+| Line and branch coverage | 90% each | 100% and 97.7% | S |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 18 of 20 | S |
 
 Full power under the workload is 83.5 mW at the typical corner, of which
 58.4 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
@@ -69,9 +69,9 @@ checks are known:
 - The SRAMs have typical-only timing and power views (derated by 10% in
   timing), so every path through them and the power and IR-drop figures are
   estimates.
-- ASAP7 has no LVS deck: sign-off traced the GDS's metal to the cells' pins
-  and extracted no device. Its DRC deck ran on 36 of the die's 176 windows.
-  No metal fill was added.
+- ASAP7 has no LVS deck, so sign-off traced the GDS's metal to the cells'
+  pins and extracted no device. Its DRC deck ran on 36 of the die's 176
+  windows. No metal fill was added.
 - The assertion of the core reset reaches the control registers' synchronous
   reset and the clock-gate enables without a synchronizer, as the plan
   intends; the crossing check takes it on its written reason and does not
@@ -83,9 +83,9 @@ checks are known:
   read can tell apart.
 - Not tested by the bench: `ATOM_COUNT` saturating at 65,535, and a done event
   and a write of 1 to the same `IRQ` bit in one fab cycle.
-- Signals route on M2 to M7; M1 carries only cell pins and rails.
-- The placed design has 45,842 cells, 8% under the planned 50,000, with 12
-  lanes, the top of the accepted range.
+- The placed design is 8% under the planned cell count with 12 lanes, the
+  top of the accepted range, and no logic was added to reach the figure
+  (run record [00](runs/00-trial-netlist.rst)).
 
 ## Building and testing
 
@@ -103,12 +103,12 @@ inputs has changed.
 | `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the constraints of both modes. |
 | `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift. |
 
-Tools needed: the `signoff` command, which is the project's sign-off; the
-synthesis, layout, simulation and equivalence tools named in
+The build needs the `signoff` command, which is the project's sign-off, and
+the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
-step; OpenROAD and KLayout for the pictures and the GDS merge; Verilator; gcc,
-Python 3, Tcl and GNU make. The ASAP7 kit is read where the installed flow
-keeps it (`$FLOW_HOME/platforms/asap7`).
+step. OpenROAD and KLayout draw the pictures and merge the GDS, and Verilator,
+gcc, Python 3, Tcl and GNU make do the rest. The ASAP7 kit is read where the
+installed flow keeps it (`$FLOW_HOME/platforms/asap7`).
 
 ## Documents
 
