@@ -21,12 +21,15 @@ We write this ``rne(x, s)``. No step needs saturation except the weight.
 Distances and table index
 -------------------------
 
-A position is unsigned 8.16 grid units (24 bits). For one axis with position
-``p`` and origin byte ``o``:
+A position is unsigned 8.16 grid units (24 bits), relative to the brick
+origin. For one axis with position ``p``:
 
-* the footprint start is ``g0 = (p[23:16] - 2 - o) mod 256``. The import block
-  keeps every footprint inside the brick, so ``g0`` is 0 to 10 on x and y and 0
-  to 2 on z. The RTL keeps the low 4 bits (x, y) or 3 bits (z).
+* the footprint start is ``g0 = p[23:16] - 2``, and the support points are
+  ``g0 + k`` for ``k = 0..5``. The import block keeps every footprint inside
+  the brick, so ``g0`` is 0 to 10 on x and y and 0 to 2 on z. The RTL keeps the
+  low 4 bits (x, y) or 3 bits (z). The ``ORIGIN`` register takes no part, since
+  the positions are already relative to it. An atom at x = 5.25 has
+  ``g0`` = 3 and spreads onto x = 3 to 8.
 * for ``k = 0..5`` the distance is ``d_k = p[15:0] + (2 - k) * 65536``, a
   signed value with 16 fraction bits, so ``|d_k| <= 3 * 65536``.
 * the squared distance ``s_k = rne(d_k * d_k, 18)`` has 14 fraction bits and

@@ -2,7 +2,7 @@ Reference model
 ===============
 
 The reference model is a small C library that computes the grid of one step
-from the 64-entry table, the brick origin and the step's atoms. It follows
+from the 64-entry table and the step's atoms. It follows
 every rounding step, saturation and wrap of *Arithmetic and unit boundaries*,
 and the testbench compares the drained grid with its output word for word.
 When the model and that page disagree, the model is right and the page is
@@ -36,8 +36,7 @@ files do not depend on the C library or the compiler.
 
 The self-test covers ``rne`` at ties for positive and negative values,
 interpolation at ties, one weight saturating at 0 and one at 16383, squared
-distances at both ends of their range, a footprint start that wraps past
-255, the widest products (charge -32768 with every weight 16383), a grid
+distances at both ends of their range, footprint starts at both ends, the widest products (charge -32768 with every weight 16383), a grid
 point wrapping past 2^31 in both directions, and one whole atom. The atom is
 worked by hand in the comments of ``model/cse_selftest.c``. Its fractions
 are all 0 and its table holds only two non-zero words, so 27 of its 216
@@ -47,7 +46,7 @@ products are ties, one rounding away from zero and one toward it.
 Tracing an atom
 ---------------
 
-``cse_trace CASE_DIRECTORY ATOM [LANES]`` takes the table, origin and atoms
+``cse_trace CASE_DIRECTORY ATOM [LANES]`` takes the table and atoms
 of a case and prints, for atom ``ATOM`` (counted from 0, markers not
 counted), its 18 weights with their distances, squares, table indices and
 fractions, then the 6 ``A`` values, the 36 ``T`` values and the 216 ``C``
@@ -57,9 +56,9 @@ address, and with the cycle and lane that carry it at ``LANES`` lanes
 starts with::
 
     axis  k   g  distance  square  index     f  word     weight
-    x     0   0    131072   65536     16     0  fbf08a9    2217
-    x     1   1     65536   16384      4     0  edc26d1    9937
-    x     2   2         0       0      0     0  e1effff   16383
+    x     0   3    147456   82944     20  1024  fd88541    1305
+    x     1   4     81920   25600      6  1024  f1c9e3b    7511
+    x     2   5     16384    1024      0  1024  e1effff   15902
 
 Gaussian table
 --------------
@@ -87,32 +86,41 @@ Test cases
 ----------
 
 An atom's footprint start is drawn as ``x0`` and ``y0`` in 0 to 10 and ``z0``
-in 0 to 2, and its position on each axis is
-``((g0 + 2 + origin) mod 256) * 65536 + fraction``. Tags are random.
+in 0 to 2, and its position on each axis is ``(g0 + 2) * 65536 + fraction``,
+relative to the brick origin. Every case writes a non-zero ``ORIGIN``, whose
+low bits would move the footprints if the engine used it for addressing.
+Tags are random.
 
 ============  =====  =====  ========  ==========================================
 Case          Atoms  Steps  Origin    Contents
 ============  =====  =====  ========  ==========================================
-``smoke``     4      1      0         Four fixed atoms, including both brick
+``smoke``     5      1      072114    Five fixed atoms, including both brick
                                       corners and fractions 0x0000 and 0xFFFF.
-``workload``  256    1      0         Random starts, fractions and charges.
+                                      The first sits at x = 5.25 with
+                                      ``ox`` = 20, so its footprint is x = 3
+                                      to 8.
+``workload``  256    1      185030    Random starts, fractions and charges.
                                       Used for the throughput figure and the
                                       power activity.
-``overlap``   216    1      0         72 chains of three atoms with starts
+``overlap``   216    1      05e30f    72 chains of three atoms with starts
                                       ``x0`` = 0, 5, 10. In even chains
                                       ``y0`` steps by 4 and in odd chains by 2,
-                                      with ``z0`` fixed, so the first cycle of
-                                      each atom in a chain touches the words of
-                                      the last, or last but one, cycle of the
-                                      atom before (forwarding distance one or
-                                      two at 12 lanes).
+                                      so the first cycle of each atom in a
+                                      chain touches the words of the last, or
+                                      last but one, cycle of the atom before
+                                      (forwarding distance one or two at 12
+                                      lanes). ``z0`` changes at every atom
+                                      boundary, by 1 or 2 modulo 3, so all six
+                                      changes occur. A word that one atom
+                                      writes with a half masked is then
+                                      forwarded into an atom that adds to both
+                                      halves, or the other way round.
 ``extremes``  64     2      fe80f9    Random table words, 25 weights saturating
                                       at 0 and 18 at 16383. Charges -32768,
                                       32767, 1, -1, 0, 2, -3 and random.
                                       Fractions 0x0000, 0xFFFF, 0x8000 and
                                       random. Starts at 0, at the last legal
-                                      value and random. The origin makes the
-                                      integer part wrap past 255 on x and z.
+                                      value and random.
 ``steps``     11     4      11f53c    Steps of 1, 3, 0 and 7 atoms, so the
                                       empty step is two markers back to back.
 ============  =====  =====  ========  ==========================================
