@@ -27,7 +27,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_load 10 [get_ports {grid_valid grid_last grid_data[*]}]
+set_load 10 [get_ports {grid_valid grid_last grid_first grid_data[*]}]
 
 # Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
@@ -44,7 +44,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports atom_ready]
 # grid output
 set_input_delay {*}$core_outside -max 500 [get_ports grid_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports grid_ready]
-set grid_outputs [get_ports {grid_valid grid_last grid_data[*]}]
+set grid_outputs [get_ports {grid_valid grid_last grid_first grid_data[*]}]
 set_output_delay {*}$core_outside -max 500 $grid_outputs
 set_output_delay {*}$core_outside -min 0 $grid_outputs
 

@@ -36,7 +36,7 @@ set fab_outside [at_mean_arrival fab_clk]
 set core_inputs [get_ports {core_rst_n test_mode scan_en scan_in[*] atom_valid atom_step_end atom_data[*] grid_ready}]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set core_outputs [get_ports {scan_out[*] atom_ready grid_valid grid_last grid_data[*]}]
+set core_outputs [get_ports {scan_out[*] atom_ready grid_valid grid_last grid_first grid_data[*]}]
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 

@@ -44,7 +44,8 @@ Ports                                          Clock      In (ps)   Out (ps)   L
 ``atom_valid``, ``atom_data``,                 core_clk   400       400        5 fF
 ``atom_step_end``, ``atom_ready``
 ``grid_ready``, ``grid_valid``,                core_clk   500       500        10 fF
-``grid_data``, ``grid_last``
+``grid_data``, ``grid_last``,
+``grid_first``
 ``ahb_*``, ``irq_done``                        fab_clk    1100      1100       5 fF
 ``fab_rst_n``                                  fab_clk    400
 ``test_mode``, ``scan_en``, ``scan_in``,       core_clk   400       400        5 fF
@@ -115,8 +116,8 @@ path or a clock group would leave the path with no limit at all.
 
 ``core_clk`` to ``fab_clk`` and back
   Every crossing is a level into a two-stage synchronizer, or data that its
-  sender holds until the handshake's acknowledge (the origin, the table access,
-  the step figures and the table read data). The receiver uses held data no
+  sender holds until the handshake's acknowledge (the table access, the step
+  figures and the table read data). The receiver uses held data no
   sooner than two of its own cycles after the request arrives, so the data only
   has to settle well inside that. We bound every crossing path in both
   directions to one core period with ``set_max_delay 1000

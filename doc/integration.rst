@@ -90,15 +90,25 @@ Bricks cut by a core reset
 
 A core reset in the middle of a drain ends the brick without ``grid_last``, and
 the block sends no done event for it. The mesh block must discard such a brick.
-A complete brick is always the 1,024 words that end with ``grid_last``, so the
-mesh block keeps those and drops any earlier words received since the previous
-``grid_last``.
+A brick runs from a word with ``grid_first`` to the next word with
+``grid_last``. When the mesh block takes a word with ``grid_first``, it drops
+any unfinished brick and starts its word count again, so the complete brick
+that follows a cut one is kept whole.
+
+A core reset in mid-step loses the atoms already taken, while the import block
+may still hold the rest of the step and its marker. After ``IRQ.core_reset``,
+software writes ``CTRL.enable`` low and then sets it again. If the import block
+still holds any part of the cut step, software sets ``CTRL.discard`` in that
+same write and clears it later, so the core drops the rest of the cut step
+with its marker and drains nothing for it. The import block's own state tells
+software whether it still holds part of the step.
 
 Software
 --------
 
 After power-up, software waits for ``STATUS.idle``, clears ``IRQ.core_reset``,
-loads all 64 table entries and ``ORIGIN``, and sets ``CTRL.irq_enable`` and
+loads all 64 table entries, writes the brick's origin to ``ORIGIN`` for the
+mesh side, and sets ``CTRL.irq_enable`` and
 ``CTRL.enable``. At each done interrupt it reads ``ATOM_COUNT`` and
 ``LAST_TAG`` and clears ``IRQ.done``. The engine stays enabled across steps.
 After a fab reset it writes ``ORIGIN`` and ``CTRL`` again. The table survives

@@ -29,6 +29,7 @@ Port               Dir   Width  Clock           Edge
 ``grid_ready``     in    1      ``core_clk``    east
 ``grid_data``      out   64     ``core_clk``    east
 ``grid_last``      out   1      ``core_clk``    east
+``grid_first``     out   1      ``core_clk``    east
 ``fab_clk``        in    1      clock           south
 ``fab_rst_n``      in    1      ``fab_clk``     south
 ``ahb_hsel``       in    1      ``fab_clk``     south
@@ -53,8 +54,8 @@ chains once they are stitched. The block has no ``ahb_hburst`` or
 ``ahb_hprot``, which an AHB-Lite slave may ignore.
 
 After a reset, ``atom_ready``, ``grid_valid``, ``ahb_hreadyout``, ``ahb_hresp``
-and ``irq_done`` are never unknown. ``grid_data`` and ``grid_last`` are defined
-while ``grid_valid`` is high, and ``ahb_hrdata`` in the last cycle of a read
+and ``irq_done`` are never unknown. ``grid_data``, ``grid_last`` and
+``grid_first`` are defined while ``grid_valid`` is high, and ``ahb_hrdata`` in the last cycle of a read
 answered OKAY.
 
 Particle input
@@ -79,6 +80,9 @@ atom, and ``atom_data`` is ignored with it.
 The sender guarantees that each footprint lies inside the brick, so for each
 axis the footprint start (see *Arithmetic and unit boundaries*, section
 "Distances and table index") is 0 to 10 on x and y and 0 to 2 on z.
+Positions are already relative to the brick origin, so ``ORIGIN`` takes no
+part in addressing. For example, an atom at x = 5.25 spreads onto x = 3 to 8
+whatever ``ORIGIN.ox`` holds.
 
 The handshake follows the usual valid and ready rules:
 
@@ -116,15 +120,19 @@ k      x      y      z of low, high half
 1023   15     15     6, 7
 =====  =====  =====  ====================
 
-``grid_last`` is high with word 1023 and low with all others. The rules
+``grid_first`` is high with word 0 and ``grid_last`` with word 1023, and both
+are low with all other words. A brick runs from a word with ``grid_first`` to
+the next word with ``grid_last``. The receiver must drop any unfinished brick
+and start its word count again when it takes a word with ``grid_first``, so a
+brick that a core reset cut short never merges with the next one. The rules
 of the handshake are these:
 
 * A transfer takes place on a ``core_clk`` edge at which ``grid_valid`` and
   ``grid_ready`` are both high.
 * Once ``grid_valid`` is high, the block holds it, ``grid_data`` and
-  ``grid_last`` unchanged until the transfer. A core reset is the one
-  exception. It drops ``grid_valid`` at once, and the brick ends without
-  ``grid_last``.
+  ``grid_last`` and ``grid_first`` unchanged until the transfer. A core reset
+  is the one exception. It drops ``grid_valid`` at once, and the brick ends
+  without ``grid_last``.
 * ``grid_valid`` does not depend on ``grid_ready`` within a cycle. The
   receiver may hold ``grid_ready`` low at any time for any length, and no word
   is lost.
@@ -178,7 +186,8 @@ Registers
 Offset    Register        Access  Reset                  Fields
 ========  ==============  ======  =====================  ==========================
 0x000     ``CTRL``        RW      0                      0 ``enable``,
-                                                         1 ``irq_enable``
+                                                         1 ``irq_enable``,
+                                                         2 ``discard``
 0x004     ``STATUS``      RO      follows the core       4:0, below
 0x008     ``IRQ``         W1C     0                      0 ``done``,
                                                          1 ``core_reset``
@@ -193,6 +202,18 @@ to 0x1FC                          both resets            13:0 ``base``
 ``CTRL.enable`` lets the core take transfers. The core sees it through a
 synchronizer. After a core reset the core waits until it has seen enable low
 and then high. ``CTRL.irq_enable`` lets the ``IRQ`` bits drive ``irq_done``.
+
+``CTRL.discard`` is read by the core only when it becomes enabled, so it is
+written in the same write that sets ``CTRL.enable`` or before it. With the bit
+set, the core takes transfers and drops them, up to and including the next
+end-of-step marker. The dropped atoms reach no bank and no count, and the
+marker starts no drain and raises no done event. The core then goes on
+normally with the transfers that follow. Software sets the bit when it enables
+the core again after a core reset that cut a step short, if the sender still
+holds the rest of that step (atoms, the marker, or both), and clears it in any
+later write. If ``CTRL.enable`` is cleared before the marker arrives, the next
+enabling reads the bit again. ``STATUS.busy`` stays high while the core
+discards.
 
 ``STATUS`` shows levels of the core through synchronizers, a few fab cycles
 behind the core.
@@ -220,8 +241,10 @@ bit clears it, and writing 0 leaves it. ``irq_done`` is a register, high while
 ``IRQ.done`` or ``IRQ.core_reset`` is set together with ``CTRL.irq_enable``. It
 follows them one fab cycle later.
 
-``ORIGIN`` is the brick origin in grid units on each axis. The core latches it
-when it becomes enabled, and uses it for all atoms until it is disabled.
+``ORIGIN`` holds the brick origin in grid units on each axis, for software and
+the mesh side to read with the brick. Positions arrive relative to it, so the
+core never reads it. Writes are refused while the core is enabled or not idle,
+so the register always describes the brick in flight.
 
 ``ATOM_COUNT`` is the number of atoms in the last completed step, saturating at
 65535. ``LAST_TAG`` is the tag of the last atom of that step, or 0 if the step
@@ -265,7 +288,13 @@ Where requests meet
      - ERROR, until the core has finished them and reported idle and the
        settle count has run out.
    * - ORIGIN write while allowed
-     - Takes effect for the atoms after the next enable.
+     - Takes effect at once. It moves no footprint.
+   * - ``CTRL.enable`` set and cleared in two writes back to back, with an
+       atom offered, then a TABLE access
+     - ERROR. The write that clears enable starts the settle count, which
+       outlasts the trip of enable to the core and of idle back, so the core
+       has reported the atom it took before the count runs out. The table
+       never has two masters.
    * - Marker behind atoms in flight
      - The brick holds all atoms taken before the marker and none taken after
        it. The drain starts once the last of them has been added.
@@ -307,12 +336,19 @@ edge at which the reset input is sampled high.
        again.
    * - ``core_rst_n`` falls during a drain
      - ``grid_valid`` falls at once. The brick ends without ``grid_last``, and
-       no done event is raised for it.
+       no done event is raised for it. The next brick starts with
+       ``grid_first``, so the receiver drops the cut one.
+   * - ``core_rst_n`` falls in mid-step, with the rest of the step still at
+       the sender
+     - The banks are cleared and the atoms already taken are lost. Software
+       enables the core again with ``CTRL.discard`` set, so the rest of the
+       cut step and its marker are dropped and no brick is drained for it.
+       The next step is spread into a clear brick.
    * - ``core_rst_n`` falls just after the last word of a step
      - If the fab domain has not yet seen the done request, that done event
        is lost. The window is given below. ``IRQ.core_reset`` is set in any
        case.
-   * - ``core_rst_n`` falls while a TABLE access waits
+   * - ``core_rst_n`` falls while a TABLE access waits, and stays low
      - The access ends with ERROR once the fab domain sees the core reset,
        unless its acknowledge has already arrived. The core never serves a
        request that was pending across its reset, so the access is not
@@ -339,7 +375,7 @@ edge at which the reset input is sampled high.
    * - ``fab_rst_n`` falls in mid-step
      - ``CTRL.enable`` is cleared and the core stops taking transfers a few
        core cycles later. Transfers taken before that are processed normally
-       with the origin and table the core had.
+       with the table the core had.
    * - First cycle after a fab reset
      - An AHB transfer whose address phase ends on that edge is answered
        normally. TABLE accesses and ORIGIN writes take ERROR until the settle

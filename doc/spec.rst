@@ -35,10 +35,12 @@ each word it reads. After the last word it raises the done event, which sets
 ``IRQ.done`` and records the step's atom count and last tag. Atoms of the next
 step follow the marker with no action from software.
 
-To change the table or the origin, software clears ``CTRL.enable``, waits for
-``STATUS.idle``, writes, and sets ``CTRL.enable`` again, normally between
-steps. The engine picks up the origin when it sees enable rise, so all atoms of
-one enabled period use the same origin.
+Positions arrive relative to the brick origin, so the engine never reads the
+``ORIGIN`` register. Software keeps the brick's origin there for the mesh side,
+and writes it only while the engine is disabled and idle, so that it always
+describes the brick in flight. To change the table, software clears
+``CTRL.enable``, waits for ``STATUS.idle``, writes, and sets ``CTRL.enable``
+again, normally between steps.
 
 Units
 -----
@@ -267,8 +269,9 @@ Drain
 
 The drain sends the brick in the order ``k = 64x + 4y + w``, so the z word
 changes fastest and eight consecutive words visit all eight banks once. Word
-``k`` carries ``{point(x, y, 2w+1), point(x, y, 2w)}``, and ``grid_last`` marks
-word 1023.
+``k`` carries ``{point(x, y, 2w+1), point(x, y, 2w)}``. ``grid_first`` marks
+word 0 and ``grid_last`` word 1023, so the mesh block can find the start of a
+brick even after a brick that a core reset cut short.
 
 The drain uses the bank pipelines. A drain read is registered in the drain
 unit, enters bank stage 1 in the next cycle like a contribution, takes the
@@ -314,11 +317,19 @@ the previous handshake has finished. If a second step reaches FINISH before
 that, its marker waits.
 
 The core is enabled when it sees ``CTRL.enable`` high after having seen it low
-since its last reset, and only while the engine is empty. At that moment it
-latches ``ORIGIN``. When it sees enable low it stops taking transfers,
-finishes the atoms and the marker it has already accepted with the origin and
-table it started with, and then reports idle. The partial brick stays in the
+since its last reset, in two cycles running, and only while the engine is
+empty. At that moment it takes ``CTRL.discard``, which has crossed through a
+synchronizer of its own and, having been written no later than enable, has
+arrived by then. When it sees enable low it stops taking transfers, finishes
+the atoms and the marker it has already accepted with the table it started
+with, and then reports idle. The partial brick stays in the
 banks, and the step goes on when software enables the engine again.
+
+With ``CTRL.discard`` taken as 1, the input buffer hands its atoms to nothing.
+They are popped at once, reach no unit and are not counted, and the next
+marker is popped in the RUN state without a drain or a done event. The core
+then runs normally. This lets software drop the rest of a step that a core
+reset cut short, which the import block may still hold.
 
 The core reports ``idle`` when it is disabled, holds no transfer, has nothing
 in flight and is neither draining nor clearing. ``idle`` and the other status
@@ -344,21 +355,24 @@ A reset of one domain leaves the other running.
 Core reset alone
   ``atom_ready`` and ``grid_valid`` go low at once, and the atoms, markers and
   partial sums of the step are lost. A drain cut short ends without
-  ``grid_last``, and the mesh block discards that brick. The table lives in
+  ``grid_last``. The next brick begins with ``grid_first``, and the mesh block
+  drops the unfinished one when it sees that word. The table lives in
   the core domain, so a TABLE access that starts while the core is in reset
   gets ERROR, and so does one that is waiting for the core when the reset
   comes, unless its acknowledge has already arrived. As soon as the reset
   ends the core raises the sticky ``IRQ.core_reset`` through its own
   handshake and starts to clear the banks. It stays disabled until it sees
-  ``CTRL.enable`` low and then high again, so a step that a reset cut short is
-  never drained as if it were whole. The table macro has no reset and keeps
-  its contents.
+  ``CTRL.enable`` low and then high again. If the import block still holds
+  the rest of the cut step, software sets ``CTRL.discard`` in the write that
+  enables the core again, and the core drops those atoms and their marker, so
+  a step that a reset cut short is never drained as if it were whole. The
+  table macro has no reset and keeps its contents.
 
 Fab reset alone
   The AHB registers return to their reset values, which clears
-  ``CTRL.enable``, ``CTRL.irq_enable``, ``ORIGIN`` and ``IRQ``. The core sees
-  enable low, finishes the atoms it has already accepted with the origin and
-  table it started with, and takes no more. A done event whose handshake is in
+  ``CTRL.enable``, ``CTRL.irq_enable``, ``CTRL.discard``, ``ORIGIN`` and
+  ``IRQ``. The core sees enable low, finishes the atoms it has already
+  accepted with the table it started with, and takes no more. A done event whose handshake is in
   flight is reported after the reset ends. Software restores ``ORIGIN`` and
   ``CTRL`` to go on with the step.
 
@@ -400,8 +414,7 @@ is seen high at once after it.
 Crossing                   Direction        Kind
 =========================  ===============  ======================================
 ``CTRL.enable``            fab to core      level
-``ORIGIN``                 fab to core      24 bits, stable whenever the core
-                                            latches them
+``CTRL.discard``           fab to core      level
 status, core in reset      core to fab      levels
 done event                 core to fab      handshake, count and tag held
 core reset event           core to fab      handshake
@@ -412,8 +425,7 @@ table access               fab to core      handshake, address and write data
 
 The buses that cross are held stable from before their request rises until
 after it is acknowledged, so they need only a bounded delay of one core period
-and no synchronizer. ``ORIGIN`` is covered by the same rule, because the fab
-domain refuses ORIGIN writes until the core has reported idle.
+and no synchronizer.
 
 Clock gating and idle power
 ---------------------------

@@ -175,7 +175,7 @@ proc bus {name width} {
   return $bits
 }
 set west_pins [concat atom_valid atom_ready atom_step_end [bus atom_data 96]]
-set east_pins [concat grid_valid grid_ready grid_last [bus grid_data 64]]
+set east_pins [concat grid_valid grid_ready grid_last grid_first [bus grid_data 64]]
 set south_pins [concat fab_clk fab_rst_n ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp irq_done \
   [bus ahb_htrans 2] [bus ahb_hsize 3] [bus ahb_haddr 12] [bus ahb_hwdata 32] [bus ahb_hrdata 32]]
 set north_pins [concat core_clk core_rst_n test_mode scan_en [bus scan_in 16] [bus scan_out 16]]

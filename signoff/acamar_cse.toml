@@ -55,8 +55,8 @@ reason = "test_mode bypasses the reset synchronizer in shift, and the tester dri
 # handshake levels, each into its own two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb.enable$*", "ahb.done_acknowledge$*", "ahb.reset_acknowledge$*", "ahb.table_request$*"]
-reason = "fab_clk levels of the enable and of four-phase handshakes into the core"
+from = ["ahb.enable$*", "ahb.discard$*", "ahb.done_acknowledge$*", "ahb.reset_acknowledge$*", "ahb.table_request$*"]
+reason = "fab_clk levels of the enable, of the discard request and of four-phase handshakes into the core"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,8 +66,8 @@ reason = "core_clk status levels, handshake levels and the core reset state into
 # data held by its sender until the handshake's acknowledge
 [[crossing]]
 scheme = "qualified"
-from = ["ahb.origin*", "ahb.table_address*", "ahb.table_write*"]
-reason = "origin and table access held stable while the enable or the table request is high"
+from = ["ahb.table_address*", "ahb.table_write*"]
+reason = "table access held stable while the table request is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,4 +95,4 @@ reason = "no register is wider than 28 bits, and the interface reads bits 31:28 
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "atom_data[20]", "atom_data[21]", "atom_data[22]", "atom_data[23]", "atom_data[44]", "atom_data[45]", "atom_data[46]", "atom_data[47]", "atom_data[67]", "atom_data[68]", "atom_data[69]", "atom_data[70]", "atom_data[71]"]
-reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without bursts treats alike; the table is 28 bits wide; the footprint start keeps the low 4 (x, y) or 3 (z) bits of the integer position less 2 and the origin, so the upper integer bits of each position never reach a result"
+reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without bursts treats alike; the table is 28 bits wide; the footprint start keeps the low 4 (x, y) or 3 (z) bits of the integer position less 2, so the upper integer bits of each position never reach a result"
