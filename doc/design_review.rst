@@ -194,6 +194,83 @@ same way and adds rows here.
      - The pages now give three lane cycles, list all six changes and describe
        both test enables and the capture behaviour.
      - Reading of the pages. No run.
+   * - 16
+     - ``ORIGIN.ox`` = 20 and an atom at x = 5.25, which the requirements give
+       relative to the brick origin. The plan subtracted the origin again, so
+       the charge went to x = 15, 0, 1, 2, 3, 4 instead of 3 to 8. The model
+       and the cases used the same formula, and every case had origin 0 or
+       positions built with it, so all runs passed.
+     - high
+     - The footprint start is ``floor(p) - 2``. ``ORIGIN`` stays a register
+       for software and the mesh side and takes no part in addressing. Every
+       case now writes a non-zero ``ORIGIN`` with relative positions.
+     - Every bench run, bit-exact against the corrected model. The smoke
+       case's first atom is the example above. Pass.
+   * - 17
+     - Atom A (``z0`` = 1) writes z word 3 with its high half masked, and
+       atom B (``z0`` = 2) adds to both halves of that word from A's forwarded
+       sum. If a masked half carried anything but zero, B would add it into
+       the neighbouring point. The plan left the masked half open, and the
+       overlapping-atom case kept ``z0`` fixed within a chain, where the same
+       half is masked both times.
+     - medium
+     - The route already drives zero into each masked half, and the
+       specification now says so. The overlapping-atom case changes ``z0`` at
+       every atom boundary, through all six changes.
+     - ``+test=overlap``, bit-exact, with a check that each masked half
+       leaving the route is zero (2,592 low and 2,592 high halves). A route
+       that carries the other half's product in a masked low half fails the
+       new case at word 336 and passes the old one. Pass.
+   * - 18
+     - ``core_rst_n`` falls after 500 words of a drain. The next brick's 1,024
+       words follow with ``grid_last`` on the last, so a mesh block that
+       frames by ``grid_last`` drops both bricks, and one that counts words
+       misplaces the complete one.
+     - high
+     - New output ``grid_first``, high with word 0. The receiver drops an
+       unfinished brick and restarts its count when it takes that word.
+     - ``+test=cut_step``: a receiver that frames by ``grid_first`` and
+       ``grid_last`` drops the cut brick and receives the next one whole and
+       bit-exact, with one done event. Every draining run checks
+       ``grid_first`` on word 0 only. Pass.
+   * - 19
+     - ``core_rst_n`` falls after 400 of 1,000 atoms. After enable is toggled,
+       the core takes the 600 atoms and the marker still waiting at the
+       import block and drains them as a complete brick with a done event.
+     - high
+     - ``CTRL.discard``, taken when the core becomes enabled, drops transfers
+       through the next marker with no drain and no done event. Software sets
+       it when the import block still holds part of the cut step.
+     - ``+test=cut_step``: a workload step cut at 40%, then discard, then a
+       fresh step that alone drains, bit-exact, with its own ``ATOM_COUNT``
+       and ``LAST_TAG``. Also a cut step whose marker alone is left, and
+       enable cleared in mid-discard. Pass.
+   * - 20
+     - ``CTRL.enable`` written 1 and then 0 with an atom waiting, then a
+       TABLE write at once. The core takes the atom on the short pulse, but
+       idle still reads 1 in the fab domain when the TABLE write is decided,
+       so the table would get two masters.
+     - high
+     - Already held by the settle count. ``STATUS.idle`` reads 0 for 8 fab
+       cycles (20 ns) after the write that clears enable, longer than the
+       trip of enable to the core and of idle back, so the TABLE write takes
+       ERROR. The specification lists the case.
+     - ``+test=ahb``: the pulse at eight phases of ``fab_clk``, followed by a
+       TABLE or an ORIGIN write, each ERROR, the step bit-exact with the old
+       table, and a check that the table's host port never meets a weight
+       read. With the settle count forced to 0 the check fails. Pass.
+   * - 21
+     - A TABLE write waits for its acknowledge and ``core_rst_n`` falls and
+       stays low. No acknowledge comes, and ``ahb_hreadyout`` stays low for
+       the whole reset.
+     - medium
+     - Already held. The fab side ends a pending access with ERROR once it
+       sees the core reset, as listed with the changes after the first
+       review, and the write may or may not have taken effect.
+     - ``+test=reset_core``: the reset held low for 300 fab cycles at each
+       cycle of the data phase. The access ends within 4 fab edges, with
+       ERROR up to the third cycle (the entry old, or new at the third) and
+       OKAY later. No wait of more than 8 cycles. Pass.
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
@@ -208,3 +285,10 @@ found. The cases worked without a fault were the route's five-cycle limit with
 the longer lanes, the marker barrier and drain start, forwarding across an atom
 boundary at 12 lanes, a core reset at each stage of a TABLE access, idle power
 with one tensor gate, and shift with both kinds of test enable.
+
+A second review of the plan, from the requirements alone, gave rows 16 to 21.
+Three of them changed the RTL, as the specification's section "Changes after
+the second review" lists, and in rows 17, 20 and 21 the design already held
+the case, so only the tests and the specification changed.
+Each row's check was seen to fail on a broken design or a forced signal before
+it passed.

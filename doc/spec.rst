@@ -543,12 +543,41 @@ above. These changes were reviewed in the same way, and the findings are rows
        them shifted. On ``scan_en`` they still follow their enables in
        capture, where the netlist and the RTL agree.
 
+Changes after the second review
+-------------------------------
+
+A second review of the plan, from the requirements alone, found six cases,
+which are rows 16 to 21 of the review table. Three of them changed the RTL
+after the freeze, and each is described in its own section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The footprint start is ``floor(p) - 2``, and the core never reads
+       ``ORIGIN``.
+     - Positions arrive relative to the brick origin, and subtracting it
+       again displaced every footprint of a brick whose origin is not a
+       multiple of the brick size.
+   * - The new output ``grid_first`` marks word 0 of each brick.
+     - After a drain cut short by a core reset, the mesh block could not find
+       the start of the next brick.
+   * - ``CTRL.discard`` makes the re-enabled core drop transfers through the
+       next marker, and enabling needs enable seen high in two core cycles
+       running.
+     - After a core reset in mid-step, the rest of the step still waiting at
+       the import block was taken and drained as if the step were whole.
+
 RTL freeze
 ----------
 
 The RTL is frozen from the commit that declares it in the README. At the
-freeze the synthesized netlist has 36,754 cells with 6,008 um2 of standard
-cells, which with the nine macros fill 54.5% of the frozen core. The outline
+freeze the synthesized netlist had 36,754 cells with 6,008 um2 of standard
+cells, which with the nine macros filled 54.5% of the frozen core. After the
+changes of the second review it has 36,763 cells with 6,005 um2, which fill
+54.4%. The outline
 was fixed from the first netlist and stays as *Floorplan and power grid*
 derives it. A change to the RTL after the freeze needs a reason from a report,
 a review or a failing test, and the line and branch coverage of the testbench
