@@ -29,6 +29,7 @@ step() {
 step tools          make tools-present
 step model          make check-model check-cases
 step function       signoff run signoff/acamar_cse.toml -j "${THREADS:-8}" --only lock,design,bench,coverage,mutants --out "$build/ci/signoff-function"
+step bench-long     make bench-long
 step synthesis      make synth
 step placement      make place
 step equivalence    make equiv-placed
