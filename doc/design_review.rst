@@ -205,7 +205,10 @@ same way and adds rows here.
        for software and the mesh side and takes no part in addressing. Every
        case now writes a non-zero ``ORIGIN`` with relative positions.
      - Every bench run, bit-exact against the corrected model. The smoke
-       case's first atom is the example above. Pass.
+       case's first atom is the example above. The RTL from before the change
+       fails the overlap run (``ORIGIN`` 05e30f) and still passes the
+       workload run, whose origin is a multiple of the brick size on every
+       axis. Pass.
    * - 17
      - Atom A (``z0`` = 1) writes z word 3 with its high half masked, and
        atom B (``z0`` = 2) adds to both halves of that word from A's forwarded

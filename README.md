@@ -18,47 +18,46 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off. `make signoff` at commit f286f00 ran the whole
-sign-off command on the routed layout, which ended in `SIGNOFF PASS
-acamar_cse: 29 passed` with the figures recorded at commit 3359726, and the
-project's own checks, the four-state reset run and the hand-off views passed
-after it (run record [06](runs/06-signed-off.rst)). The layout is the one
-built from commit 72e7ecb, which the later scripts rebuild to the same DEF.
-The RTL is frozen from commit 3359726, and the specification gives the
-frozen netlist's size in its section "RTL freeze". Figures that touch the
-SRAMs rest on their typical-only timing and power views and are estimates.
+The block is signed off. The whole sign-off command, run with `--record` at
+commit 59e4113 on the layout built from commit d2cc2cf, ended in `SIGNOFF PASS
+acamar_cse: 28 passed`, and the project's own checks passed on the same
+layout (run record [07](runs/07-second-review.rst)). The RTL was frozen at
+commit 3359726. A second review of the plan then changed it in three places
+(the footprint no longer subtracts `ORIGIN`, the new output `grid_first`, and
+`CTRL.discard`), which the specification lists in its section "Changes after
+the second review". Figures that touch the SRAMs rest on their typical-only
+timing and power views and are estimates.
 
 ## Targets and results
 
-Each figure comes from the signed-off layout: `S` from the whole sign-off
-runs of record 06 (the fourth and fifth, which agree), `O` from the own checks
-(`make checks`) on it, `B` from the testbench runs inside those sign-off runs,
-`F` from the floorplan.
+Each figure comes from the signed-off layout of record 07: `S` from the whole
+sign-off run, `O` from the own checks (`make checks`) on it, `B` from the
+testbench runs inside that sign-off run, `F` from the floorplan.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +10.7 ps (worst path `scan_in[1]` to a scan input of an AHB register), +26.8 ps between core_clk registers (a lane multiplier) | S |
-| Hold at the fast corner, both modes | 8 ps uncertainty | +6.6 ps | S |
+| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +16.7 ps (worst path `scan_in[2]` to a scan input of an AHB register), +25.6 ps between core_clk registers (a lane multiplier) | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +6.9 ps | S |
 | fab_clk, asynchronous | 400 MHz, 75 ps | met (45 of 45 slack items pass) | S |
 | Scan shift mode | 100 MHz, 16 balanced chains | timed at 10 ns, and 16 chains of 608 and 609 flops shift in simulation | S, O |
-| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | met, with the port registers within 12.3 ps of the mean arrival (limit 50 ps) | S |
+| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | met, with the port registers within 17.3 ps of the mean arrival (limit 50 ps) | S |
 | Sustained throughput, 12 lanes | 18 cycles an atom | 18.000 (workload and overlap runs) | B |
 | Overlapping-atom run | bit-exact, 18 cycles an atom | 18.000, 4,977 cycles for 216 atoms in 72 chains | B |
-| Placed cells | about 50,000 | 45,842, 8% under (see below) | O |
-| Outline | 1.4:1, 54% at start | 151.686 x 108.270 um (1.401:1), 54.0% at the floorplan, 65.5% routed | F, S |
+| Placed cells | about 50,000 | 45,234, 10% under (see below) | O |
+| Outline | 1.4:1, 54% at start | 151.686 x 108.270 um (1.401:1), 54.0% at the floorplan, 65.2% routed | F, O |
 | Pin edges | particle west, grid east, AHB and interrupt south | as specified (floorplan check) | F |
 | Signal routing | M1 to M7 | M2 to M7 (M1 holds only cell pins and rails), nothing above M7 | S |
-| SLVT share | at most 28% of cells | 5.0% | O |
-| Clock-gated flops | at least 90% | 97.0% | O |
-| Idle standard-cell power, typical | at most 15% of sustained | 3.2% (0.829 of 25.689 mW) | O |
-| Static IR drop | at most 2% per rail | VDD 0.46%, VSS 0.72% | S |
+| SLVT share | at most 28% of cells | 3.8% | O |
+| Clock-gated flops | at least 90% | 98.0% | O |
+| Idle standard-cell power, typical | at most 15% of sustained | 2.6% (0.684 of 25.815 mW) | O |
+| Static IR drop | at most 2% per rail | VDD 0.52%, VSS 0.72% | S |
 | Clock slew at registers, typical | 60 ps | 38.8 ps | S |
 | DRC, LVS, router | no marker | 0 judged DRC markers, 0 opens and shorts in the metal trace, 0 router violations | S |
 | Line and branch coverage | 90% each | 100% and 97.7% | S |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 18 of 20 | S |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 17 of 20 | S |
 
-Full power under the workload is 83.5 mW at the typical corner, of which
-58.4 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
+Full power under the workload is 83.6 mW at the typical corner, of which
+57.8 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
 the table, as the limits state, plus their Liberty power).
 
 ## What the figures leave out
@@ -78,12 +77,18 @@ checks are known:
   verify it.
 - 919 of 30,545 compare points of the RTL check (inside the lane
   multipliers) rest on 20,000 random cycles, not on a proof.
-- Two control mutants survive: a stall path of the weight unit that 12 lanes
-  never take, and the hold register of the table's read data, which no idle
-  read can tell apart.
-- Not tested by the bench: `ATOM_COUNT` saturating at 65,535, and a done event
-  and a write of 1 to the same `IRQ` bit in one fab cycle.
-- The placed design is 8% under the planned cell count with 12 lanes, the
+- Three control mutants survive: a stall path of the weight unit that 12
+  lanes never take, the hold register of the table's read data, which no idle
+  read can tell apart, and one that leaves `grid_last` and `grid_first` high
+  while `grid_valid` is low, where the interface leaves them undefined.
+- The checks that look inside the design (masked route halves are zero, one
+  table master, a done event meeting its W1C write) build only in the
+  project's bench (`make bench`), not in the sign-off bench, which also runs
+  netlists. `ATOM_COUNT` saturation is shown by `make bench-long`, outside
+  the sign-off bench, whose runs are capped in number and time.
+- Not tested: `STATUS.busy` while the core discards, and synchronizers that
+  resolve a cycle late, which the simulations never model.
+- The placed design is 10% under the planned cell count with 12 lanes, the
   top of the accepted range, and no logic was added to reach the figure
   (run record [00](runs/00-trial-netlist.rst)).
 
@@ -95,8 +100,9 @@ inputs has changed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
+| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the long bench run, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, and at 6 and 9. |
+| `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make reset-x` | The four-state reset run. |
 | `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
 | `make signoff` | The layout from a clean checkout, the whole sign-off run, the own checks and the hand-off views. |
