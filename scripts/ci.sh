@@ -29,7 +29,9 @@ step() {
 step tools          make tools-present
 step model          make check-model check-cases
 step function       signoff run signoff/acamar_cse.toml -j "${THREADS:-8}" --only lock,design,bench,coverage,mutants --out "$build/ci/signoff-function"
+step bench          make bench
 step bench-long     make bench-long
+step unit           make unit
 step synthesis      make synth
 step placement      make place
 step equivalence    make equiv-placed
