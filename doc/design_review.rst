@@ -115,7 +115,7 @@ same way and adds rows here.
        on a fresh cycle. A window of any width from 6 to 12 never asks a bank
        for two words in one cycle.
      - The testbench at ``LANES`` = 6 and 9 (``make bench-lanes``) beside the
-       planned 12. All eleven runs pass at both.
+       planned 12. All twelve runs pass at both.
    * - 9
      - A core reset alone in mid-step. The core clears the banks, takes the
        rest of the step and drains a brick with part of the charge, leaving

@@ -20,4 +20,6 @@ Page                                   Content
                                        hand-off views
 *Design review*                        faults found in the design and the runs that
                                        cover them
+*Verification plan*                    the reference model, the testbench runs, the
+                                       other function checks and what they leave out
 =====================================  ==================================================
