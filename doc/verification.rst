@@ -166,7 +166,8 @@ Unit testbenches
 ----------------
 
 The units were brought up on their own benches in ``tests/unit``, which
-``make unit`` builds and runs (16 runs in about 90 s at 4 threads). A run
+``make unit`` runs in the four-state simulator named in *Tools* (16 runs in
+about 5 s at 4 threads). A run
 passes when the simulation ends normally with its pass line, and fails on an
 error, an assertion or a missing pass line. A smoke case with one grid word
 changed made the front bench fail at that word.
