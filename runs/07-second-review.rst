@@ -68,6 +68,21 @@ low, where the interface leaves them undefined. No test can tell it apart
 without requiring more than the interface promises, so it is listed, not
 tested.
 
+``make signoff`` at commit e4f029d then ran in the project's build folder.
+The layout stages were up to date, so it ran the whole sign-off, the own
+checks, the four-state reset run and the hand-off views, in 26 minutes at 8
+threads. The figures equal those of the recorded run, and the record now
+compares them::
+
+    PASS  bench        16 of 16 items passed, 1018 s
+    PASS  gatesim      24 of 24 items passed, 1252 s
+    PASS  mutants      2 of 2 items passed, 1378 s
+    PASS  ir           2 of 2 items passed, 1449 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS acamar_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS scan_shift: 16 chains, longest 609 flops, 1250 shift cycles
+    BENCH PASS
+
 Own checks
 ----------
 

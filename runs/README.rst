@@ -29,6 +29,7 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 06   make signoff at commit f286f00       SIGNOFF PASS       +10.7  0       +6.6 (FF)         0         0    10035
 07   origin, grid_first and discard       GDS                +20.0  0       +6.0 (shift, FF)  0         0    9988
 07   whole sign-off with the record       SIGNOFF PASS       +16.7  0       +6.9 (FF)         0         0    9988
+07   make signoff at commit e4f029d       SIGNOFF PASS       +16.7  0       +6.9 (FF)         0         0    9988
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The rows of record 04 were run on one placement of the earlier netlist and

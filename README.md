@@ -18,10 +18,11 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off. The whole sign-off command, run with `--record` at
-commit 59e4113 on the layout built from commit d2cc2cf, ended in `SIGNOFF PASS
-acamar_cse: 28 passed`, and the project's own checks passed on the same
-layout (run record [07](runs/07-second-review.rst)). The RTL was frozen at
+The block is signed off. `make signoff` at commit e4f029d ran the whole
+sign-off command on the layout built from commit d2cc2cf, which ended in
+`SIGNOFF PASS acamar_cse: 29 passed` with the figures recorded at commit
+59e4113, and the project's own checks, the four-state reset run and the
+hand-off views passed after it (run record [07](runs/07-second-review.rst)). The RTL was frozen at
 commit 3359726. A second review of the plan then changed it in three places
 (the footprint no longer subtracts `ORIGIN`, the new output `grid_first`, and
 `CTRL.discard`), which the specification lists in its section "Changes after
@@ -30,9 +31,10 @@ timing and power views and are estimates.
 
 ## Targets and results
 
-Each figure comes from the signed-off layout of record 07: `S` from the whole
-sign-off run, `O` from the own checks (`make checks`) on it, `B` from the
-testbench runs inside that sign-off run, `F` from the floorplan.
+Each figure comes from the signed-off layout of record 07: `S` from its two
+whole sign-off runs, which agree, `O` from the own checks (`make checks`) on
+it, `B` from the testbench runs inside those sign-off runs, `F` from the
+floorplan.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -57,7 +59,7 @@ testbench runs inside that sign-off run, `F` from the floorplan.
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 17 of 20 | S |
 
 Full power under the workload is 83.6 mW at the typical corner, of which
-57.8 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
+58.4 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
 the table, as the limits state, plus their Liberty power).
 
 ## What the figures leave out
@@ -83,11 +85,15 @@ checks are known:
   while `grid_valid` is low, where the interface leaves them undefined.
 - The checks that look inside the design (masked route halves are zero, one
   table master, a done event meeting its W1C write) build only in the
-  project's bench (`make bench`), not in the sign-off bench, which also runs
-  netlists. `ATOM_COUNT` saturation is shown by `make bench-long`, outside
-  the sign-off bench, whose runs are capped in number and time.
-- Not tested: `STATUS.busy` while the core discards, and synchronizers that
-  resolve a cycle late, which the simulations never model.
+  project's bench (`make bench`, which continuous integration runs), not in
+  the sign-off bench, which also runs netlists. `ATOM_COUNT` saturation is
+  shown by `make bench-long`, outside the sign-off bench, whose runs are
+  capped in number and time.
+- Not tested: `STATUS.busy` while the core discards, a core reset in the
+  first cycles after the last grid word, `grid_first` in the four-state run,
+  lane counts other than 6, 9 and 12, scan capture, and synchronizers that
+  resolve a cycle late, which the simulations never model. The verification
+  plan lists these in its section "Not tested, or only in part".
 - The placed design is 10% under the planned cell count with 12 lanes, the
   top of the accepted range, and no logic was added to reach the figure
   (run record [00](runs/00-trial-netlist.rst)).
@@ -100,9 +106,10 @@ inputs has changed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the long bench run, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
+| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, and at 6 and 9. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
+| `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
 | `make reset-x` | The four-state reset run. |
 | `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
 | `make signoff` | The layout from a clean checkout, the whole sign-off run, the own checks and the hand-off views. |
@@ -121,5 +128,6 @@ installed flow keeps it (`$FLOW_HOME/platforms/asap7`).
 The specification is in [doc/](doc/index.rst): the plan ([doc/spec.rst](doc/spec.rst)),
 the number formats ([doc/arithmetic.rst](doc/arithmetic.rst)), the ports and
 registers ([doc/interface.rst](doc/interface.rst)), the floorplan and power
-grid, the constraints, the integration notes and the review table. The runs
+grid, the constraints, the integration notes, the review table and the
+verification plan ([doc/verification.rst](doc/verification.rst)). The runs
 that decided something are recorded in [runs/](runs/README.rst).
