@@ -114,8 +114,8 @@ same way and adds rows here.
      - Row-major windows of ``ceil(216 / LANES)`` cycles per atom, each atom
        on a fresh cycle. A window of any width from 6 to 12 never asks a bank
        for two words in one cycle.
-     - The testbench at ``LANES`` = 6 and 9 (``make bench-lanes``) beside the
-       planned 12. All twelve runs pass at both.
+     - The testbench at every ``LANES`` from 6 to 11 (``make bench-lanes``)
+       beside the planned 12. All twelve runs pass at each.
    * - 9
      - A core reset alone in mid-step. The core clears the banks, takes the
        rest of the step and drains a brick with part of the charge, leaving
@@ -161,7 +161,7 @@ same way and adds rows here.
        every width. It is given back in issue cycle ``ceil(216 / LANES) - 17``,
        which is the first cycle only at 12 lanes, and the specification now
        says so.
-     - ``make bench-lanes``: workload, overlap and backpressure at 6 and 9
+     - ``make bench-lanes``: workload, overlap and backpressure at 6 to 11
        lanes, input at full rate, bit-exact. Pass.
    * - 13
      - A TABLE write waits and ``core_rst_n`` is low for four cycles. If the

@@ -346,8 +346,10 @@ edge at which the reset input is sampled high.
        The next step is spread into a clear brick.
    * - ``core_rst_n`` falls just after the last word of a step
      - If the fab domain has not yet seen the done request, that done event
-       is lost. The window is given below. ``IRQ.core_reset`` is set in any
-       case.
+       is lost. The window is given below. An event that the fab domain has
+       seen is reported with its step's ``ATOM_COUNT`` and ``LAST_TAG``,
+       because the core reset does not clear the figures held for it.
+       ``IRQ.core_reset`` is set in any case.
    * - ``core_rst_n`` falls while a TABLE access waits, and stays low
      - The access ends with ERROR once the fab domain sees the core reset,
        unless its acknowledge has already arrived. The core never serves a

@@ -344,7 +344,8 @@ every core control register, and it also forces ``atom_ready`` and
 ``grid_valid`` low at once, so no transfer is taken in the cycle in which
 ``core_rst_n`` falls. ``fab_rst_n`` is the AHB's HRESETn, released in step with
 ``fab_clk``, so it is used directly as the synchronous reset of the fab domain
-with no release stages. Datapath registers have no reset. ASAP7 has no scan flop
+with no release stages. Datapath registers have no reset, and neither have the
+step's count and tag that the core holds for the done event. ASAP7 has no scan flop
 with an asynchronous reset, so only the two flops of the reset synchronizer
 reset asynchronously. A reset must last at least four cycles of its own clock
 with the clock running. The clock gates are open during their domain's reset,
@@ -548,7 +549,8 @@ Changes after the second review
 
 A second review of the plan, from the requirements alone, found six cases,
 which are rows 16 to 21 of the review table. Three of them changed the RTL
-after the freeze, and each is described in its own section above.
+after the freeze, and each is described in its own section above. A test
+added with them found a fourth change.
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +571,10 @@ after the freeze, and each is described in its own section above.
        running.
      - After a core reset in mid-step, the rest of the step still waiting at
        the import block was taken and drained as if the step were whole.
+   * - The step's count and tag held for the done event have no reset.
+     - A core reset just after the last grid word cleared them while the fab
+       domain was taking the event, which was then reported with a count and
+       tag of 0. The reset sweep of the testbench found it.
 
 RTL freeze
 ----------

@@ -115,8 +115,11 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
      - Core resets alone: with an atom offered as the reset falls, in
        mid-drain, at each nanosecond of a TABLE write and read, held 300 fab
        cycles at each cycle of a TABLE write, and twice with atoms in the
-       brick, the second during the clear. The table keeps its entries, and
-       every step afterwards is bit-exact.
+       brick, the second during the clear. A sweep then resets the core 1 to
+       8 core cycles after the edge that takes word 1023, at five phases of
+       ``fab_clk``. A done event must be lost at 1 and 2 and kept from 5 on,
+       and a kept one must carry its step's ``ATOM_COUNT`` and ``LAST_TAG``.
+       The table keeps its entries, and every step afterwards is bit-exact.
    * - ``reset_fab``
      - Fab resets alone: in mid-step with a CTRL write in the first cycle
        after it, across the end of a drain with a STATUS read in the first
@@ -133,7 +136,8 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
      - A core reset after 500 words of a drain, which the receiver drops. A
        workload step cut at 40% and dropped with ``CTRL.discard``, with
        enable cleared once in mid-discard, and a cut step whose marker alone
-       is left.
+       is left. While the core discards, ``STATUS`` must read busy and not
+       idle.
    * - ``count_saturation``
      - 65,537 atoms of zero charge in one step, then the smoke step. The
        brick must be clear, ``ATOM_COUNT`` must read 65535 with the last
@@ -141,7 +145,8 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
        runs over a million core cycles, too long for the sign-off bench.
    * - ``reset_x``
      - The four-state simulator on the RTL. ``atom_ready``, ``grid_valid``,
-       ``grid_last``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq_done`` must
+       ``grid_last``, ``grid_first``, ``ahb_hreadyout``, ``ahb_hresp`` and
+       ``irq_done`` must
        never be unknown from the third ``fab_clk`` edge through power-up and
        500 core cycles after it, and ``CTRL`` and ``STATUS`` must read back
        known values.
@@ -219,8 +224,9 @@ Command                Function checks it runs
 ``make bench``         the twelve runs with the white-box checks, also part of
                        the default target
 ``make unit``          the unit testbenches, 16 runs
-``make bench-lanes``   the twelve runs at 6 and 9 lanes, each on a copy of
-                       the RTL with that ``LANES`` default, by hand only
+``make bench-lanes``   the twelve runs at each of 6 to 11 lanes, each on a
+                       copy of the RTL with that ``LANES`` default, by hand
+                       only
 =====================  ======================================================
 
 In *Second review changes, signed off*, the sign-off bench passed 16 of 16
@@ -265,17 +271,14 @@ Row  Covered by
 Not tested, or only in part
 ---------------------------
 
-* ``STATUS.busy`` while the core discards is never read. ``cut_step`` only
-  waits for idle after clearing enable in mid-discard.
 * Synchronizers that resolve a cycle late are never modelled. The bounds of
   the testbench (8 wait states, 12 core cycles after enable is cleared) allow
   for them, so the exact figures of *Acamar-CSE interface*, section "Figures
   fixed by the RTL", are checked only as bounds.
-* No run resets the core within the first few cycles after the last grid
-  word, where the interface lets the done event be lost.
-* ``grid_first`` is not among the outputs of the four-state check.
+* The reset sweep after the last grid word stops at 8 core cycles and five
+  phases of ``fab_clk``. Later resets meet a settled handshake.
 * The overlap case meets forwarding distances one and two only at 12 lanes.
-  Lane counts 7, 8, 10 and 11 are not simulated.
+  At 6 to 11 lanes it still checks the brick, at other distances.
 * No case wraps a grid point past 2^31, which the model's self-test alone
   covers.
 * The white-box checks run in ``make bench`` and in continuous integration,

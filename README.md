@@ -89,11 +89,9 @@ checks are known:
   the sign-off bench, which also runs netlists. `ATOM_COUNT` saturation is
   shown by `make bench-long`, outside the sign-off bench, whose runs are
   capped in number and time.
-- Not tested: `STATUS.busy` while the core discards, a core reset in the
-  first cycles after the last grid word, `grid_first` in the four-state run,
-  lane counts other than 6, 9 and 12, scan capture, and synchronizers that
-  resolve a cycle late, which the simulations never model. The verification
-  plan lists these in its section "Not tested, or only in part".
+- Not tested: scan capture, and synchronizers that resolve a cycle late,
+  which the simulations never model. The verification plan lists these in
+  its section "Not tested, or only in part".
 - The placed design is 10% under the planned cell count with 12 lanes, the
   top of the accepted range, and no logic was added to reach the figure
   (run record [00](runs/00-trial-netlist.rst)).
@@ -107,7 +105,7 @@ inputs has changed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
-| `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, and at 6 and 9. |
+| `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, and at each of 6 to 11. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
 | `make reset-x` | The four-state reset run. |
