@@ -7,8 +7,8 @@ proc build_clock_tree {max_skew max_slew args} {
 }
 
 # timing repair on extracted wires after detailed routing
-proc repair_routed {rounds hold_margin slew_margin cap_margin rc_rules} {
-  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+proc repair_routed {rounds setup_margin hold_margin slew_margin cap_margin rc_rules} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -extract_args [list -ext_model_file $rc_rules]
 }
