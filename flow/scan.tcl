@@ -188,6 +188,7 @@ if {$scan_step eq "swap"} {
   # rows that alternate direction. Fab flops go first in their chain, so a
   # chain changes domain at most once, through a lockup latch.
   set chains 16
+  set unresolved {}
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {4 * 270}]
   set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]]
@@ -209,12 +210,72 @@ if {$scan_step eq "swap"} {
     set keyed [lsort -integer -index 1 $keyed]
     set members [lmap entry $keyed {lindex $entry 0}]
 
+    # Neither the chain nor its fab segment may end on a first stage, because
+    # the chain's next element there is the scan port or the lockup latch,
+    # and a first stage must feed only flops of its own clock. The last
+    # member of each segment trades places with the nearest earlier member of
+    # the same domain that is no first stage.
+    set segment_ends {}
     set end [expr {[llength $members] - 1}]
-    for {set index $end} {$index > 0 && [dict exists $first_stage [lindex $members $index]]} {incr index -1} {}
-    if {$index != $end} {
-      set members [concat [lrange $members 0 $index-1] [lrange $members $index+1 end] [list [lindex $members $index]]]
+    for {set index 0} {$index < $end} {incr index} {
+      if {[dict get $domain [lindex $members $index]] ne [dict get $domain [lindex $members $index+1]]} {
+        lappend segment_ends $index
+      }
+    }
+    lappend segment_ends $end
+    foreach last $segment_ends {
+      if {![dict exists $first_stage [lindex $members $last]]} {
+        continue
+      }
+      set last_domain [dict get $domain [lindex $members $last]]
+      for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        set candidate [lindex $members $index]
+        if {[dict get $domain $candidate] eq $last_domain && ![dict exists $first_stage $candidate]} {
+          break
+        }
+      }
+      if {$index < 0} {
+        lappend unresolved [list $chain $last]
+        continue
+      }
+      set members [lreplace $members $index $index [lindex $members $last]]
+      set members [lreplace $members $last $last $candidate]
     }
     lappend order $members
+  }
+
+  # A segment made only of first stages trades its last member with a flop of
+  # the same domain from another chain, one that a flop of its own domain
+  # follows there, so both chains keep their length and order of domains.
+  foreach entry $unresolved {
+    lassign $entry chain last
+    set members [lindex $order $chain]
+    set stage [lindex $members $last]
+    set stage_domain [dict get $domain $stage]
+    set donor ""
+    for {set other 0} {$other < $chains && $donor eq ""} {incr other} {
+      if {$other == $chain} {
+        continue
+      }
+      set others [lindex $order $other]
+      for {set index 0} {$index < [llength $others] - 1} {incr index} {
+        set candidate [lindex $others $index]
+        if {[dict get $domain $candidate] eq $stage_domain && ![dict exists $first_stage $candidate]
+            && [dict get $domain [lindex $others $index+1]] eq $stage_domain} {
+          set donor [list $other $index]
+          break
+        }
+      }
+    }
+    if {$donor eq ""} {
+      error "chain $chain: no flop to end its $stage_domain segment that is not a synchronizer's first stage"
+    }
+    lassign $donor other index
+    set others [lindex $order $other]
+    set candidate [lindex $others $index]
+    lset order $other [lreplace $others $index $index $stage]
+    lset order $chain [lreplace $members $last $last $candidate]
+    puts "scan: chain $chain takes [$candidate getName] from chain $other for [$stage getName]"
   }
 
   # stitch
