@@ -82,3 +82,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 # The clocks have no phase relation, so a hold check across them is meaningless.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# scan inputs into fab_clk flops
+# A chain that starts in the fab domain takes scan_in on a fab flop's scan
+# input, which this mode never selects, because scan_en is held at 0. Such a
+# path carries no crossing, so it keeps a bound of 2 ns, inside one fab period,
+# in place of the crossings' one core period, which the route from the north
+# pins to the control port barely met.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks fab_clk]

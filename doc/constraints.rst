@@ -125,6 +125,17 @@ path or a clock group would leave the path with no limit at all.
   far from binding. Hold across the crossing is cut with ``set_false_path
   -hold``, because the clocks have no phase relation.
 
+``scan_in`` into ``fab_clk`` flops
+  A chain that starts in the fab domain takes ``scan_in`` on the scan input of
+  a fab flop. The port is timed on ``core_clk``, so the crossing bound of one
+  core period would apply, counted from the port budget of 400 ps behind the
+  mean clock arrival. That left about 150 ps for the route from the north
+  pins to the control port and the hold buffers that shift needs, and one
+  layout missed it by 3.8 ps. In ``func`` the scan input is never selected,
+  because ``scan_en`` is held at 0, so the path carries no crossing. It gets
+  ``set_max_delay 2000 -ignore_clock_latency``, inside one fab period, which
+  is more specific than the clock-level bound and takes its place.
+
 ``shift`` has no path exceptions.
 
 Synthesis margins

@@ -493,8 +493,9 @@ Every flop except the two asynchronous flops of the reset synchronizer is a
 scan flop, swapped in after the floorplan, on one of 16 chains of equal length
 (within one flop). The chains are stitched by placement after the first
 global placement, so the RTL ties ``scan_out`` low. Where a chain passes between
-``fab_clk`` and ``core_clk`` flops it goes through a lockup latch, and no chain
-ends on the first stage of a synchronizer. ``test_mode`` hands ``core_rst_n``
+``fab_clk`` and ``core_clk`` flops it goes through a lockup latch. Neither a
+chain nor its fab part ends on the first stage of a synchronizer, because a
+first stage may feed only flops of its own clock, not a port or a latch. ``test_mode`` hands ``core_rst_n``
 straight to the core, bypassing the synchronizer, and opens the coarse clock
 gates, and ``scan_en`` opens the gates that synthesis inferred, so in shift
 every flop is clocked. Shift runs at 100 MHz.

@@ -32,9 +32,13 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 
 # repair round
 # The route stage ends with a repair of its own, so this round runs only
-# where a miss is left. Without one the routed files pass on unchanged,
-# because extraction drops the router's patches from the database in memory.
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+# where a path is short of the margins. Without one the routed files pass on
+# unchanged, because extraction drops the router's patches from the database
+# in memory. Sign-off's extraction read a scan input path 10 ps later than
+# this one, so setup aims 20 ps above zero (ps).
+set setup_margin 20
+set hold_margin 3
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
   # The copies are stamped with the current time, since make would take a
   # copy with its source's time, cut to the second, as older than the source.
   set routed [file rootname $::env(FLOW_FROM)]
@@ -44,7 +48,7 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
   }
   return
 }
-repair_routed 2 3 15 10 $rc_rules
+repair_routed 2 $setup_margin $hold_margin 15 10 $rc_rules
 check_antennas -report_file $out_dir/6_eco_antennas.rpt
 global_connect
 save_stage 6_eco

@@ -48,7 +48,9 @@ if {$setup_worst < -15.0 || $hold_worst < 0.0} {
 detailed_route -output_drc $out_dir/6_route_drc.rpt -verbose 1
 
 # repair on extracted wires
-repair_routed 3 3 15 10 $platform/rcx_patterns.rules
+# Setup aims 20 ps above zero, because sign-off's extraction read a scan
+# input path about 10 ps later than this one (ps).
+repair_routed 3 20 3 15 10 $platform/rcx_patterns.rules
 check_antennas -report_file $out_dir/6_route_antennas.rpt
 global_connect
 save_stage 6_route
