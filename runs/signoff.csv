@@ -6,16 +6,16 @@ acamar_cse,bench_idle_to_ns,5024.5
 acamar_cse,bench_overlap_cycles,4977
 acamar_cse,bench_workload_from_ns,1828
 acamar_cse,bench_workload_to_ns,7525
-acamar_cse,cell_area_um2,7569.85
+acamar_cse,cell_area_um2,7463.55
 acamar_cse,core_area_um2,15318.7
 acamar_cse,die_area_um2,16423
-acamar_cse,excepted_endpoints,2230
-acamar_cse,exceptions,10
-acamar_cse,hold_slack_ns,0.006916
-acamar_cse,max_delays_ns,1
+acamar_cse,excepted_endpoints,2195
+acamar_cse,exceptions,11
+acamar_cse,hold_slack_ns,0.004608
+acamar_cse,max_delays_ns,3
 acamar_cse,period_ns,1
-acamar_cse,power_mw,83.6449
-acamar_cse,setup_slack_ns,0.016658
-acamar_cse,synth_cells,36754
-acamar_cse,timed_endpoints,44527
-acamar_cse,wire_length_um,302088
+acamar_cse,power_mw,82.5911
+acamar_cse,setup_slack_ns,0.039207
+acamar_cse,synth_cells,36804
+acamar_cse,timed_endpoints,44539
+acamar_cse,wire_length_um,290383

@@ -18,47 +18,46 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off. `make signoff` at commit e4f029d ran the whole
-sign-off command on the layout built from commit d2cc2cf, which ended in
-`SIGNOFF PASS acamar_cse: 29 passed` with the figures recorded at commit
-59e4113, and the project's own checks, the four-state reset run and the
-hand-off views passed after it (run record [07](runs/07-second-review.rst)). The RTL was frozen at
+The block is signed off. The whole sign-off command, run with `--record` at
+commit c328b9b on the layout that commit builds, ended in `SIGNOFF PASS
+acamar_cse: 28 passed`, and the project's own checks passed on the same
+layout (run record [08](runs/08-reset-sweep.rst)). The RTL was frozen at
 commit 3359726. A second review of the plan then changed it in three places
 (the footprint no longer subtracts `ORIGIN`, the new output `grid_first`, and
-`CTRL.discard`), which the specification lists in its section "Changes after
-the second review". Figures that touch the SRAMs rest on their typical-only
+`CTRL.discard`), and a test added with them in a fourth (the step's count and
+tag keep through a core reset), which the specification lists in its section
+"Changes after the second review". Figures that touch the SRAMs rest on their typical-only
 timing and power views and are estimates.
 
 ## Targets and results
 
-Each figure comes from the signed-off layout of record 07: `S` from its two
-whole sign-off runs, which agree, `O` from the own checks (`make checks`) on
-it, `B` from the testbench runs inside those sign-off runs, `F` from the
-floorplan.
+Each figure comes from the signed-off layout of record 08: `S` from its whole
+sign-off run, `O` from the own checks (`make checks`) on it, `B` from the
+testbench runs inside that sign-off run, `F` from the floorplan.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +16.7 ps (worst path `scan_in[2]` to a scan input of an AHB register), +25.6 ps between core_clk registers (a lane multiplier) | S |
-| Hold at the fast corner, both modes | 8 ps uncertainty | +6.9 ps | S |
+| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +39.2 ps (worst path between core_clk registers, in the tensor unit) | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +4.6 ps | S |
 | fab_clk, asynchronous | 400 MHz, 75 ps | met (45 of 45 slack items pass) | S |
 | Scan shift mode | 100 MHz, 16 balanced chains | timed at 10 ns, and 16 chains of 608 and 609 flops shift in simulation | S, O |
-| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | met, with the port registers within 17.3 ps of the mean arrival (limit 50 ps) | S |
+| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | met, with the port registers within 14.8 ps of the mean arrival (limit 50 ps) | S |
 | Sustained throughput, 12 lanes | 18 cycles an atom | 18.000 (workload and overlap runs) | B |
 | Overlapping-atom run | bit-exact, 18 cycles an atom | 18.000, 4,977 cycles for 216 atoms in 72 chains | B |
-| Placed cells | about 50,000 | 45,234, 10% under (see below) | O |
-| Outline | 1.4:1, 54% at start | 151.686 x 108.270 um (1.401:1), 54.0% at the floorplan, 65.2% routed | F, O |
+| Placed cells | about 50,000 | 44,015, 12% under (see below) | O |
+| Outline | 1.4:1, 54% at start | 151.686 x 108.270 um (1.401:1), 54.0% at the floorplan, 64.5% routed | F, O |
 | Pin edges | particle west, grid east, AHB and interrupt south | as specified (floorplan check) | F |
 | Signal routing | M1 to M7 | M2 to M7 (M1 holds only cell pins and rails), nothing above M7 | S |
-| SLVT share | at most 28% of cells | 3.8% | O |
-| Clock-gated flops | at least 90% | 98.0% | O |
-| Idle standard-cell power, typical | at most 15% of sustained | 2.6% (0.684 of 25.815 mW) | O |
-| Static IR drop | at most 2% per rail | VDD 0.52%, VSS 0.72% | S |
-| Clock slew at registers, typical | 60 ps | 38.8 ps | S |
+| SLVT share | at most 28% of cells | 5.2% | O |
+| Clock-gated flops | at least 90% | 98.2% | O |
+| Idle standard-cell power, typical | at most 15% of sustained | 2.6% (0.652 of 24.762 mW) | O |
+| Static IR drop | at most 2% per rail | VDD 0.52%, VSS 0.73% | S |
+| Clock slew at registers, typical | 60 ps | 38.6 ps | S |
 | DRC, LVS, router | no marker | 0 judged DRC markers, 0 opens and shorts in the metal trace, 0 router violations | S |
 | Line and branch coverage | 90% each | 100% and 97.7% | S |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 17 of 20 | S |
 
-Full power under the workload is 83.6 mW at the typical corner, of which
+Full power under the workload is 82.6 mW at the typical corner, of which
 58.4 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
 the table, as the limits state, plus their Liberty power).
 
@@ -92,7 +91,7 @@ checks are known:
 - Not tested: scan capture, and synchronizers that resolve a cycle late,
   which the simulations never model. The verification plan lists these in
   its section "Not tested, or only in part".
-- The placed design is 10% under the planned cell count with 12 lanes, the
+- The placed design is 12% under the planned cell count with 12 lanes, the
   top of the accepted range, and no logic was added to reach the figure
   (run record [00](runs/00-trial-netlist.rst)).
 
