@@ -83,6 +83,20 @@ unit. The same three control mutants as in record 07 survive. Full power
 under the workload is 82.6 mW at the typical corner, of which 58.4 mW are the
 macros' estimates.
 
+``make signoff`` at commit d42a983 then ran in the project's build folder.
+The layout stages were up to date, so it ran the whole sign-off, the own
+checks, the four-state reset run and the hand-off views, in 24 minutes at 8
+threads. The figures equal those of the recorded run, and the record now
+compares them::
+
+    PASS  bench        16 of 16 items passed, 643 s
+    PASS  gatesim      24 of 24 items passed, 1102 s
+    PASS  ir           2 of 2 items passed, 1353 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS acamar_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS scan_shift: 16 chains, longest 609 flops, 1250 shift cycles
+    BENCH PASS
+
 Own checks
 ----------
 

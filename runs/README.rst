@@ -32,6 +32,7 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 07   make signoff at commit e4f029d       SIGNOFF PASS       +16.7  0       +6.9 (FF)         0         0    9988
 08   count and tag without reset          sign-off, 2 fail   -3.8   -3.8    +7.4 (FF)         0         0    10004
 08   scan order, scan_in bound, margins   SIGNOFF PASS       +39.2  0       +4.6 (FF)         0         0    9882
+08   make signoff at commit d42a983       SIGNOFF PASS       +39.2  0       +4.6 (FF)         0         0    9882
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The rows of record 04 were run on one placement of the earlier netlist and

@@ -18,10 +18,11 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off. The whole sign-off command, run with `--record` at
-commit c328b9b on the layout that commit builds, ended in `SIGNOFF PASS
-acamar_cse: 28 passed`, and the project's own checks passed on the same
-layout (run record [08](runs/08-reset-sweep.rst)). The RTL was frozen at
+The block is signed off. `make signoff` at commit d42a983 ran the whole
+sign-off command on the layout built from commit c328b9b, which ended in
+`SIGNOFF PASS acamar_cse: 29 passed` with the figures recorded at commit
+c328b9b, and the project's own checks, the four-state reset run and the
+hand-off views passed after it (run record [08](runs/08-reset-sweep.rst)). The RTL was frozen at
 commit 3359726. A second review of the plan then changed it in three places
 (the footprint no longer subtracts `ORIGIN`, the new output `grid_first`, and
 `CTRL.discard`), and a test added with them in a fourth (the step's count and
@@ -31,9 +32,10 @@ timing and power views and are estimates.
 
 ## Targets and results
 
-Each figure comes from the signed-off layout of record 08: `S` from its whole
-sign-off run, `O` from the own checks (`make checks`) on it, `B` from the
-testbench runs inside that sign-off run, `F` from the floorplan.
+Each figure comes from the signed-off layout of record 08: `S` from its two
+whole sign-off runs, which agree, `O` from the own checks (`make checks`) on
+it, `B` from the testbench runs inside those sign-off runs, `F` from the
+floorplan.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
