@@ -583,8 +583,8 @@ RTL freeze
 The RTL is frozen from the commit that declares it in the README. At the
 freeze the synthesized netlist had 36,754 cells with 6,008 um2 of standard
 cells, which with the nine macros filled 54.5% of the frozen core. After the
-changes of the second review it has 36,763 cells with 6,005 um2, which fill
-54.4%. The outline
+changes of the second review it has 36,813 cells with 6,011 um2, which fill
+54.5%. The outline
 was fixed from the first netlist and stays as *Floorplan and power grid*
 derives it. A change to the RTL after the freeze needs a reason from a report,
 a review or a failing test, and the line and branch coverage of the testbench
