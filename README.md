@@ -78,7 +78,7 @@ checks are known:
   reset and the clock-gate enables without a synchronizer, as the plan
   intends; the crossing check takes it on its written reason and does not
   verify it.
-- 919 of 30,545 compare points of the RTL check (inside the lane
+- 919 of 30,531 compare points of the RTL check (inside the lane
   multipliers) rest on 20,000 random cycles, not on a proof.
 - Three control mutants survive: a stall path of the weight unit that 12
   lanes never take, the hold register of the table's read data, which no idle
