@@ -46,11 +46,10 @@ Clocks and resets
 In scan test both clock ports carry the tester's shift clock, and the 16
 chains run from ``scan_in`` to ``scan_out`` at the north edge.
 
-A core reset drops the atoms of the step in progress. Software sees
-``IRQ.core_reset``, clears ``CTRL.enable`` and sets it again, and the import
-block must send the step again from its start. A core reset also ends a TABLE
-access that is waiting for the core with ERROR. Software then reloads that
-entry, because a write that took ERROR may already have reached the table.
+A core reset drops the step in progress, and software recovers as section
+"Bricks cut by a core reset" describes. A core reset also ends a TABLE access
+that is waiting for the core with ERROR. Software then reloads that entry,
+because a write that took ERROR may already have reached the table.
 
 Ports and neighbours
 --------------------
@@ -96,12 +95,19 @@ any unfinished brick and starts its word count again, so the complete brick
 that follows a cut one is kept whole.
 
 A core reset in mid-step loses the atoms already taken, while the import block
-may still hold the rest of the step and its marker. After ``IRQ.core_reset``,
-software writes ``CTRL.enable`` low and then sets it again. If the import block
-still holds any part of the cut step, software sets ``CTRL.discard`` in that
-same write and clears it later, so the core drops the rest of the cut step
-with its marker and drains nothing for it. The import block's own state tells
-software whether it still holds part of the step.
+may still hold the rest of the step and its marker. One rule covers every
+case. The cut step is the step whose done event software has not seen when
+``IRQ.core_reset`` is set. After ``IRQ.core_reset``, software writes
+``CTRL.enable`` low and then sets it again. If the import block still holds any
+part of the cut step (atoms, its marker, or both), software sets
+``CTRL.discard`` in that write or an earlier one. The core takes the request
+before it takes anything more, then drops the rest of the cut step with its
+marker and drains nothing for it. In every case the import block then sends the
+cut step again from its start, as a new step. The import block's own state
+tells software whether it still holds part of the step. Because the block takes
+no transfer behind a marker until the marker's drain has finished, a step
+whose marker was taken before the reset has nothing left at the import block,
+so it is sent again without a discard.
 
 Software
 --------

@@ -92,8 +92,9 @@ The handshake follows the usual valid and ready rules:
   ``atom_step_end`` unchanged until the transfer.
 * The sender must not wait for ``atom_ready`` before raising ``atom_valid``.
   ``atom_ready`` does not depend on ``atom_valid`` within a cycle.
-* ``atom_ready`` is low while the core is in reset, while it is disabled and
-  while its two-entry input buffer is full.
+* ``atom_ready`` is low while the core is in reset, while it is disabled,
+  while its two-entry input buffer is full and while an end-of-step marker
+  waits in that buffer, so no transfer is ever taken behind a marker.
 * Transfers are processed in the order they are taken.
 
 Grid output
@@ -121,7 +122,8 @@ k      x      y      z of low, high half
 =====  =====  =====  ====================
 
 ``grid_first`` is high with word 0 and ``grid_last`` with word 1023, and both
-are low with all other words. A brick runs from a word with ``grid_first`` to
+are low with all other words and in every cycle in which ``grid_valid`` is
+low. A brick runs from a word with ``grid_first`` to
 the next word with ``grid_last``. The receiver must drop any unfinished brick
 and start its word count again when it takes a word with ``grid_first``, so a
 brick that a core reset cut short never merges with the next one. The rules
@@ -188,7 +190,7 @@ Offset    Register        Access  Reset                  Fields
 0x000     ``CTRL``        RW      0                      0 ``enable``,
                                                          1 ``irq_enable``,
                                                          2 ``discard``
-0x004     ``STATUS``      RO      follows the core       4:0, below
+0x004     ``STATUS``      RO      follows the core       5:0, below
 0x008     ``IRQ``         W1C     0                      0 ``done``,
                                                          1 ``core_reset``
 0x00C     ``ORIGIN``      RW      0                      7:0 ``ox``, 15:8 ``oy``,
@@ -199,21 +201,31 @@ Offset    Register        Access  Reset                  Fields
 to 0x1FC                          both resets            13:0 ``base``
 ========  ==============  ======  =====================  ==========================
 
-``CTRL.enable`` lets the core take transfers. The core sees it through a
-synchronizer. After a core reset the core waits until it has seen enable low
-and then high. ``CTRL.irq_enable`` lets the ``IRQ`` bits drive ``irq_done``.
+``CTRL.enable`` lets the core take transfers. The core sees it as a level
+through a synchronizer, and the core's idle level comes back as the answer.
+The fab side holds each new level of enable at the core until the answer shows
+that the core has seen it: a high level until idle has fallen, and a low level
+until idle has risen again, which the core does only once it is empty. A
+``CTRL.enable`` that software sets and clears at once therefore always reaches
+the core, and an enable set while the core is still finishing earlier work
+reaches it once the core is idle. After a core reset the core waits until it
+has seen enable low and then high. ``CTRL.irq_enable`` lets the ``IRQ`` bits
+drive ``irq_done``.
 
-``CTRL.discard`` is read by the core only when it becomes enabled, so it is
-written in the same write that sets ``CTRL.enable`` or before it. With the bit
-set, the core takes transfers and drops them, up to and including the next
-end-of-step marker. The dropped atoms reach no bank and no count, and the
-marker starts no drain and raises no done event. The core then goes on
-normally with the transfers that follow. Software sets the bit when it enables
-the core again after a core reset that cut a step short, if the sender still
-holds the rest of that step (atoms, the marker, or both), and clears it in any
-later write. If ``CTRL.enable`` is cleared before the marker arrives, the next
-enabling reads the bit again. ``STATUS.busy`` stays high while the core
-discards.
+``CTRL.discard`` is a request to the core to drop transfers, up to and
+including the next end-of-step marker. A write of 1 sets it, a write of 0
+leaves it, and it reads 1 until the core has taken the request. The core takes
+it while it is disabled and empty, and enable is held low at the core until
+then, so software may set it in the same write as ``CTRL.enable`` or in any
+write before, and later writes of ``CTRL`` cannot lose it. From the moment it
+is taken, the core takes transfers and drops them. The dropped atoms reach no
+bank and no count, and the marker starts no drain and raises no done event.
+The core then goes on normally with the transfers that follow. Discarding
+lasts until that marker, across any clearing and setting of ``CTRL.enable``,
+and ``STATUS.discarding`` shows it. Only a core reset ends it early. Software
+sets the bit when it enables the core again after a core reset that cut a step
+short, as *Acamar-CSE integration notes*, section "Bricks cut by a core reset",
+describes.
 
 ``STATUS`` shows levels of the core through synchronizers, a few fab cycles
 behind the core.
@@ -221,18 +233,18 @@ behind the core.
 =====  =================  =========================================================
 Bit    Field              Meaning
 =====  =================  =========================================================
-0      ``idle``           The core is out of reset and disabled, holds no transfer,
-                          has nothing in flight and is neither draining nor
-                          clearing. It also reads 0 for the settle count of fab
-                          cycles after a write that clears ``CTRL.enable`` and
-                          after a fab reset, which covers the round trip of enable
-                          to the core and idle back.
+0      ``idle``           The core is out of reset, has seen enable low and is
+                          disabled, holds no transfer, has nothing in flight and
+                          is neither draining nor clearing. It reads 0 while a
+                          low enable has not yet reached the core.
 1      ``busy``           The core is out of reset and neither clearing nor idle,
-                          where idle leaves out the settle count. Both bits can
-                          read 0 while the count runs.
+                          as the core reports it. Both bits can read 0 while a
+                          change of enable is on its way.
 2      ``draining``       The brick is being drained.
 3      ``clearing``       The banks are being cleared after a core reset.
 4      ``core_in_reset``  The core is in reset.
+5      ``discarding``     The core has taken a discard request and has not yet
+                          met the marker that ends it.
 =====  =================  =========================================================
 
 ``IRQ.done`` is set by each done event, one per drained step. ``IRQ.core_reset``
@@ -285,22 +297,24 @@ Where requests meet
      - ERROR.
    * - TABLE access or ORIGIN write right after the write that clears
        ``CTRL.enable``, with atoms still buffered or in flight
-     - ERROR, until the core has finished them and reported idle and the
-       settle count has run out.
+     - ERROR, until the core has seen enable low, finished them and reported
+       idle.
    * - ORIGIN write while allowed
      - Takes effect at once. It moves no footprint.
    * - ``CTRL.enable`` set and cleared in two writes back to back, with an
        atom offered, then a TABLE access
-     - ERROR. The write that clears enable starts the settle count, which
-       outlasts the trip of enable to the core and of idle back, so the core
-       has reported the atom it took before the count runs out. The table
-       never has two masters.
+     - ERROR until the core has finished the atom. The high level of enable
+       is held until the core has seen it, and the low level until the core
+       answers idle, so an idle reading never predates the core's sight of
+       the pulse, at any ratio of the two clocks. The table never has two
+       masters.
    * - Marker behind atoms in flight
      - The brick holds all atoms taken before the marker and none taken after
        it. The drain starts once the last of them has been added.
-   * - Transfer taken behind a marker
-     - Belongs to the next step. It waits in the input buffer until the drain
-       has finished.
+   * - Transfer offered while a marker waits in the input buffer
+     - Not taken. ``atom_ready`` stays low until the marker's drain has
+       finished and its done event has been raised, so a core reset during
+       the drain cannot drop a transfer of the next step with the marker.
    * - Two markers back to back
      - The second drains a brick of zeros, and its done event reports
        ``ATOM_COUNT`` 0 and ``LAST_TAG`` 0.
@@ -343,7 +357,8 @@ edge at which the reset input is sampled high.
      - The banks are cleared and the atoms already taken are lost. Software
        enables the core again with ``CTRL.discard`` set, so the rest of the
        cut step and its marker are dropped and no brick is drained for it.
-       The next step is spread into a clear brick.
+       The import block then sends the cut step again from its start, into a
+       clear brick.
    * - ``core_rst_n`` falls just after the last word of a step
      - If the fab domain has not yet seen the done request, that done event
        is lost. The window is given below. An event that the fab domain has
@@ -371,17 +386,22 @@ edge at which the reset input is sampled high.
    * - ``fab_rst_n`` falls during a TABLE write
      - The write takes effect in full or not at all, because the address and
        data held for the core have no reset.
-   * - ``fab_rst_n`` falls with a done handshake in flight
-     - The step is reported once after the reset, whether or not it was
-       reported before it.
+   * - ``fab_rst_n`` falls with a done or core reset event in flight
+     - The event is reported once after the reset, whether or not it was
+       reported before it. An event is in flight from the core's request
+       until the core has seen the fab side's acknowledge fall and three more
+       core cycles have passed. The core learns of the fab reset through a
+       reset mark that the fab side holds high from the reset until the core's
+       copy of it comes back, and raises again every event still in flight.
    * - ``fab_rst_n`` falls in mid-step
      - ``CTRL.enable`` is cleared and the core stops taking transfers a few
        core cycles later. Transfers taken before that are processed normally
        with the table the core had.
    * - First cycle after a fab reset
      - An AHB transfer whose address phase ends on that edge is answered
-       normally. TABLE accesses and ORIGIN writes take ERROR until the settle
-       count has run out and the core reports idle.
+       normally. TABLE accesses and ORIGIN writes take ERROR until the core
+       reports idle. ``CTRL.discard`` reads 0, and a discard request that the
+       core had not taken is lost.
 
 Figures fixed by the RTL
 ------------------------
@@ -402,9 +422,11 @@ receiving clock.
    * - Wait states of a TABLE read or write
      - 6 fab cycles, so the data phase lasts 7 cycles. With late
        synchronizers, up to 8.
-   * - Settle count of ``STATUS.idle``
-     - 8 fab cycles (``SETTLE_CYCLES`` in ``cse_ahb``), counted from the end of
-       the write that clears ``CTRL.enable`` and from the end of a fab reset.
+   * - Retirement of an event
+     - 3 core cycles (``GUARD_CYCLES`` in ``cse_event``) after the core sees
+       the acknowledge fall. The acknowledge and the reset mark leave the fab
+       side on one edge when a fab reset starts, and their synchronizers may
+       resolve up to two core cycles apart.
    * - Lag of ``STATUS`` behind the core
      - 1 to 2 fab cycles after the core's status register changes, which is
        one core cycle after the state it reports.

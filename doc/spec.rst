@@ -307,33 +307,50 @@ FINISH    The done event is raised with the step's count and last tag,
 The marker is a barrier. All atoms accepted before it are in the drained brick,
 and no atom behind it is weighted before the drain has finished. A bank is
 therefore never offered more than one of a contribution, a clear and a drain
-read in one cycle. The two-entry skid buffer can hold one transfer behind the
-marker, after which ``atom_ready`` stays low until the marker leaves. A step
-with no atom drains a brick of zeros and reports a count of 0 and a tag of 0.
+read in one cycle. ``atom_ready`` is low while a marker waits in the two-entry
+skid buffer, so no transfer of the next step is taken until the marker leaves.
+A core reset during a drain can then drop only the marker, never a transfer
+of the next step with it. A step with no atom drains a brick of zeros and
+reports a count of 0 and a tag of 0.
 
-The done event is a four-phase request to the fab domain. The controller holds
-the count and tag until the acknowledge and raises the next request only after
-the previous handshake has finished. If a second step reaches FINISH before
-that, its marker waits.
+The done event is a four-phase request to the fab domain, kept by a
+``cse_event`` in the core until it retires. It retires three core cycles after
+the core has seen the acknowledge fall, with no fab reset seen meanwhile. The
+controller holds the count and tag until then, and the marker of a second step
+that reaches FINISH earlier waits. The core reset event uses a second
+``cse_event``. A fab reset raises a reset mark in the fab domain, held until
+the core's copy of it comes back. While the core sees the mark, each event
+still in flight drops its request, and it raises it again once the mark has
+gone, so the fab domain reports it once after its reset.
 
 The core is enabled when it sees ``CTRL.enable`` high after having seen it low
 since its last reset, in two cycles running, and only while the engine is
-empty. At that moment it takes ``CTRL.discard``, which has crossed through a
-synchronizer of its own and, having been written no later than enable, has
-arrived by then. When it sees enable low it stops taking transfers, finishes
-the atoms and the marker it has already accepted with the table it started
-with, and then reports idle. The partial brick stays in the
-banks, and the step goes on when software enables the engine again.
+empty. When it sees enable low it stops taking transfers, finishes the atoms
+and the marker it has already accepted with the table it started with, and
+then reports idle. The partial brick stays in the banks, and the step goes on
+when software enables the engine again.
 
-With ``CTRL.discard`` taken as 1, the input buffer hands its atoms to nothing.
-They are popped at once, reach no unit and are not counted, and the next
-marker is popped in the RUN state without a drain or a done event. The core
-then runs normally. This lets software drop the rest of a step that a core
-reset cut short, which the import block may still hold.
-
-The core reports ``idle`` when it is disabled, holds no transfer, has nothing
-in flight and is neither draining nor clearing. ``idle`` and the other status
+The core reports ``idle`` when it sees enable low, is disabled, holds no
+transfer, has nothing in flight and is neither draining nor clearing. This
+level is also the answer to enable. The fab domain changes the enable level
+that it sends only while the answer matches it (idle low for a high level,
+idle high for a low one), so each level is held until the core has seen it.
+``STATUS.idle``, and with it the TABLE and ORIGIN guards, reads the answer
+only while the sent level is low, and such a reading always postdates the
+core's last sight of enable, at any ratio of the two clocks. The other status
 levels reach the fab domain through synchronizers.
+
+``CTRL.discard`` is a four-phase request of its own. The fab domain sends it
+while the core's acknowledge is low and clears the register when the
+acknowledge comes, and it holds the enable level low while the register is
+set. The core takes the request while it is disabled and empty, so before any
+enabling that follows. From then on the input buffer hands its atoms to
+nothing. They are popped at once, reach no unit and are not counted, and the
+next marker is popped in the RUN state without a drain or a done event. The
+core then runs normally. Discarding is kept across changes of enable, shows
+in ``STATUS.discarding``, and ends early only at a core reset. This lets
+software drop the rest of a step that a core reset cut short, which the
+import block may still hold.
 
 Resets
 ------
@@ -365,17 +382,19 @@ Core reset alone
   handshake and starts to clear the banks. It stays disabled until it sees
   ``CTRL.enable`` low and then high again. If the import block still holds
   the rest of the cut step, software sets ``CTRL.discard`` in the write that
-  enables the core again, and the core drops those atoms and their marker, so
-  a step that a reset cut short is never drained as if it were whole. The
-  table macro has no reset and keeps its contents.
+  enables the core again or before it, and the core drops those atoms and
+  their marker, so a step that a reset cut short is never drained as if it
+  were whole. The import block then sends the cut step again from its start.
+  The table macro has no reset and keeps its contents.
 
 Fab reset alone
   The AHB registers return to their reset values, which clears
   ``CTRL.enable``, ``CTRL.irq_enable``, ``CTRL.discard``, ``ORIGIN`` and
   ``IRQ``. The core sees enable low, finishes the atoms it has already
-  accepted with the table it started with, and takes no more. A done event whose handshake is in
-  flight is reported after the reset ends. Software restores ``ORIGIN`` and
-  ``CTRL`` to go on with the step.
+  accepted with the table it started with, and takes no more. A done or core
+  reset event whose handshake is in flight is reported once after the reset
+  ends, through the reset mark. Software restores ``ORIGIN`` and ``CTRL`` to
+  go on with the step.
 
 Both, at power-up
   The core clears the banks, and ``IRQ.core_reset`` is set once the fab domain
@@ -414,8 +433,9 @@ is seen high at once after it.
 =========================  ===============  ======================================
 Crossing                   Direction        Kind
 =========================  ===============  ======================================
-``CTRL.enable``            fab to core      level
-``CTRL.discard``           fab to core      level
+``CTRL.enable``            fab to core      level, answered by idle
+``CTRL.discard``           fab to core      handshake
+fab reset mark             fab to core      level, echoed back
 status, core in reset      core to fab      levels
 done event                 core to fab      handshake, count and tag held
 core reset event           core to fab      handshake

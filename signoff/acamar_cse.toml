@@ -55,13 +55,13 @@ reason = "test_mode bypasses the reset synchronizer in shift, and the tester dri
 # handshake levels, each into its own two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb.enable$*", "ahb.discard$*", "ahb.done_acknowledge$*", "ahb.reset_acknowledge$*", "ahb.table_request$*"]
-reason = "fab_clk levels of the enable, of the discard request and of four-phase handshakes into the core"
+from = ["ahb.enable_level$*", "ahb.discard_request$*", "ahb.reset_mark$*", "ahb.done_acknowledge$*", "ahb.reset_acknowledge$*", "ahb.table_request$*"]
+reason = "fab_clk levels of the enable, of the fab reset mark and of four-phase handshakes into the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ctrl.status_idle$*", "ctrl.status_busy$*", "ctrl.status_draining$*", "ctrl.status_clearing$*", "ctrl.done_request$*", "ctrl.reset_request$*", "cdc.table_acknowledge$*", "reset_sync.stage_two$*"]
-reason = "core_clk status levels, handshake levels and the core reset state into the fab domain"
+from = ["ctrl.status_idle$*", "ctrl.status_busy$*", "ctrl.status_draining$*", "ctrl.status_clearing$*", "ctrl.status_discarding$*", "ctrl.discard_acknowledge$*", "ctrl.done_event.request$*", "ctrl.reset_event.request$*", "cdc.table_acknowledge$*", "cdc.reset_mark_sync.stage_two$*", "reset_sync.stage_two$*"]
+reason = "core_clk status levels, handshake levels, the echo of the fab reset mark and the core reset state into the fab domain"
 
 # data held by its sender until the handshake's acknowledge
 [[crossing]]
