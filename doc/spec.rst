@@ -321,7 +321,9 @@ that reaches FINISH earlier waits. The core reset event uses a second
 ``cse_event``. A fab reset raises a reset mark in the fab domain, held until
 the core's copy of it comes back. While the core sees the mark, each event
 still in flight drops its request, and it raises it again once the mark has
-gone, so the fab domain reports it once after its reset.
+gone. After its reset the fab domain answers a request only once it has seen
+it low, so a request still high from before the reset is not reported twice,
+and each event is reported exactly once after the reset.
 
 The core is enabled when it sees ``CTRL.enable`` high after having seen it low
 since its last reset, in two cycles running, and only while the engine is
