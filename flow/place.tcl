@@ -28,7 +28,12 @@ if {$gaps ne ""} {
 # gives them buffer trees here rather than at clock tree time.
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
+# test_mode and scan_en are held constant in both modes, so repair would
+# skip their nets (to the coarse clock gates and to every scan flop), whose
+# slew sign-off still judges. They are released for this repair alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # detailed placement
 detailed_placement

@@ -22,9 +22,22 @@ report_timing_summary global
 # The margins cover the gap between the router's extraction and sign-off's,
 # which once read 356 ps on a net that the router had within the 320 ps limit.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+# test_mode and scan_en are constant in both modes, and their nets are
+# released for the electrical repair alone, as at placement. Timing repair
+# can rebuffer them with weak cells, so the electrical repair runs again
+# after it.
+proc repair_electrical {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  repair_design -slew_margin 15 -cap_margin 10
+  read_budgets_behind_tree
+}
+repair_electrical
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+repair_electrical
 detailed_placement
 check_placement -verbose
 global_connect
