@@ -19,9 +19,13 @@ include scripts/scripts.mk
 ci:
 	bash scripts/ci.sh
 
-# whole sign-off from the committed files: layout, the sign-off command, then
-# the project's own checks (the four-state reset run among them)
+# whole sign-off from the committed files: layout, hand-off views, the sign-off
+# command, the project's own checks (the four-state reset run among them) and
+# the figures of the integration notes
+# The views come first, because sign-off compares the committed ones with them.
 .PHONY: signoff
 signoff: gds
+	$(MAKE) views
 	$(MAKE) signoff-full
-	$(MAKE) checks reset-x views
+	$(MAKE) checks reset-x
+	$(MAKE) integration-figures

@@ -138,8 +138,8 @@ the table macro, and the run records hold the measured drop.
 
 Between spreading phases the engine is near silent, because its clocks are
 gated (see *Acamar-CSE specification*, section "Clock gating and idle power").
-The idle and full-load power figures, each with the activity it came from, are
-in the run records.
+The idle and full-load figures, each with the run and the window that its
+activity came from, are in "Power figures" below.
 
 Hand-off views
 --------------
@@ -156,14 +156,12 @@ database by the router.
    * - File
      - Content
    * - ``acamar_cse.gds``
-     - Layout of the block merged with the kit's cells. The two SRAM types
-       have an abstract only, so their cells are empty and the chip's merge
-       must bring their layouts.
+     - Layout of the block merged with the kit's cells.
    * - ``acamar_cse.lef``
-     - Abstract of the die that *Floorplan and power grid* derives. Signal pins
-       lie on M4 and M5 at the die edges, and ``VDD`` and ``VSS`` on the M6
-       straps. The obstructions follow the routed metal on M1 to M7, so the
-       chip's vias can reach the straps through the gaps in M7.
+     - Abstract of the die that *Floorplan and power grid* derives, with the
+       signal pins at the die edges and ``VDD`` and ``VSS`` on the M6 straps.
+       The obstructions follow the routed metal on M1 to M7, so the chip's
+       vias can reach the straps through the gaps in M7.
    * - ``acamar_cse_slow.lib``
      - Timing model at the slow corner (SS, 0.63 V, 100 C).
    * - ``acamar_cse_fast.lib``
@@ -172,13 +170,21 @@ database by the router.
      - Final netlist with the clock tree, the stitched scan chains, and the
        tap, filler and decap cells.
    * - ``acamar_cse.spef``
-     - Parasitics extracted from the routed block. The kit has one set of
-       extraction rules, so the same file serves both corners.
+     - Parasitics extracted from the routed block.
    * - ``acamar_cse_func.sdc``, ``acamar_cse_shift.sdc``
      - Constraints of the ``func`` and ``shift`` modes as signed off, written
        by the timer with the clock tree built. Each port budget names the
        register clock pin that stands for the mean clock arrival on this
        layout, so the files need no other script.
+
+The abstract and the two timing models are also committed in ``views/``, so
+that the chip can take them from a checkout. Each starts with a comment line
+that names the make targets that write it, and the copy in ``build/views/``
+starts with the same line. Sign-off compares the committed copies with the
+ones built from the current layout, and fails when they differ (beyond 1% on a
+Liberty figure). After the final layout, ``make views-commit`` copies the
+built views over the committed ones. The GDS, netlist and SPEF are build
+products and are never committed.
 
 Each timing model is written in a session that has only its own corner's
 libraries loaded. With both corners loaded, the fast model would get the slow
@@ -191,57 +197,13 @@ not derate the model's arcs again.
 A model has setup and hold checks on each input against ``core_clk`` or
 ``fab_clk``, clock-to-output arcs on each output, the clock insertion delay,
 the minimum period and pulse width, and the arcs from ``core_rst_n`` to
-``atom_ready`` and ``grid_valid``. Ports that the functional mode does not
-time have no arcs: ``test_mode`` and ``scan_en``, which are held at 0, the
-unread inputs and the constant ``ahb_hrdata[31:28]``. The bounds between
-``core_clk`` and ``fab_clk`` only concern registers inside the block and are
-left out. Scan shift has no model, and the chip times it on the netlist and
-SPEF with ``acamar_cse_shift.sdc``.
+``atom_ready`` and ``grid_valid``. Each output arc comes twice, and the one
+with an ``sdf_cond`` holds the early (shortest) times.
 
-Some arcs of the two models that ``make views`` wrote from the signed-off
-layout (run record *Signed-off layout*), at the smallest transition and load of
-each table (worse of rise and fall, in ps):
+The sections below are written by ``make integration-figures`` from the views
+in ``build/views/``, the log of ``make check-idle-power`` and the report of
+the last whole sign-off run. ``make signoff`` renews them after the views and
+the checks. The target fails when one of these is missing, or older than the
+layout, and the section that needed it then says so in place of its figures.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - Arc
-     - Related clock
-     - Slow
-     - Fast
-   * - Clock insertion, shortest to longest
-     - ``core_clk``
-     - 290 to 400
-     - 162 to 227
-   * - ``core_clk`` minimum period
-     - ``core_clk``
-     - 979.9
-     - 652.0
-   * - ``atom_ready`` clock-to-output
-     - ``core_clk``
-     - 642.2
-     - 362.4
-   * - ``grid_data[0]`` clock-to-output
-     - ``core_clk``
-     - 479.1
-     - 253.7
-   * - ``ahb_hrdata[0]`` clock-to-output
-     - ``fab_clk``
-     - 934.7
-     - 482.3
-   * - ``atom_data[0]`` setup
-     - ``core_clk``
-     - -5.6
-     - -38.7
-   * - ``atom_data[0]`` hold
-     - ``core_clk``
-     - 148.3
-     - 113.7
-   * - ``ahb_haddr[2]`` hold
-     - ``fab_clk``
-     - 292.1
-     - 180.1
-
-Both SRAM types have typical timing only, taken with the 10% derate at each
-corner, so the figures of any path through them are estimates.
+.. include:: integration_figures.rst

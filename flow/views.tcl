@@ -3,6 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set flow_out $::env(FLOW_OUT)
 set views_out $::env(VIEWS_OUT)
+set model_out $::env(VIEWS_MODEL_OUT)
 set corner $::env(VIEWS_CORNER)
 
 # technology and cells
@@ -37,7 +38,7 @@ set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name acamar_cse_$corner -cell_name acamar_cse $views_out/acamar_cse_$corner.lib
+write_timing_model -library_name acamar_cse_$corner -cell_name acamar_cse $model_out/acamar_cse_$corner.lib
 
 # Only the slow session writes the abstract and the mode constraints, which
 # are the same at every corner.
@@ -45,7 +46,7 @@ if {$corner eq "slow"} {
   # abstract
   # Obstructions follow the routed metal rather than covering whole layers, so
   # the chip can reach the supply straps on M6 through the gaps in M7.
-  write_abstract_lef $views_out/acamar_cse.lef
+  write_abstract_lef $model_out/acamar_cse.lef
 
   # mode constraints
   # Both modes are read again in a session of their own scenes, so that the

@@ -148,3 +148,17 @@ check-scripts-selftest: $(CHECKS_DIR)/cells/lvt_slvt.v
 	$(call expect_failure,scan_shift,$(call check_gate_run,scan_shift_tb,$(CHECK_MODELS),$(CHECK_INPUTS)/broken_chains.v \
 		scripts/scan_shift_tb.sv +chains=$(CHECKS_SELFTEST_DIR)/broken_chains.hex),^FAIL scan_shift: 2 of 16 chains)
 	@echo "selftest: every check failed on its bad input"
+
+# figures of the integration notes
+# Read from the hand-off views, the idle check's log and the report of the
+# whole sign-off run. A missing or stale input fails the target, and the
+# section that needed it says so in place of its figures.
+SIGNOFF_REPORT ?= $(BUILD)/signoff-full/report.json
+
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py --views $(VIEWS_DIR) --layout $(FLOW_DIR)/6_final.odb \
+		--layout-def $(FLOW_DIR)/6_final.def --netlist $(CHECK_NETLIST) \
+		--limits signoff/acamar_cse.limits.toml --config signoff/acamar_cse.toml \
+		--idle-log $(CHECKS_DIR)/idle_power.log --signoff-report $(SIGNOFF_REPORT) \
+		--out doc/integration_figures.rst

@@ -96,3 +96,16 @@ reason = "no register is wider than 28 bits, and the interface reads bits 31:28 
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "atom_data[20]", "atom_data[21]", "atom_data[22]", "atom_data[23]", "atom_data[44]", "atom_data[45]", "atom_data[46]", "atom_data[47]", "atom_data[67]", "atom_data[68]", "atom_data[69]", "atom_data[70]", "atom_data[71]"]
 reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without bursts treats alike; the table is 28 bits wide; the footprint start keeps the low 4 (x, y) or 3 (z) bits of the integer position less 2, so the upper integer bits of each position never reach a result"
+
+# committed hand-off views, against those that make views writes
+[[rebuilt]]
+committed = "views/acamar_cse.lef"
+built = "build/views/acamar_cse.lef"
+
+[[rebuilt]]
+committed = "views/acamar_cse_slow.lib"
+built = "build/views/acamar_cse_slow.lib"
+
+[[rebuilt]]
+committed = "views/acamar_cse_fast.lib"
+built = "build/views/acamar_cse_fast.lib"
