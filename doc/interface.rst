@@ -446,4 +446,10 @@ receiving clock.
      - Counted in core cycles after the edge that takes the last word, a
        ``core_rst_n`` that falls in cycle 1 or 2 always loses the event, one
        that falls in cycle 3 or 4 loses it at some phases of ``fab_clk``, and
-       one that falls in cycle 5 or later never does.
+       one that falls in cycle 5 or later never does. With the done
+       request's synchronizer resolving a cycle late, cycles 5 and 6 can
+       lose it too, and cycle 7 or later never does.
+   * - Core reset to ERROR of a TABLE access that waits for the core
+     - The access ends on the 4th ``fab_clk`` edge after ``core_rst_n``
+       falls at the latest, or the 5th with the core reset's synchronizer
+       into the fab domain resolving a cycle late.
