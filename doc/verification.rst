@@ -40,9 +40,10 @@ low and clear its ``IRQ.core_reset``. These checks watch every run.
    * - Grid words
      - Each word taken is compared with the case's brick, and a mismatch names
        the step, word, x, y and w. ``grid_first`` must be high on word 0 only
-       and ``grid_last`` on word 1023 only. A stalled word stays unchanged, a
-       drain with ``grid_ready`` high takes exactly 1,024 cycles, and no word
-       comes before a marker has been taken.
+       and ``grid_last`` on word 1023 only, and both must be low at every
+       ``core_clk`` edge at which ``grid_valid`` is low. A stalled word stays
+       unchanged, a drain with ``grid_ready`` high takes exactly 1,024
+       cycles, and no word comes before a marker has been taken.
    * - Grid receiver
      - A model of the mesh block frames bricks by ``grid_first`` and
        ``grid_last`` alone, drops an unfinished brick when ``grid_first``
@@ -51,14 +52,19 @@ low and clear its ``IRQ.core_reset``. These checks watch every run.
        its dropped bricks those that a core reset cut.
    * - Particle input
      - An atom may be taken only while the core may be enabled, with 12 core
-       cycles allowed after enable is cleared for its synchronizer.
-       ``atom_ready`` and ``grid_valid`` must be low 10 ps after
-       ``core_rst_n`` falls and for as long as it is low.
+       cycles allowed after enable is cleared for its synchronizer. No
+       transfer may be taken from the edge that takes a marker to the edge
+       that takes word 1023 of its brick, unless a core reset comes first or
+       the marker is one that a discard drops. ``atom_ready`` and
+       ``grid_valid`` must be low 10 ps after ``core_rst_n`` falls and for as
+       long as it is low.
    * - AHB responses
      - ERROR takes exactly two cycles in the form the interface gives, and
        ``ahb_hreadyout`` is low or ``ahb_hresp`` high only in a data phase.
        The slave is ready with OKAY during a fab reset. Register accesses take
-       no wait state, and no data phase has more than 8.
+       no wait state, and no data phase has more than 8 at the nominal
+       periods. With a slower core clock the bound grows by nine core cycles'
+       worth of fab cycles, for a TABLE access that waits behind another.
    * - Interrupts
      - For each step, ``irq_done`` must rise only after the drain, and
        ``IRQ``, ``ATOM_COUNT`` and ``LAST_TAG`` must then match the step.
@@ -106,6 +112,16 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
        read-back, accesses refused while enabled and just after enable is
        cleared, one step watched by polling, an empty step, and the enable
        pulse at eight ``fab_clk`` phases followed by a TABLE or ORIGIN write.
+       ``CTRL.discard`` written alone to the idle core must read 1 and then
+       0 once taken, survive a write of 0 with ``STATUS`` reading 0x21, and
+       drop the next marker. Then ``CTRL.enable`` is set and cleared 25 ns
+       apart with an atom offered, at core periods of 1 ns and 10 ns, each
+       at 16 phases of ``fab_clk`` 0.625 ns apart. STATUS reads and TABLE
+       writes to an entry the atom reads alternate until a write is allowed.
+       The pulse must reach the core, the first write must take ERROR, a
+       write must be allowed whenever the read before it showed idle, and
+       ``STATUS`` must stay idle after it. The step is then bit-exact with
+       the entry restored.
    * - ``backpressure``
      - Seeds 1 to 3. The steps, extremes and overlap cases with random gaps,
        random data on ``atom_data`` while ``atom_valid`` is low, and
@@ -118,13 +134,31 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
        brick, the second during the clear. A sweep then resets the core 1 to
        8 core cycles after the edge that takes word 1023, at five phases of
        ``fab_clk``. A done event must be lost at 1 and 2 and kept from 5 on,
-       and a kept one must carry its step's ``ATOM_COUNT`` and ``LAST_TAG``.
+       or from 7 on in the late runs, and a kept one must carry its step's
+       ``ATOM_COUNT`` and ``LAST_TAG``. A TABLE access met by a long reset
+       must end within 4 fab edges, or 5 in the late runs.
        The table keeps its entries, and every step afterwards is bit-exact.
+       Before the sweep, the core is reset while marker 0 or 1 of the steps
+       case waits with the next transfer offered (an atom, or the marker of
+       the empty step): 20 cycles after the marker, 500 words into its
+       drain, with the last words held back, and in the cycle after word
+       1023. Every later step must drain whole with its full count. At the
+       end the core is reset while word 1023, and then word 0, waits on the
+       grid port with ``grid_ready`` low.
    * - ``reset_fab``
      - Fab resets alone: in mid-step with a CTRL write in the first cycle
        after it, across the end of a drain with a STATUS read in the first
        cycle, after a done event, during a TABLE write and during register
-       transfers. Each step is reported once, and the table is kept.
+       transfers. Each step is reported once, and the table is kept. Then a
+       fab reset of five fab cycles falls 1 to 18 fab cycles after word 1023
+       of 18 steps, and 1 to 14 fab cycles after a core reset ends. An event
+       must be reported again after the fab reset if the reset came no later
+       than the third fab edge after the edge that set its ``IRQ`` bit, and
+       must not be reported again from the twelfth on. A reported event must
+       carry its step's ``ATOM_COUNT`` and ``LAST_TAG`` and must not come
+       back once cleared. Both sweeps run again at a core period of 10 ns, in
+       steps of four fab cycles, with the bound of twelve fab edges grown by
+       16 core cycles.
    * - ``events``
      - Four steps with ``IRQ.done`` never cleared, checking that counts and
        tags follow each event, then two steps drained while ``fab_clk`` is
@@ -133,11 +167,18 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
      - ``test_mode`` high with ``scan_en`` low: a step, a core reset that
        bypasses the synchronizer, and another step.
    * - ``cut_step``
-     - A core reset after 500 words of a drain, which the receiver drops. A
-       workload step cut at 40% and dropped with ``CTRL.discard``, with
-       enable cleared once in mid-discard, and a cut step whose marker alone
-       is left. While the core discards, ``STATUS`` must read busy and not
-       idle.
+     - Recovery after a core reset, as *Acamar-CSE integration notes*,
+       section "Bricks cut by a core reset", gives it. A reset after 500
+       words of a drain, whose brick the receiver drops, and the step sent
+       again. A step of 1,000 atoms cut after 400, with ``CTRL`` written 0,
+       then 7, then 3 back to back, so the other 600 atoms and the marker
+       are dropped and the workload step behind them drains alone. A
+       workload step cut at 40%, discarded with enable cleared once in
+       mid-discard (``STATUS`` idle and discarding) and set again without
+       the bit, and then sent again. A smoke step whose marker alone is
+       left, discarded and sent again. A discard with no reset, set with
+       enable and written again without it one fab cycle later, at core
+       periods of 1 ns and 10 ns.
    * - ``count_saturation``
      - 65,537 atoms of zero charge in one step, then the smoke step. The
        brick must be clear, ``ATOM_COUNT`` must read 65535 with the last
@@ -154,7 +195,7 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
 White-box checks
 ~~~~~~~~~~~~~~~~
 
-Three checks look inside the design. The masked-half check requires zero in
+Six checks look inside the design. The masked-half check requires zero in
 every half of a bank contribution that its mask leaves out, and the overlap run
 fails unless both halves were seen masked. The table-master check requires that
 the host port and a weight read never use the table macro in one core cycle,
@@ -163,9 +204,85 @@ and that the host uses it only while the core is disabled and empty. The
 sixteen empty steps. At least one clear must meet the done event in one fab
 cycle, and it must leave the bit set.
 
+The weight-stall check fails if the weight unit stalls while the run is at 12
+lanes. It counts stalls at other lane counts, and a 6-lane run counts several
+thousand. The table-hold check requires that the table macro's output, when a
+TABLE read ends OKAY, still equals the word on ``ahb_hrdata``. The event-guard
+check requires that the done and core reset events retire exactly three core
+cycles after the core sees the acknowledge fall, unless the reset mark comes
+first. These three back the surviving mutants below. Each run with the
+white-box checks prints the stall count, the TABLE reads checked and the
+guards checked.
+
 They name RTL instances, so ``tb/run_bench.tcl`` builds them only with the
 define ``BENCH_WHITE_BOX``. The sign-off command builds the same testbench for
 the netlists too, where those names are gone, and leaves them out.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+In *Second review changes, signed off*, the sign-off command's mutant check
+left three of its 20 control mutants alive. On the RTL of the third review the
+draw changed, and the check caught 18 of 20 control mutants and 29 of 30 over
+all modules. The drain's mutant is now caught at the ports. The others change
+nothing that a port can show at 12 lanes and at the nominal periods, and a
+white-box check holds the condition that each rests on. Each check was seen to fail with its condition forced: the
+stall check on a copy of the RTL with 11 lanes run as if it had 12, the hold
+check with an extra macro read forced in the cycle of ``host_done``, and the
+guard check on both event mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Mutant
+     - Status and reason
+     - Check
+   * - ``cse_drain``: ``pop`` stuck at 0 as the condition that clears
+       ``grid_last``
+     - Caught. ``grid_last`` stays high after word 1023 has left, with
+       ``grid_valid`` low, which the interface forbids. Every run that drains
+       fails on it.
+     - Grid words
+   * - ``cse_weight``: ``d_valid && advance`` stuck at 1 as the load
+       condition of ``p_base``
+     - Survives. The mutant differs only in a cycle in which the weight unit
+       stalls, because ``p_valid`` follows ``d_valid`` and the base of a
+       bubble is never used. At 12 lanes the tensor unit takes a weight set
+       every 18 cycles, as often as the weight unit finishes one, and frees
+       each set no later than the cycle in which the first weight of the
+       atom two behind it arrives, so the stall never comes. At 6 lanes the
+       same mutant fails ``workload`` at word 64, so ``make bench-lanes``
+       covers the path.
+     - weight-stall check
+   * - ``cse_cdc``: ``host_done`` stuck at 1 as the load condition of
+       ``read_hold`` (not drawn on the third review's RTL)
+     - Survives. The hold register then follows the table macro's output in
+       every cycle instead of taking it once. The output changes only on an
+       access, and none can come between the host read and the end of the
+       bus transfer. Weight reads need the core enabled, which a CTRL write
+       behind the TABLE access can do only after that access has finished,
+       and a second host access waits for the whole handshake. The mutant
+       passes every run, and so does an extra macro read forced at
+       ``host_done``, but the two together fail ``ahb``.
+     - table-hold check
+   * - ``cse_event``: the guard of the core reset event loaded with 3 in
+       place of 2
+     - Survives. The event retires one core cycle later. At the ports this
+       is the same as an acknowledge synchronizer that resolves a cycle late,
+       which the interface allows, so no port check can reject it.
+     - event-guard check
+   * - ``cse_event``: the done event's guard never loaded (drawn over all
+       modules)
+     - Survives. The event retires in the cycle after the acknowledge falls.
+       The guard matters only when the core sees the acknowledge fall ahead
+       of the reset mark, which needs a late synchronizer, so only the late
+       runs of ``make bench`` can meet it.
+     - event-guard check
+   * - ``cse_ahb``: ``reset_armed`` stuck at 1 (drawn over all modules)
+     - Caught. The core reset event is then reported twice after a fab reset
+       at a core period of 10 ns.
+     - ``reset_fab`` at 10 ns
 
 Unit testbenches
 ----------------
@@ -221,8 +338,9 @@ Command                Function checks it runs
                        netlist
 ``make signoff``       the whole sign-off, ``make checks`` (scan shift and the
                        idle-power runs) and ``reset-x``
-``make bench``         the twelve runs with the white-box checks, also part of
-                       the default target
+``make bench``         the twelve runs with the white-box checks, then each of
+                       them with late synchronizers at seeds 1 to 10, also
+                       part of the default target
 ``make unit``          the unit testbenches, 16 runs
 ``make bench-lanes``   the twelve runs at each of 6 to 11 lanes, each on a
                        copy of the RTL with that ``LANES`` default, by hand
@@ -271,10 +389,22 @@ Row  Covered by
 Not tested, or only in part
 ---------------------------
 
-* Synchronizers that resolve a cycle late are never modelled. The bounds of
-  the testbench (8 wait states, 12 core cycles after enable is cleared) allow
-  for them, so the exact figures of *Acamar-CSE interface*, section "Figures
-  fixed by the RTL", are checked only as bounds.
+* Synchronizers that resolve a cycle late are modelled in ``make bench``
+  only. After the ordinary runs, every run of ``design.json`` is repeated on
+  a second build in which ``tb/cse_sync_late.sv`` takes the place of
+  ``rtl/cse_sync.sv``, once for each of seeds 1 to 10 (``+late_seed``). At an
+  edge where ``d`` differs from the first stage, the model keeps the old
+  value for one more cycle with a chance of 50% (``+late_percent``), but
+  never at two edges in a row, so a change reaches ``q`` on the second or
+  third edge. Each instance draws from its own sequence, and each log ends
+  with a count of the changes that resolved late in every synchronizer. A
+  late run fails like an ordinary one, and also when no change resolved
+  late. Seed 0 gives the ordinary logs line for line, and
+  ``+late_only=NAME`` limits the late changes to the synchronizers whose path
+  contains ``NAME``, which finds the crossing behind a failure. Late runs
+  that fail stay in ``make bench`` and are listed in ``tb/pending``. The
+  sign-off bench, the netlists and synthesis keep the two flops, and the
+  random draws reach only the timing that the runs happen to meet.
 * The reset sweep after the last grid word stops at 8 core cycles and five
   phases of ``fab_clk``. Later resets meet a settled handshake.
 * The overlap case meets forwarding distances one and two only at 12 lanes.
@@ -283,11 +413,7 @@ Not tested, or only in part
   covers.
 * The white-box checks run in ``make bench`` and in continuous integration,
   but not in ``make signoff``.
-* Three control mutants survive (*Second review changes, signed off*): the
-  weight unit's stall path, which 12 lanes never take, the hold register of
-  the table's read data, which no idle read can tell apart, and one that keeps
-  ``grid_last`` and ``grid_first`` high while ``grid_valid`` is low, where the
-  interface leaves them undefined.
+* Some mutants survive, as section "Surviving mutants" explains.
 * Scan capture is not simulated, since the shift check holds ``scan_en`` high
   throughout.
 * The unit testbenches check the units against their own references and the
