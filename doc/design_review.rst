@@ -274,6 +274,99 @@ same way and adds rows here.
        cycle of the data phase. The access ends within 4 fab edges, with
        ERROR up to the third cycle (the entry old, or new at the third) and
        OKAY later. No wait of more than 8 cycles. Pass.
+   * - 22
+     - A core reset cuts a step at 400 of 1,000 atoms. Software writes
+       ``CTRL`` = 0, then enable, ``irq_enable`` and discard, then enable and
+       ``irq_enable``, 2.5 ns apart, as the interface allowed. The core read
+       the discard bit only when it became enabled, about 130 ns later after
+       its clear, and found it 0, so the other 600 atoms and the marker
+       drained as a whole brick with a done event and ``ATOM_COUNT`` 600.
+       Skew between the enable and discard synchronizers lost the bit the
+       same way without a reset, and with enable cleared in mid-discard
+       ``STATUS.busy`` read 0 while the core still discarded.
+     - high
+     - ``CTRL.discard`` is a four-phase request. A write of 1 sets it, a
+       write of 0 leaves it, and it clears once the core has taken it, which
+       the core does while disabled and empty. Enable is held low at the core
+       until then, and ``STATUS.discarding`` (bit 5) shows the discard.
+     - ``+test=cut_step``: the case above with ``CTRL`` written 0, 7 and 3
+       back to back, the 600 atoms and the marker dropped and the next step
+       bit-exact with its own count. A discard with no reset, cleared by the
+       next write one fab cycle later, at core periods of 1 and 10 ns.
+       ``+test=ahb``: the bit survives a write of 0 and clears when taken.
+       The RTL from before the change never clears the bit and, with that
+       check off, drains a word before the marker. Pass.
+   * - 23
+     - ``cse_atom_in`` takes atom 1 of step n+1 into its second entry behind
+       marker n. A core reset during marker n's barrier, drain or finish
+       drops atom 1 with the marker, and step n+1 drains as a whole brick one
+       atom short. Where that transfer is a marker, its empty brick and done
+       event vanish, and every later step is reported one step off.
+     - high
+     - ``atom_ready`` is low while a marker waits in the input buffer, so no
+       transfer is taken behind a marker until its drain has finished, at a
+       cost of a cycle or two a step.
+     - A port check in every run: no transfer between the edge that takes a
+       marker and the edge that takes word 1023 of its brick.
+       ``+test=reset_core``: eight core resets behind marker 0 or 1 of the
+       steps case (20 cycles after the marker, 500 words into the drain, with
+       the last words held back, and just after word 1023), with an atom or
+       the empty step's marker offered, and every later step whole with its
+       count. The old RTL fails the port check in most runs and, with it off,
+       step 1 at word 412. Pass.
+   * - 24
+     - The core raises the done request, the fab side sets ``IRQ.done`` and
+       acknowledges, the core drops its request, and ``fab_rst_n`` is sampled
+       low one fab cycle later. ``IRQ.done`` is cleared and no request is
+       pending after the reset, so the step is never reported, against the
+       interface's rule for a handshake in flight. The same window cleared
+       ``IRQ.core_reset``.
+     - high
+     - Each event lives in a ``cse_event`` in the core until it retires,
+       three core cycles after the core has seen the acknowledge fall. A fab
+       reset raises a reset mark that stands until the core's copy comes
+       back. While the core sees it, each event in flight drops its request,
+       and raises it again once the mark has gone. The fab side answers no
+       event while the mark stands and re-arms on a request seen low.
+     - ``+test=reset_fab``: a fab reset of five cycles swept from 1 to 18 fab
+       cycles after word 1023 of 18 steps and from 1 to 14 fab cycles after a
+       core reset, at core periods of 1 and 10 ns. Every event in flight is
+       reported once after the reset with its step's figures. The old RTL
+       loses both events at d = 3. The sweep at 10 ns found a double report of
+       ``IRQ.core_reset`` in the first version of the fix, which the mark
+       gate on the fab side closed. Pass.
+   * - 25
+     - The integration notes gave two recovery rules after a core reset. One
+       section had the import block send the step again from its start, the
+       other had software set ``CTRL.discard`` if the import block still held
+       part of the cut step. Software and an import block built to different
+       rules drain a partial step as whole or discard a resent one.
+     - medium
+     - One rule in the interface and the integration notes: software sets
+       ``CTRL.discard`` if the import block still holds part of the cut step,
+       and in every case the import block then sends the cut step again from
+       its start, as a new step.
+     - ``+test=cut_step`` follows the rule end to end: a reset in a drain, a
+       step cut in mid-step, and a step whose marker alone is left, each
+       discarded where the rule says and sent again, bit-exact once, with the
+       cut brick dropped by the receiver model. Pass.
+   * - 26
+     - ``core_clk`` at 10 ns against ``fab_clk`` at 2.5 ns, an atom waiting.
+       Software sets enable, clears it 25 ns later and writes a TABLE entry
+       once the settle count has run out. The core has just enabled and taken
+       the atom, its idle level has not crossed back yet, and the write meets
+       the weight unit's lookups on the single-port table. Row 20's settle
+       count covered the round trip only at the nominal clock periods.
+     - high
+     - The fab side holds each enable level at the core until the core's
+       idle level answers it (low for a high level, high for a low one), and
+       ``STATUS.idle`` and the TABLE and ORIGIN guards read that answer only
+       while the level sent is low. The settle count is gone.
+     - ``+test=ahb``: the 25 ns pulse with an atom offered at core periods of
+       1 and 10 ns, each at 16 phases of ``fab_clk``, STATUS reads and TABLE
+       writes alternating until one is allowed, with the white-box check that
+       the table's host port never meets a weight read. The old RTL passes at
+       1 ns and fails at 10 ns, at the ports and in that check. Pass.
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
@@ -295,3 +388,13 @@ the second review" lists, and in rows 17, 20 and 21 the design already held
 the case, so only the tests and the specification changed.
 Each row's check was seen to fail on a broken design or a forced signal before
 it passed.
+
+A third review, of the changes made after the freeze, from the requirements
+and the specification with the RTL read only to confirm each case, gave rows
+22 to 26. Rows 22, 23, 24 and 26 changed the RTL, as the specification's
+section "Changes after the third review" lists, and row 25 changed the
+integration notes. Row 26 replaces the settle count of row 20. The tests of
+rows 23 and 24 found two more faults, fixed with them: ``grid_last`` or
+``grid_first`` high for part of a cycle after a core reset had dropped
+``grid_valid``, and the double report at 10 ns in row 24. Every row's test
+fails on the RTL from before the review.

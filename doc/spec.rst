@@ -599,6 +599,42 @@ added with them found a fourth change.
        domain was taking the event, which was then reported with a count and
        tag of 0. The reset sweep of the testbench found it.
 
+Changes after the third review
+------------------------------
+
+A review of the changes made after the freeze, from the requirements and this
+specification, found five cases, which are rows 22 to 26 of the review table.
+Four of them changed the RTL, and a fifth made the integration notes give one
+recovery rule after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - ``CTRL.discard`` is a four-phase request that the core takes while
+       disabled and empty, with enable held low at the core until then, and
+       ``STATUS.discarding`` shows it.
+     - Read only at enabling, the bit was lost when a later write cleared it
+       before the core became enabled, or when its synchronizer resolved a
+       cycle after the enable's.
+   * - ``atom_ready`` is low while a marker waits in the input buffer.
+     - A core reset during a marker's drain dropped the transfer of the next
+       step that waited behind it, so that step drained one atom short, or
+       one step's done event vanished.
+   * - Done and core reset events retire only after the whole handshake, and
+       a fab reset mark makes the core raise them again.
+     - A fab reset just after the fab side had acknowledged an event cleared
+       ``IRQ.done`` or ``IRQ.core_reset``, and the core had already let the
+       event go.
+   * - Each enable level is held until the core's idle answer matches it, and
+       the settle count of ``STATUS.idle`` is gone.
+     - The count covered the round trip of enable only at the nominal clock
+       periods. With ``core_clk`` slower, a TABLE write could pass on an idle
+       reading from before the core saw a short enable pulse, and meet the
+       weight unit on the table's single port.
+
 RTL freeze
 ----------
 
