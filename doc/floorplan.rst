@@ -32,9 +32,12 @@ The die height ``H`` follows from ``(1.4 H - 2m)(H - 2m) = A`` with the
 margin ``m`` and the core area ``A``. It gives ``H`` = 108.34 um, which rounds
 to 385 rows of 0.27 um, and a width of 2,729 sites of 0.054 um. The plan had
 estimated 7,500 um2 of cells and a core of about 160 x 114 um. The first
-netlist came out smaller (its cell count is in the run record *Trial netlist
-and first placements*), so every position below is taken from the core's
-edges, not from the plan's absolute figures.
+netlist came out smaller (its cell count, unit by unit, is in the run record
+*Trial netlist and first placements*), so every position below is taken from
+the core's edges, not from the plan's absolute figures. The planned size is
+now what the frozen RTL gives, about 45,000 placed cells (45,096 in the
+layout of run record *Third review, signed off*) in place of the first
+plan's 50,000.
 
 Scan flops, the placer's buffers and the taps raise the utilization after
 placement to about 61%. The floorplan check allows 70% there, and holds the

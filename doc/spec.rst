@@ -8,8 +8,13 @@ and at the end of the step streams the brick to the mesh convolution block,
 clearing it as it goes. For the rest of the step it sits idle with its clocks
 gated.
 
-The engine is one flat ASAP7 macro, ``acamar_cse``, of about 50,000 cells with
-eight ``fakeregfile_128x64`` grid macros and one ``fakeram7_64x28`` table macro.
+The engine is one flat ASAP7 macro, ``acamar_cse``, of about 45,000 placed
+cells with eight ``fakeregfile_128x64`` grid macros and one ``fakeram7_64x28``
+table macro. The first plan counted about 50,000. The frozen RTL at 12 lanes,
+the top of the accepted range, synthesizes to about 36,800 cells and places
+45,096 (run record *Third review, signed off*), and run record *Trial netlist
+and first placements* counts the first netlist unit by unit. No function was
+padded or cut to reach either figure.
 It runs at 1.0 GHz on ``core_clk``, and its control port runs on ``fab_clk``.
 Number formats and rounding are fixed in *Arithmetic and unit boundaries*, the
 ports and registers in *Acamar-CSE interface*, and the placement on the die in
@@ -641,8 +646,10 @@ RTL freeze
 The RTL is frozen from the commit that declares it in the README. At the
 freeze the synthesized netlist had 36,754 cells with 6,008 um2 of standard
 cells, which with the nine macros filled 54.5% of the frozen core. After the
-changes of the second review it has 36,813 cells with 6,011 um2, which fill
-54.5%. The outline
+changes of the second review it had 36,813 cells with 6,011 um2, which fill
+54.5%. After those of the third review sign-off's size check counts 36,795
+synthesized cells (synthesis reports 36,838 with 6,021 um2 of standard cells,
+54.6%). The outline
 was fixed from the first netlist and stays as *Floorplan and power grid*
 derives it. A change to the RTL after the freeze needs a reason from a report,
 a review or a failing test, and the line and branch coverage of the testbench

@@ -4,18 +4,18 @@ acamar_cse,bench_cycles_per_atom,18
 acamar_cse,bench_idle_from_ns,2024.5
 acamar_cse,bench_idle_to_ns,5024.5
 acamar_cse,bench_overlap_cycles,4977
-acamar_cse,bench_workload_from_ns,1828
-acamar_cse,bench_workload_to_ns,7525
-acamar_cse,cell_area_um2,7463.55
+acamar_cse,bench_workload_from_ns,1831
+acamar_cse,bench_workload_to_ns,7528
+acamar_cse,cell_area_um2,7557.43
 acamar_cse,core_area_um2,15318.7
 acamar_cse,die_area_um2,16423
-acamar_cse,excepted_endpoints,2195
+acamar_cse,excepted_endpoints,2214
 acamar_cse,exceptions,11
-acamar_cse,hold_slack_ns,0.004608
+acamar_cse,hold_slack_ns,0.005878
 acamar_cse,max_delays_ns,3
 acamar_cse,period_ns,1
-acamar_cse,power_mw,82.5911
-acamar_cse,setup_slack_ns,0.039207
-acamar_cse,synth_cells,36804
-acamar_cse,timed_endpoints,44539
-acamar_cse,wire_length_um,290383
+acamar_cse,power_mw,83.0453
+acamar_cse,setup_slack_ns,0.027997
+acamar_cse,synth_cells,36829
+acamar_cse,timed_endpoints,44581
+acamar_cse,wire_length_um,302520
