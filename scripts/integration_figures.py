@@ -468,7 +468,7 @@ def read_full_load(path, layout):
             raise Missing(f"the power check of {path} gives no {name}")
     items = {item["name"]: item["text"] for item in power.get("items", [])}
     total = re.match(r"[\d.e+-]+ mW on the run (\S+), mode (\S+), corner (\S+)$", items.get("total", ""))
-    annotated = re.match(r"([\d.e+-]+) % \(at least [\d.]+\) of (\d+) pins", items.get("annotated", ""))
+    annotated = re.match(r"([\d.e+-]+) % \(at least [\d.]+\),? of (\d+) pins", items.get("annotated", ""))
     window = next((re.match(r"activity is counted from ([\d.e+-]+) to ([\d.e+-]+) ns", note)
                    for note in power.get("notes", []) if note.startswith("activity is counted from")), None)
     if not total or not annotated or not window:
