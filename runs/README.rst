@@ -33,8 +33,15 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 08   count and tag without reset          sign-off, 2 fail   -3.8   -3.8    +7.4 (FF)         0         0    10004
 08   scan order, scan_in bound, margins   SIGNOFF PASS       +39.2  0       +4.6 (FF)         0         0    9882
 08   make signoff at commit d42a983       SIGNOFF PASS       +39.2  0       +4.6 (FF)         0         0    9882
+09   cases A to E, first layout           sign-off, 1 fail   +22.0  0       +6.8 (FF)         0         0
+09   test_mode released for repair        sign-off, 1 fail   +21.3  0       +7.1 (FF)         0         0
+09   scan_en too, repair after timing     sign-off, pass     +30.2  0       +7.9 (FF)         0         0
+09   grid framing and fab mark gate       GDS                +23.0  0       +4.2 (FF)         0         0    9976
+09   whole sign-off with the record       SIGNOFF PASS       +28.0  0       +5.9 (FF)         0         0    9976
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The rows of record 04 were run on one placement of the earlier netlist and
-not taken through sign-off. The first row of record 01 stopped at the clock
+not taken through sign-off. The first three rows of record 09 were scratch
+layouts checked only by sign-off's timing and electrical checks, with the
+router's slack, and their area was not taken. The first row of record 01 stopped at the clock
 tree, so its area was not reported.

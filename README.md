@@ -18,50 +18,72 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off. `make signoff` at commit d42a983 ran the whole
-sign-off command on the layout built from commit c328b9b, which ended in
-`SIGNOFF PASS acamar_cse: 29 passed` with the figures recorded at commit
-c328b9b, and the project's own checks, the four-state reset run and the
-hand-off views passed after it (run record [08](runs/08-reset-sweep.rst)). The RTL was frozen at
-commit 3359726. A second review of the plan then changed it in three places
-(the footprint no longer subtracts `ORIGIN`, the new output `grid_first`, and
-`CTRL.discard`), and a test added with them in a fourth (the step's count and
-tag keep through a core reset), which the specification lists in its section
-"Changes after the second review". Figures that touch the SRAMs rest on their typical-only
-timing and power views and are estimates.
+The block is signed off at commit 2944163's layout. The whole sign-off run
+with `--record` at commit 54ca4d9 ended in `SIGNOFF PASS acamar_cse: 29
+passed` with both goals met, and the own checks and the four-state reset run
+passed on the same layout (run record [09](runs/09-third-review.rst)). The
+release run of 1.0, `make signoff` from a clean checkout with the release
+bars, is recorded in the release note below. The RTL was frozen at commit
+3359726. Two reviews after the freeze changed it, as the specification lists
+in its sections "Changes after the second review" and "Changes after the third
+review". Figures that touch the SRAMs rest on their typical-only timing and
+power views and are estimates.
+
+## Release 1.0
+
+Release 1.0 is the block as chip integration takes it, cut from the layout of
+record 09 and tagged `v1.0`. It is signed off at 1.0 GHz on `core_clk` and
+400 MHz on `fab_clk`, in functional and scan shift mode, at the slow and fast
+corners, with every check of the sign-off command passing and nothing
+pending. `make signoff` builds every view below from a clean checkout.
+
+| View | File | Make target |
+|---|---|---|
+| Layout | `build/views/acamar_cse.gds` (SRAM cells empty, their layouts come with the chip's merge) | `make views` |
+| Abstract | `views/acamar_cse.lef`, committed | `make views`, then `make views-commit` |
+| Timing models, slow and fast corner | `views/acamar_cse_slow.lib`, `views/acamar_cse_fast.lib`, committed | `make views`, then `make views-commit` |
+| Signed-off netlist | `build/views/acamar_cse.v` | `make views` |
+| Parasitics (one set of rules serves both corners) | `build/views/acamar_cse.spef` | `make views` |
+| Constraints of both modes | `build/views/acamar_cse_func.sdc`, `build/views/acamar_cse_shift.sdc` | `make views` |
+| Power and port timing figures | `doc/integration_figures.rst` | `make integration-figures` |
+
+The integration notes tell an integrator how to use them. The figures leave
+out what the next section lists, and above all the SRAMs' typical-only views
+make every SRAM path, the power and the IR drop estimates.
 
 ## Targets and results
 
-Each figure comes from the signed-off layout of record 08: `S` from its two
-whole sign-off runs, which agree, `O` from the own checks (`make checks`) on
-it, `B` from the testbench runs inside those sign-off runs, `F` from the
-floorplan.
+Each figure comes from the layout of record 09: `S` from its whole sign-off
+run with the record, `O` from the own checks (`make checks`) on it, `B` from
+the testbench runs inside that sign-off run, `F` from the floorplan.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +39.2 ps (worst path between core_clk registers, in the tensor unit) | S |
-| Hold at the fast corner, both modes | 8 ps uncertainty | +4.6 ps | S |
+| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +28.0 ps (worst path between core_clk registers, in the weight unit) | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +5.9 ps | S |
 | fab_clk, asynchronous | 400 MHz, 75 ps | met (45 of 45 slack items pass) | S |
-| Scan shift mode | 100 MHz, 16 balanced chains | timed at 10 ns, and 16 chains of 608 and 609 flops shift in simulation | S, O |
-| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | met, with the port registers within 14.8 ps of the mean arrival (limit 50 ps) | S |
-| Sustained throughput, 12 lanes | 18 cycles an atom | 18.000 (workload and overlap runs) | B |
+| Scan shift mode | 100 MHz, 16 balanced chains | timed at 10 ns, and 16 chains of 609 and 610 flops shift in simulation | S, O |
+| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns | met, with the port registers within 12.0 ps of the mean arrival (limit 50 ps) | S |
+| Sustained throughput, 12 lanes | 18 cycles an atom (goal) | 18.000 (workload and overlap runs) | B, S |
 | Overlapping-atom run | bit-exact, 18 cycles an atom | 18.000, 4,977 cycles for 216 atoms in 72 chains | B |
-| Placed cells | about 50,000 | 44,015, 12% under (see below) | O |
-| Outline | 1.4:1, 54% at start | 151.686 x 108.270 um (1.401:1), 54.0% at the floorplan, 64.5% routed | F, O |
+| Placed cells | about 45,000, what the frozen RTL gives (the first plan had 50,000) | 45,096 placed, 36,795 synthesized (at most 135,000) | O, S |
+| Outline | 1.4:1, 54% at start; die at most 16,430 um2 (goal) | 151.686 x 108.270 um (1.401:1), 16,423 um2, 54.0% at the floorplan, 65.1% routed | F, O, S |
 | Pin edges | particle west, grid east, AHB and interrupt south | as specified (floorplan check) | F |
 | Signal routing | M1 to M7 | M2 to M7 (M1 holds only cell pins and rails), nothing above M7 | S |
-| SLVT share | at most 28% of cells | 5.2% | O |
-| Clock-gated flops | at least 90% | 98.2% | O |
-| Idle standard-cell power, typical | at most 15% of sustained | 2.6% (0.652 of 24.762 mW) | O |
-| Static IR drop | at most 2% per rail | VDD 0.52%, VSS 0.73% | S |
-| Clock slew at registers, typical | 60 ps | 38.6 ps | S |
+| SLVT share | at most 28% of cells | 4.7% | O |
+| Clock-gated flops | at least 90% | 97.1% | O |
+| Idle standard-cell power, typical | at most 15% of sustained | 3.3% (0.826 of 25.227 mW) | O |
+| Static IR drop | at most 2% per rail | VDD 0.46%, VSS 0.71% | S |
+| Clock slew at registers, typical | 60 ps | 40.4 ps | S |
 | DRC, LVS, router | no marker | 0 judged DRC markers, 0 opens and shorts in the metal trace, 0 router violations | S |
-| Line and branch coverage | 90% each | 100% and 97.7% | S |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 17 of 20 | S |
+| Line and branch coverage | 90% each | 100% and 97.9% | S |
+| Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 | S |
 
-Full power under the workload is 82.6 mW at the typical corner, of which
+Full power under the workload is 83.0 mW at the typical corner, of which
 58.4 mW are the macros' estimates (2.5 mW for each grid SRAM and 0.8 mW for
-the table, as the limits state, plus their Liberty power).
+the table, as the limits state, plus their Liberty power). The integration
+notes give the power figures with their runs and windows, and the port
+timing of the hand-off models.
 
 ## What the figures leave out
 
@@ -78,24 +100,28 @@ checks are known:
   reset and the clock-gate enables without a synchronizer, as the plan
   intends; the crossing check takes it on its written reason and does not
   verify it.
-- 919 of 30,531 compare points of the RTL check (inside the lane
+- 919 of 30,591 compare points of the RTL check (inside the lane
   multipliers) rest on 20,000 random cycles, not on a proof.
-- Three control mutants survive: a stall path of the weight unit that 12
-  lanes never take, the hold register of the table's read data, which no idle
-  read can tell apart, and one that leaves `grid_last` and `grid_first` high
-  while `grid_valid` is low, where the interface leaves them undefined.
-- The checks that look inside the design (masked route halves are zero, one
-  table master, a done event meeting its W1C write) build only in the
-  project's bench (`make bench`, which continuous integration runs), not in
-  the sign-off bench, which also runs netlists. `ATOM_COUNT` saturation is
-  shown by `make bench-long`, outside the sign-off bench, whose runs are
-  capped in number and time.
-- Not tested: scan capture, and synchronizers that resolve a cycle late,
-  which the simulations never model. The verification plan lists these in
-  its section "Not tested, or only in part".
-- The placed design is 12% under the planned cell count with 12 lanes, the
-  top of the accepted range, and no logic was added to reach the figure
-  (run record [00](runs/00-trial-netlist.rst)).
+- Three mutants survive sign-off's draw: a stall path of the weight unit that
+  12 lanes never take, and two that shorten or lengthen the retirement guard
+  of an event, which the ports show only as a synchronizer resolving late.
+  The verification plan argues each, and a white-box check of the project
+  bench that fails with its condition forced backs each.
+- The white-box checks (masked route halves, one table master, a done event
+  meeting its W1C write, the weight stall, the table read hold and the event
+  guard) build only in the project's bench (`make bench`, which continuous
+  integration runs), not in the sign-off bench, which also runs netlists.
+  `ATOM_COUNT` saturation is shown by `make bench-long`, outside the sign-off
+  bench, whose runs are capped in number and time.
+- Synchronizers that resolve a cycle late are modelled only in the project
+  bench (`make bench` runs every run at ten seeds with a model that delays a
+  change by one edge at random), and only at the timings that those runs
+  meet. Scan capture is not tested. The verification plan lists these in its
+  section "Not tested, or only in part".
+- The placed design has 45,096 cells at 12 lanes, the top of the accepted
+  range. The first plan counted about 50,000, and the plan now takes what the
+  frozen RTL gives. No logic was added to reach either figure (run record
+  [00](runs/00-trial-netlist.rst) counts the first netlist unit by unit).
 
 ## Building and testing
 
@@ -106,13 +132,15 @@ inputs has changed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
-| `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, and at each of 6 to 11. |
+| `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, then each again at ten seeds with late-resolving synchronizers; and the runs at each of 6 to 11 lanes. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
 | `make reset-x` | The four-state reset run. |
 | `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
-| `make signoff` | The layout from a clean checkout, the whole sign-off run, the own checks and the hand-off views. |
+| `make signoff` | The layout from a clean checkout, the hand-off views, the whole sign-off run with the release bars, the own checks, the four-state reset run and the integration figures. |
 | `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the constraints of both modes. |
+| `make views-commit` | Copies the abstract LEF and both Liberty models into `views/`, where sign-off compares them with the built ones. Run it after every new layout. |
+| `make integration-figures` | Writes the tables of `doc/integration_figures.rst` from the views, the idle check and the whole run's report. |
 | `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift. |
 
 The build needs the `signoff` command, which is the project's sign-off, and
