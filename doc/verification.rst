@@ -136,7 +136,9 @@ bench-long`` and ``reset_x`` under ``make reset-x``.
        ``fab_clk``. A done event must be lost at 1 and 2 and kept from 5 on,
        or from 7 on in the late runs, and a kept one must carry its step's
        ``ATOM_COUNT`` and ``LAST_TAG``. A TABLE access met by a long reset
-       must end within 4 fab edges, or 5 in the late runs.
+       must end within 4 fab edges, or 5 in the late runs. Both late bounds
+       hold with ``done_request_sync`` or ``reset_state_sync`` late at every
+       change, and fail when that synchronizer holds a change for two cycles.
        The table keeps its entries, and every step afterwards is bit-exact.
        Before the sweep, the core is reset while marker 0 or 1 of the steps
        case waits with the next transfer offered (an atom, or the marker of
@@ -200,9 +202,16 @@ every half of a bank contribution that its mask leaves out, and the overlap run
 fails unless both halves were seen masked. The table-master check requires that
 the host port and a weight read never use the table macro in one core cycle,
 and that the host uses it only while the core is disabled and empty. The
-``events`` run also clears ``IRQ.done`` 0 to 15 core cycles after word 1016 of
-sixteen empty steps. At least one clear must meet the done event in one fab
-cycle, and it must leave the bit set.
+``events`` run also clears ``IRQ.done`` once in each of sixteen empty steps, 0
+to 15 core cycles after its word 1016. The bit must read set after a clear
+that comes before the done event or in the same fab cycle, and clear after a
+later one, and at least one clear must meet the event in one fab cycle. A late
+done request synchronizer moves the event by a fab cycle at random from one
+step to the next, so a sweep can pass over it. The late runs therefore repeat
+the sweep until a clear has met the event, at most four times, and the
+ordinary runs must meet it in the first. In the ``events`` run at late seeds 1
+to 400, the first sweep met the event at 388 seeds and the second at the other
+12.
 
 The weight-stall check fails if the weight unit stalls while the run is at 12
 lanes. It counts stalls at other lane counts, and a 6-lane run counts several
