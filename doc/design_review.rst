@@ -257,7 +257,8 @@ same way and adds rows here.
      - Already held by the settle count. ``STATUS.idle`` reads 0 for 8 fab
        cycles (20 ns) after the write that clears enable, longer than the
        trip of enable to the core and of idle back, so the TABLE write takes
-       ERROR. The specification lists the case.
+       ERROR. The specification lists the case. Row 26 later showed that
+       the count held only at the nominal clock periods, and replaced it.
      - ``+test=ahb``: the pulse at eight phases of ``fab_clk``, followed by a
        TABLE or an ORIGIN write, each ERROR, the step bit-exact with the old
        table, and a check that the table's host port never meets a weight

@@ -356,13 +356,14 @@ Command                Function checks it runs
                        only
 =====================  ======================================================
 
-In *Second review changes, signed off*, the sign-off bench passed 16 of 16
-items and gate-level simulation 24 of 24. Coverage was 100% of lines and
-97.7% of branches, and 30 of 30 mutants and 17 of 20 control mutants were
-caught. ``workload`` and ``overlap`` gave 18.000 cycles per atom, the
-overlap case 4,977 cycles for 216 atoms, and 6 and 9 lanes 36 and 24 cycles an
-atom. The 16 chains of 608 and 609 flops shifted, and ``reset-x`` and
-``bench-long`` passed.
+In *Third review, signed off*, the sign-off bench passed 16 of 16 items and
+gate-level simulation 24 of 24. Coverage was 100% of lines and 97.9% of
+branches, and 29 of 30 mutants and 18 of 20 control mutants were caught.
+``workload`` and ``overlap`` gave 18.000 cycles per atom and the overlap case
+4,977 cycles for 216 atoms. The 16 chains of 609 and 610 flops shifted, and
+``reset-x`` passed. ``make bench`` (12 runs and 120 late runs), ``make unit``,
+``make bench-long`` and ``make bench-lanes`` passed at commit 9abaa37, the
+last with 36, 31, 27, 24, 22 and 20 cycles an atom at 6 to 11 lanes.
 
 Design review
 -------------

@@ -38,6 +38,7 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 09   scan_en too, repair after timing     sign-off, pass     +30.2  0       +7.9 (FF)         0         0
 09   grid framing and fab mark gate       GDS                +23.0  0       +4.2 (FF)         0         0    9976
 09   whole sign-off with the record       SIGNOFF PASS       +28.0  0       +5.9 (FF)         0         0    9976
+10   make signoff, release, at 9abaa37    SIGNOFF PASS       +28.0  0       +5.9 (FF)         0         0    9976
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The rows of record 04 were run on one placement of the earlier netlist and

@@ -18,12 +18,14 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off at commit 2944163's layout. The whole sign-off run
-with `--record` at commit 54ca4d9 ended in `SIGNOFF PASS acamar_cse: 29
-passed` with both goals met, and the own checks and the four-state reset run
-passed on the same layout (run record [09](runs/09-third-review.rst)). The
-release run of 1.0, `make signoff` from a clean checkout with the release
-bars, is recorded in the release note below. The RTL was frozen at commit
+The block is signed off and released as 1.0. `make signoff` from a clean
+checkout of commit 9abaa37 (tag `v1.0`) rebuilt every stage and ran the whole
+sign-off with the release bars, which ended in `SIGNOFF PASS acamar_cse: 30
+passed` with the record compared and both goals met, followed by the own
+checks, the four-state reset run and the integration figures (run record
+[10](runs/10-release-1.0.rst)). The layout is the one of commit 2944163,
+recorded by the whole run at commit 54ca4d9 (run record
+[09](runs/09-third-review.rst)). The RTL was frozen at commit
 3359726. Two reviews after the freeze changed it, as the specification lists
 in its sections "Changes after the second review" and "Changes after the third
 review". Figures that touch the SRAMs rest on their typical-only timing and
@@ -53,9 +55,10 @@ make every SRAM path, the power and the IR drop estimates.
 
 ## Targets and results
 
-Each figure comes from the layout of record 09: `S` from its whole sign-off
-run with the record, `O` from the own checks (`make checks`) on it, `B` from
-the testbench runs inside that sign-off run, `F` from the floorplan.
+Each figure comes from the layout of records 09 and 10, which the release
+run rebuilt unchanged: `S` from the release run's whole sign-off (the same
+figures as the recorded run), `O` from the own checks (`make checks`) in the
+release run, `B` from the testbench runs inside it, `F` from the floorplan.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
