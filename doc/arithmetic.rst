@@ -25,17 +25,46 @@ A position is unsigned 8.16 grid units (24 bits), relative to the brick
 origin. For one axis with position ``p``:
 
 * the footprint start is ``g0 = p[23:16] - 2``, and the support points are
-  ``g0 + k`` for ``k = 0..5``. The import block keeps every footprint inside
-  the brick, so ``g0`` is 0 to 10 on x and y and 0 to 2 on z. The RTL keeps the
-  low 4 bits (x, y) or 3 bits (z). The ``ORIGIN`` register takes no part, since
+  ``g0 + k`` for ``k = 0..5``. The ``ORIGIN`` register takes no part, since
   the positions are already relative to it. An atom at x = 5.25 has
-  ``g0`` = 3 and spreads onto x = 3 to 8.
+  ``g0`` = 3 and spreads onto x = 3 to 8. The footprint must lie inside the
+  brick, as the range rule below gives, and the datapath keeps only the low
+  4 bits (x, y) or 3 bits (z) of ``g0``.
 * for ``k = 0..5`` the distance is ``d_k = p[15:0] + (2 - k) * 65536``, a
   signed value with 16 fraction bits, so ``|d_k| <= 3 * 65536``.
 * the squared distance ``s_k = rne(d_k * d_k, 18)`` has 14 fraction bits and
   lies in 0 to 147456 (18 bits).
 * the table index is ``s_k >> 12`` (0 to 36) and the interpolation fraction is
   ``f_k = s_k & 4095``.
+
+All six support points lie inside the brick of 16 x 16 x 8 points when
+``g0`` is 0 to 10 on x and y and 0 to 2 on z, which is when the integer part
+``p[23:16]`` is 2 to 12 on x and y and 2 to 4 on z. The rule reads all eight
+integer bits of each axis and none of the fraction. An atom is in range when
+every axis passes.
+
+Release 1.0 relies on the import block to keep every atom in range and does
+not check. An atom out of range is spread with the low bits of ``g0``, so its
+footprint wraps onto the far faces of the brick. New in release 1.1, the input
+buffer applies the rule to each atom as it is written and drops an atom out of
+range before the weight unit sees it (*Acamar-CSE interface*, section
+"Particle input"). Three positions on x show the rule, with y and z in range:
+
+========  ==========  ========  ================================  ===========
+x         Field       ``g0``    Release 1.0 spreads onto          Release 1.1
+========  ==========  ========  ================================  ===========
+14.5      0x0E8000    12        x = 12 to 15, then 0 and 1        dropped
+21.25     0x154000    19        x = 3 to 8                        dropped
+12.99     0x0CFD71    10        x = 10 to 15                      spread as
+                                                                  in 1.0
+========  ==========  ========  ================================  ===========
+
+The second atom is the one that a narrow check misses. Its integer part 0x15
+has low bits 5, which lie in range, and 1.0 spreads it onto the same points as
+an atom at x = 5.25. A check that reads only the low bits of the integer part
+would let it through, so the guard compares all eight. The third atom sits at
+the top of the range. Its footprint ends on x = 15, and its fraction does not
+matter. On z the same rule keeps z = 4.75 (points 2 to 7) and drops z = 5.0.
 
 Table and weight
 ----------------
@@ -92,7 +121,9 @@ Boundary               Signals
 atom input to weight   ``valid``, ``ready``, ``x``, ``y``, ``z`` (24 bits
                        each), ``charge`` (16), ``tag`` (8). Markers never
                        reach the weight unit: the step controller takes them
-                       from the head of the input buffer.
+                       from the head of the input buffer. In release 1.1
+                       neither does an atom out of range, for which
+                       ``valid`` stays low while the buffer pops it.
 weight to table        ``read``, ``address`` (6). Data ``read_data`` (28)
                        is valid in the cycle after ``read``.
 host to table          ``host_valid`` (one cycle), ``host_write``,

@@ -368,6 +368,79 @@ same way and adds rows here.
        writes alternating until one is allowed, with the white-box check that
        the table's host port never meets a weight read. The old RTL passes at
        1 ns and fails at 10 ns, at the ports and in that check. Pass.
+   * - F
+     - The ECO copies only the cones of registers, so outputs and gate
+       enables keep their 1.0 logic. On a read of ``DROP_COUNT`` (0x018) the
+       1.0 logic of ``ahb_hresp`` and ``ahb_hreadyout`` still finds 0x018
+       unmapped and starts an ERROR, while the copied logic of the ERROR's
+       second cycle finds it mapped. ``ahb_hreadyout`` stays low, the data
+       phase repeats, and the bus hangs until a fab reset. A read of ``IRQ``
+       returns bit 2 as 0, and the weight unit's inferred gate keeps its 1.0
+       enable, so its held fields load from a dropped atom.
+     - high
+     - The endpoints of the ECO are every register, clock-gate enable and
+       output port whose function differs between the 1.0 and the 1.1
+       netlist, and the cones of all of them are copied.
+     - Sign-off equivalence of the ECO netlist with the netlist synthesized
+       from the 1.1 RTL and with the 1.1 RTL. The gate-level bench on the ECO
+       netlist, with ``+test=ahb`` reading ``DROP_COUNT`` and ``IRQ``. Not
+       yet run.
+   * - G
+     - New flops on gated clock leaves miss their loads. The engine is
+       enabled and empty, and a step brings three atoms at x = 14.5 and a
+       marker. The dropped atoms never open the weight gate, and the control
+       gates open only on the step's pop, so a running count on either tree
+       takes no edge. ``DROP_COUNT`` reads 0 and ``IRQ.range`` stays clear.
+       ``IRQ.range`` beside ``ATOM_COUNT`` sits behind gates that open only
+       on the done event or a fab reset, so a W1C of 0x4 never clears it and
+       ``irq_done`` stays high.
+     - high
+     - Each new flop hangs on a leaf whose gate is open whenever the flop
+       must load. The range flags, the running drop count and ``IRQ.range``
+       sit on free-running leaves with their enables in the D logic, and
+       ``done_drops`` and ``DROP_COUNT`` beside the held step count and
+       ``ATOM_COUNT``.
+     - ``+test=range_only``: a step of drops alone with the engine otherwise
+       idle, then a W1C of ``IRQ.range`` with nothing else pending, on the
+       RTL and on the ECO netlist. The gated-flop check on the 1.1 layout.
+       Not yet run.
+   * - H
+     - Removing dead cells fails the ``[frozen]`` placement check. Once the
+       1.1 cone of ``irq_done`` is copied, the 1.0 gate that formed its next
+       state drives nothing and is removed, as are the old pop and valid
+       gates of the input buffer. The sign-off command counts a removed start
+       cell as a change of placement.
+     - medium
+     - The ECO writes out the cells it removes, and the ECO's sign-off
+       configuration lists them under ``except`` with a reason.
+     - The frozen check of the ECO configuration, with the removed cells
+       listed and ``cells_removed`` equal to the length of the list. Not yet
+       run.
+   * - I
+     - Stitching the new flops into the nearest chains unbalances them. The
+       1.0 chains are 16 stripes of 609 and 610 flops, and the registers near
+       the new ones lie in chains 0 and 1. Stitching there leaves the first
+       chains about 16 flops longer than the rest. Only chains 1 and 2 have a
+       fab part, so most new fab flops would need new lockup latches
+       elsewhere.
+     - medium
+     - The 16 chains stay within one flop of each other, fab flops go only
+       into chains that have a fab part, and stripe boundaries move by a few
+       flops where needed, since scan connections are not frozen.
+     - The scan shift of all 16 chains and the floorplan and scan check, on
+       the 1.1 layout. Not yet run.
+   * - J
+     - The count of new flops leaves out the stored position bits. 1.0
+       synthesis removed bits 20 to 23, 44 to 47 and 67 to 71 of both buffer
+       entries, which had no load, and the final layout has none of them. An
+       atom at x = 21.25 (integer part 0x15) then looks like 5 to a check that
+       reads the entry, passes, and spreads onto x = 3 to 8.
+     - low
+     - One range flag for each entry, formed from all eight integer bits of
+       each axis as the entry is written. The flags are port registers.
+     - ``+test=range_bounds``: integer parts whose low bits are in range and
+       whose high bits are not, on each axis, beside the bounds themselves.
+       The port-register skew check on the 1.1 layout. Not yet run.
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
@@ -399,3 +472,19 @@ rows 23 and 24 found two more faults, fixed with them: ``grid_last`` or
 ``grid_first`` high for part of a cycle after a core reset had dropped
 ``grid_valid``, and the double report at 10 ns in row 24. Every row's test
 fails on the RTL from before the review.
+
+A review of the plan for release 1.1, the range guard as a functional ECO on
+the 1.0 layout, gave rows F to J. It worked from the requirements and the
+released documents, RTL, sign-off configuration and build, across ordinary
+operation, limits, mode changes and the budgets. The rows are lettered
+because they belong to release 1.1, and the specification's section "Release
+1.1" carries each fix. The cases worked without a fault were the range
+bounds, the throughput with drops, ``ATOM_COUNT`` and ``LAST_TAG`` leaving
+dropped atoms out, the discard and marker paths, the crossing of the held
+drop count under the existing bound, the 400 ps budget of ``atom_ready``, and
+the counts through a core or fab reset. ``+test=range_mixed`` (drops among
+spread atoms at full rate), ``+test=cut_step`` (drops under discard),
+``+test=reset_core`` and ``+test=reset_fab`` (with drops in the step) and
+``count_saturation`` (``DROP_COUNT`` at 65535) cover them. The runs of rows F
+to J run on the patched copy of release 1.1 and have not been run. As for the
+earlier rows, each test must fail on the design from before the fix.

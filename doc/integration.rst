@@ -70,8 +70,12 @@ indexed by the transition at each port and carry no driver of their own.
      - The import block launches ``atom_valid``, ``atom_data`` and
        ``atom_step_end`` from registers and captures ``atom_ready`` in a
        register, with no more than its flop and the abutment wire inside the
-       budget. It guarantees that each footprint lies inside the brick. To
-       keep the engine busy it offers an atom at least every 18 cycles.
+       budget. It sends only atoms whose footprint lies inside the brick,
+       by the range rule of *Acamar-CSE interface*, section "Particle
+       input". Release 1.0 spreads an atom out of range with a wrapped
+       footprint and shows nothing, and release 1.1 drops and reports it
+       (section "Atoms out of range" below). To keep the engine busy the
+       import block offers an atom at least every 18 cycles.
    * - Grid output
      - mesh convolution block, across a channel
      - The channel's wire and repeaters and the mesh block's setup fit the
@@ -116,9 +120,42 @@ After power-up, software waits for ``STATUS.idle``, clears ``IRQ.core_reset``,
 loads all 64 table entries, writes the brick's origin to ``ORIGIN`` for the
 mesh side, and sets ``CTRL.irq_enable`` and
 ``CTRL.enable``. At each done interrupt it reads ``ATOM_COUNT`` and
-``LAST_TAG`` and clears ``IRQ.done``. The engine stays enabled across steps.
-After a fab reset it writes ``ORIGIN`` and ``CTRL`` again. The table survives
-both resets.
+``LAST_TAG``, in release 1.1 also ``DROP_COUNT`` and ``IRQ``, and clears
+``IRQ.done``. The engine stays enabled across steps. After a fab reset it
+writes ``ORIGIN`` and ``CTRL`` again. The table survives both resets.
+
+Atoms out of range
+------------------
+
+This section applies to release 1.1. Release 1.0 has neither ``DROP_COUNT``
+nor ``IRQ.range``, and spreads an atom out of range onto the far faces of the
+brick without a trace.
+
+When the done interrupt finds ``IRQ.range`` set, software reads
+``DROP_COUNT`` together with ``ATOM_COUNT``. ``DROP_COUNT`` atoms of that step
+were taken and dropped, so the brick that was drained for it lacks their
+charge, while the ``ATOM_COUNT`` atoms that were spread are in it at the
+right points. Whether such a step may be used is software's decision, and the
+block drains the brick in either case. The likely cause is a wrong brick
+origin in the import block, one that differs from the origin that software
+gave the step, so software should compare the two before the next step.
+Software then clears the bit with a write of 1 to bit 2 (0x4 alone, or 0x5 with
+``IRQ.done``).
+
+``IRQ.range`` is sticky, and a later done event with no drop leaves it set.
+If two done events come before software reads the registers, ``DROP_COUNT``
+holds the later step's count, and a set ``IRQ.range`` beside a
+``DROP_COUNT`` of 0 means that the earlier step dropped atoms.
+
+A driver written for release 1.0 never writes bit 2. On release 1.1, once a
+step has dropped an atom, ``IRQ.range`` stays set, and with
+``CTRL.irq_enable`` set ``irq_done`` then stays high after the driver has
+cleared ``IRQ.done``, so the interrupt comes back at once. A 1.0 driver must
+therefore either clear bit 2 at every interrupt, or run with
+``CTRL.irq_enable`` clear and poll ``IRQ``. A write of 0x7 clears all three
+bits on release 1.1 and is harmless on release 1.0, which ignores unused
+bits. A driver that clears ``IRQ`` by writing back the value it read also
+clears bit 2, but learns nothing of the drops.
 
 Power
 -----

@@ -9,6 +9,11 @@ reset and scan ports sit at the north edge, except ``fab_clk`` and
 ``fab_rst_n``, which sit with the AHB port. The number formats of the data
 fields are those of *Arithmetic and unit boundaries*.
 
+The page covers release 1.0 and release 1.1, which adds a range guard at the
+particle input with one register and one interrupt bit. Ports and timing are
+the same in both. Wherever the two releases differ, the text names the
+release and says what release 1.0 does.
+
 Ports
 -----
 
@@ -77,12 +82,30 @@ Bits       Field       Format
 A transfer with ``atom_step_end`` high is the end-of-step marker. It carries no
 atom, and ``atom_data`` is ignored with it.
 
-The sender guarantees that each footprint lies inside the brick, so for each
-axis the footprint start (see *Arithmetic and unit boundaries*, section
-"Distances and table index") is 0 to 10 on x and y and 0 to 2 on z.
 Positions are already relative to the brick origin, so ``ORIGIN`` takes no
 part in addressing. For example, an atom at x = 5.25 spreads onto x = 3 to 8
 whatever ``ORIGIN.ox`` holds.
+
+An atom is in range when its footprint lies inside the brick on every axis.
+That holds when the integer part of the position (bits 23:16 of the axis
+field) is 2 to 12 on x and y and 2 to 4 on z, so that the footprint start of
+*Arithmetic and unit boundaries*, section "Distances and table index", is 0
+to 10 and 0 to 2. The fraction plays no part.
+
+Release 1.0 relies on the import block to send only atoms in range and does
+not check them. The footprint start keeps only its low bits, so an atom out
+of range is spread with its footprint wrapped onto the far faces of the
+brick, and nothing at the ports or in a register shows it.
+
+New in release 1.1, an atom out of range is dropped. It is taken at the port
+under the same handshake rules as any other transfer and then leaves the
+input buffer in one core cycle without being spread. It reaches no bank, is
+not counted in ``ATOM_COUNT`` and does not change ``LAST_TAG``. It is counted
+in ``DROP_COUNT``, and the done event of its step sets ``IRQ.range``.
+Spread atoms keep their rate of one every 18 cycles at 12 lanes. A marker is
+never a range drop, whatever ``atom_data`` holds with it, and neither is an
+atom that ``CTRL.discard`` drops. *Arithmetic and unit boundaries*, section
+"Distances and table index", works the rule through three examples.
 
 The handshake follows the usual valid and ready rules:
 
@@ -172,8 +195,9 @@ Refused access       Condition
 TABLE read or write  ``CTRL.enable`` is 1, ``STATUS.idle`` is 0, or
                      ``STATUS.core_in_reset`` is 1
 ORIGIN write         ``CTRL.enable`` is 1 or ``STATUS.idle`` is 0
-unmapped offset      any offset outside the register map, such as 0x018, 0x0FC
-                     or 0x200
+unmapped offset      any offset outside the register map, such as 0x01C, 0x0FC
+                     or 0x200. Release 1.0 also refuses 0x018, which release
+                     1.1 maps to ``DROP_COUNT``.
 size                 ``ahb_hsize`` other than 2
 alignment            ``ahb_haddr[1:0]`` not zero
 ===================  ==============================================================
@@ -192,11 +216,13 @@ Offset    Register        Access  Reset                  Fields
                                                          2 ``discard``
 0x004     ``STATUS``      RO      follows the core       5:0, below
 0x008     ``IRQ``         W1C     0                      0 ``done``,
-                                                         1 ``core_reset``
+                                                         1 ``core_reset``,
+                                                         2 ``range`` (release 1.1)
 0x00C     ``ORIGIN``      RW      0                      7:0 ``ox``, 15:8 ``oy``,
                                                          23:16 ``oz``
 0x010     ``ATOM_COUNT``  RO      0                      15:0
 0x014     ``LAST_TAG``    RO      0                      7:0
+0x018     ``DROP_COUNT``  RO      0                      15:0 (release 1.1)
 0x100     ``TABLE[64]``   RW      none, kept through     27:14 ``slope``,
 to 0x1FC                          both resets            13:0 ``base``
 ========  ==============  ======  =====================  ==========================
@@ -248,19 +274,34 @@ Bit    Field              Meaning
 =====  =================  =========================================================
 
 ``IRQ.done`` is set by each done event, one per drained step. ``IRQ.core_reset``
-is set after every core reset, so it is also set after power-up. Writing 1 to a
-bit clears it, and writing 0 leaves it. ``irq_done`` is a register, high while
-``IRQ.done`` or ``IRQ.core_reset`` is set together with ``CTRL.irq_enable``. It
-follows them one fab cycle later.
+is set after every core reset, so it is also set after power-up. New in
+release 1.1, ``IRQ.range`` is set by a done event whose step dropped at least
+one atom, that is, whose ``DROP_COUNT`` is not zero. A done event with no drop
+leaves the bit as it was, so it can still be set from an earlier step while
+``DROP_COUNT`` reads 0. In release 1.0, bit 2 reads 0 and writes to it are
+ignored. Writing 1 to a bit clears it, and writing 0 leaves it, so a write of
+0x4 clears ``IRQ.range`` alone. ``irq_done`` is a register, high while
+``CTRL.irq_enable`` is set together with ``IRQ.done``, ``IRQ.core_reset`` or,
+in release 1.1, ``IRQ.range``. It follows them one fab cycle later.
 
 ``ORIGIN`` holds the brick origin in grid units on each axis, for software and
 the mesh side to read with the brick. Positions arrive relative to it, so the
 core never reads it. Writes are refused while the core is enabled or not idle,
 so the register always describes the brick in flight.
 
-``ATOM_COUNT`` is the number of atoms in the last completed step, saturating at
-65535. ``LAST_TAG`` is the tag of the last atom of that step, or 0 if the step
-had none. Both are taken with the done event.
+``ATOM_COUNT`` is the number of atoms spread in the last completed step,
+saturating at 65535. ``LAST_TAG`` is the tag of the last atom spread in that
+step, or 0 if none was. Both are taken with the done event. In release 1.0
+every atom of a step is spread, out of range or not.
+
+``DROP_COUNT`` is new in release 1.1. It holds the number of atoms of the last
+completed step that were dropped as out of range, saturating at 65535, and
+bits 31:16 read 0. The done event loads it together with ``ATOM_COUNT``, and a
+fab reset clears it. A read is answered OKAY with no wait state, and a write
+is ignored with OKAY. For a step that is neither cut by a core reset nor
+discarded, and in which neither count saturates, ``ATOM_COUNT`` plus
+``DROP_COUNT`` is the number of atoms sent. In release 1.0 offset 0x018 is
+unmapped, and any access to it takes ERROR.
 
 ``TABLE`` entry ``e`` sits at offset ``0x100 + 4e``. It holds ``{slope, base}``
 as *Arithmetic and unit boundaries* defines them, and bits 31:28 read 0. The
@@ -317,7 +358,19 @@ Where requests meet
        the drain cannot drop a transfer of the next step with the marker.
    * - Two markers back to back
      - The second drains a brick of zeros, and its done event reports
-       ``ATOM_COUNT`` 0 and ``LAST_TAG`` 0.
+       ``ATOM_COUNT`` 0 and ``LAST_TAG`` 0, and in release 1.1
+       ``DROP_COUNT`` 0.
+   * - A step whose atoms are all out of range (release 1.1)
+     - The brick drains as zeros. The done event reports ``ATOM_COUNT`` 0,
+       ``LAST_TAG`` 0 and the number of atoms in ``DROP_COUNT``, and sets
+       ``IRQ.range``. Release 1.0 spreads the atoms with wrapped footprints.
+   * - Atom out of range while ``CTRL.discard`` is at work (release 1.1)
+     - Dropped like every other atom of the discarded step, and not counted
+       in ``DROP_COUNT``.
+   * - Atom out of range already taken when ``CTRL.enable`` is cleared
+       (release 1.1)
+     - Dropped and counted in its step, like an atom in range that is
+       finished after enable is cleared.
    * - ``CTRL.enable`` cleared with a marker already taken
      - The drain and the done event go ahead. Nothing more is taken.
    * - ``CTRL.enable`` cleared in mid-step
@@ -325,12 +378,19 @@ Where requests meet
        The step goes on after the next enable.
    * - Done event while ``IRQ.done`` is still set
      - ``IRQ.done`` stays set, and ``ATOM_COUNT`` and ``LAST_TAG`` take the
-       newer step's values.
+       newer step's values. In release 1.1 so does ``DROP_COUNT``, and
+       ``IRQ.range`` stays set if it was set, or is set if the newer step
+       dropped atoms.
    * - Step end while the previous done handshake is unfinished
      - The marker waits until the handshake has finished, so no done event is
        lost.
    * - Event and a write of 1 to the same ``IRQ`` bit in one fab cycle
      - The bit stays set.
+   * - Done event and a write of 0x4 to ``IRQ`` in one fab cycle (release
+       1.1)
+     - ``DROP_COUNT`` takes the new step's count. If that count is not zero,
+       ``IRQ.range`` stays set. If it is zero, the write clears the bit.
+       ``IRQ.done`` is set by the event in either case.
 
 Resets at the ports
 -------------------
@@ -362,9 +422,13 @@ edge at which the reset input is sampled high.
    * - ``core_rst_n`` falls just after the last word of a step
      - If the fab domain has not yet seen the done request, that done event
        is lost. The window is given below. An event that the fab domain has
-       seen is reported with its step's ``ATOM_COUNT`` and ``LAST_TAG``,
-       because the core reset does not clear the figures held for it.
-       ``IRQ.core_reset`` is set in any case.
+       seen is reported with its step's ``ATOM_COUNT`` and ``LAST_TAG``, and
+       in release 1.1 its ``DROP_COUNT``, because the core reset does not
+       clear the figures held for it. ``IRQ.core_reset`` is set in any case.
+   * - ``core_rst_n`` falls in mid-step (release 1.1)
+     - The drops counted so far in the cut step are lost with it, and the
+       next step counts from 0. ``DROP_COUNT`` and ``IRQ.range`` are fab
+       registers and keep their values.
    * - ``core_rst_n`` falls while a TABLE access waits, and stays low
      - The access ends with ERROR once the fab domain sees the core reset,
        unless its acknowledge has already arrived. The core never serves a
@@ -388,11 +452,14 @@ edge at which the reset input is sampled high.
        data held for the core have no reset.
    * - ``fab_rst_n`` falls with a done or core reset event in flight
      - The event is reported once after the reset, whether or not it was
-       reported before it. An event is in flight from the core's request
-       until the core has seen the fab side's acknowledge fall and three more
-       core cycles have passed. The core learns of the fab reset through a
-       reset mark that the fab side holds high from the reset until the core's
-       copy of it comes back, and raises again every event still in flight.
+       reported before it. In release 1.1 a done event reported again carries
+       its own drop count, so it loads ``DROP_COUNT`` and sets ``IRQ.range``
+       again if that count is not zero. An event is in flight from the core's
+       request until the core has seen the fab side's acknowledge fall and
+       three more core cycles have passed. The core learns of the fab reset
+       through a reset mark that the fab side holds high from the reset until
+       the core's copy of it comes back, and raises again every event still
+       in flight.
    * - ``fab_rst_n`` falls in mid-step
      - ``CTRL.enable`` is cleared and the core stops taking transfers a few
        core cycles later. Transfers taken before that are processed normally
@@ -401,7 +468,8 @@ edge at which the reset input is sampled high.
      - An AHB transfer whose address phase ends on that edge is answered
        normally. TABLE accesses and ORIGIN writes take ERROR until the core
        reports idle. ``CTRL.discard`` reads 0, and a discard request that the
-       core had not taken is lost.
+       core had not taken is lost. In release 1.1 ``DROP_COUNT`` and
+       ``IRQ.range`` read 0 until the next done event.
 
 Figures fixed by the RTL
 ------------------------
@@ -433,7 +501,9 @@ receiving clock.
    * - Done request to ``IRQ.done``
      - 2 to 3 fab cycles. ``IRQ.done`` is set on the third ``fab_clk`` edge
        after the core raises the request, and ``irq_done`` follows one fab
-       cycle later.
+       cycle later. In release 1.1 the done event also loads ``DROP_COUNT``
+       and sets ``IRQ.range``, so both change on the edge that sets
+       ``IRQ.done``.
    * - ``core_rst_n`` release to ``IRQ.core_reset``
      - The core leaves reset on the second ``core_clk`` edge at which
        ``core_rst_n`` is high and raises the request on the next edge.

@@ -147,8 +147,22 @@ File              Lines        Each line
                                marker line (bit 96 set, all other bits 0).
 ``count.hex``     1            8 digits, the number of data lines in
                                ``atoms.hex`` (the comment line is not counted)
+``drops.hex``     one per      the step's drop count (release 1.1 only)
+                  step
 ``grid<s>.hex``   1024         16 digits, word ``k = 64x + 4y + w`` of step
                                ``s`` in drain order, with point ``z = 2w`` in
                                the low half. Every step starts from a clear
                                brick.
 ================  ===========  ===================================================
+
+Release 1.1
+-----------
+
+The model of release 1.0 takes only atoms in range. It refuses an atom whose
+footprint leaves the brick as a fault of the input, so no 1.0 case holds one.
+The model of release 1.1, kept as ``eco/model.patch``, applies the range
+rule of *Arithmetic and unit boundaries*, section "Distances and table
+index". An atom out of range adds nothing to the grid, and the model counts
+it in its step's drop count. Each case of release 1.1 holds ``drops.hex``
+with the expected drop count of every step, which is 0 throughout for the
+five cases above.

@@ -27,7 +27,9 @@ Software loads the 64-entry Gaussian table and the brick origin over the AHB
 port while the engine is disabled, and then sets ``CTRL.enable``. The import
 block sends one atom per 96-bit transfer on the particle port and ends each
 time step with a marker, a transfer with ``atom_step_end`` high that carries no
-atom. The import block guarantees that each footprint lies inside the brick.
+atom. The import block sends only atoms whose footprint lies inside the brick.
+Release 1.0 relies on that, and release 1.1 drops and reports any other atom
+(section "Release 1.1").
 
 For each atom the engine looks up 18 weights (six support points on each of
 three axes), forms the 36 products of charge, x weight and y weight, scales each
@@ -79,7 +81,9 @@ Unit               Function                                    Main state
 
 Clock gates, synchronizers and the two SRAM types sit behind wrappers
 (``cse_clock_gate``, ``cse_sync``, ``cse_reset_sync``, ``cse_table`` and
-``cse_grid_ram``), so no unit instantiates a library cell directly.
+``cse_grid_ram``), so no unit instantiates a library cell directly. In release
+1.1 ``cse_atom_in`` also holds a range flag for each entry, ``cse_ctrl`` a
+drop count, and ``cse_ahb`` the ``DROP_COUNT`` register and ``IRQ.range``.
 
 Pipeline
 --------
@@ -316,7 +320,9 @@ read in one cycle. ``atom_ready`` is low while a marker waits in the two-entry
 skid buffer, so no transfer of the next step is taken until the marker leaves.
 A core reset during a drain can then drop only the marker, never a transfer
 of the next step with it. A step with no atom drains a brick of zeros and
-reports a count of 0 and a tag of 0.
+reports a count of 0 and a tag of 0. In release 1.1 the done event also
+carries the step's drop count, and a step whose atoms were all dropped
+drains like a step with no atom.
 
 The done event is a four-phase request to the fab domain, kept by a
 ``cse_event`` in the core until it retires. It retires three core cycles after
@@ -369,11 +375,12 @@ every core control register, and it also forces ``atom_ready`` and
 ``core_rst_n`` falls. ``fab_rst_n`` is the AHB's HRESETn, released in step with
 ``fab_clk``, so it is used directly as the synchronous reset of the fab domain
 with no release stages. Datapath registers have no reset, and neither have the
-step's count and tag that the core holds for the done event. ASAP7 has no scan flop
-with an asynchronous reset, so only the two flops of the reset synchronizer
-reset asynchronously. A reset must last at least four cycles of its own clock
-with the clock running. The clock gates are open during their domain's reset,
-so gated control registers see it.
+step's count and tag that the core holds for the done event (nor, in release
+1.1, its drop count). ASAP7 has no scan flop with an asynchronous reset, so
+only the two flops of the reset synchronizer reset asynchronously. A reset
+must last at least four cycles of its own clock with the clock running. The
+clock gates are open during their domain's reset, so gated control registers
+see it.
 
 A reset of one domain leaves the other running.
 
@@ -397,11 +404,11 @@ Core reset alone
 Fab reset alone
   The AHB registers return to their reset values, which clears
   ``CTRL.enable``, ``CTRL.irq_enable``, ``CTRL.discard``, ``ORIGIN`` and
-  ``IRQ``. The core sees enable low, finishes the atoms it has already
-  accepted with the table it started with, and takes no more. A done or core
-  reset event whose handshake is in flight is reported once after the reset
-  ends, through the reset mark. Software restores ``ORIGIN`` and ``CTRL`` to
-  go on with the step.
+  ``IRQ``, and in release 1.1 ``DROP_COUNT``. The core sees enable low,
+  finishes the atoms it has already accepted with the table it started with,
+  and takes no more. A done or core reset event whose handshake is in flight
+  is reported once after the reset ends, through the reset mark. Software
+  restores ``ORIGIN`` and ``CTRL`` to go on with the step.
 
 Both, at power-up
   The core clears the banks, and ``IRQ.core_reset`` is set once the fab domain
@@ -444,7 +451,8 @@ Crossing                   Direction        Kind
 ``CTRL.discard``           fab to core      handshake
 fab reset mark             fab to core      level, echoed back
 status, core in reset      core to fab      levels
-done event                 core to fab      handshake, count and tag held
+done event                 core to fab      handshake, count and tag held,
+                                            and in release 1.1 the drop count
 core reset event           core to fab      handshake
 table access               fab to core      handshake, address and write data
                                             held, read data held until the
@@ -487,6 +495,10 @@ Gate                      Clocks                        Open while (besides the 
 ``g_bank_gate[b]``        macro                         for the bank, or stage 1, 2 or 3 holds one
 ``drain_clock_gate``      ``cse_drain``                 the drain starts, runs or signals done
 ========================  ============================  ==============================================
+
+In release 1.1 the weight gate opens only for an atom in range at the head of
+the input buffer, since an atom out of range is popped without reaching the
+weight unit.
 
 Each enable is ORed with the inverted core reset, so the gates are open while
 the core is in reset and gated control registers see their reset. The test
@@ -654,6 +666,110 @@ was fixed from the first netlist and stays as *Floorplan and power grid*
 derives it. A change to the RTL after the freeze needs a reason from a report,
 a review or a failing test, and the line and branch coverage of the testbench
 now runs in continuous integration.
+
+Release 1.1
+-----------
+
+Release 1.0 relies on the import block to keep every footprint inside the
+brick. When it does not, for example because the import block works with a
+wrong brick origin, the footprint start keeps only its low bits and the charge
+lands on the far faces of the brick. The brick is still drained and reported
+as whole, and nothing at the ports or in a register shows the fault. Release
+1.1 adds a range guard that drops such atoms and reports them. Ports, timing,
+the other registers and the figures fixed by the RTL stay as in release 1.0,
+and the overlapping-atom run must still take 4,977 cycles. The cell counts
+given on this page are those of release 1.0.
+
+Function
+~~~~~~~~
+
+The range rule, with worked examples, is given in *Arithmetic and unit
+boundaries*, section "Distances and table index", and what the ports and
+registers show in *Acamar-CSE interface*. The guard works in three places.
+
+* ``cse_atom_in`` forms a range flag for each atom as it writes it into
+  either entry of the input buffer, from all eight integer bits of each axis.
+  A flagged atom at the head is popped in one core cycle without being
+  offered to the weight unit, and a one-cycle drop pulse goes to
+  ``cse_ctrl``.
+  ``atom_ready`` follows the rules of release 1.0. Spread atoms keep their
+  rate of one every 18 cycles at 12 lanes, and a dropped atom costs at most
+  one cycle.
+* ``cse_ctrl`` counts the drops of the current step in a running count that
+  saturates at 65535. A core reset and the pop of the step's marker clear it,
+  as they clear the step count. Drops while ``CTRL.discard`` is at work are
+  not counted. At the done event the count is held in ``done_drops`` beside
+  the step count and last tag, with no reset, and it crosses to the fab
+  domain with them as data qualified by the done handshake, so no
+  synchronizer is added.
+* ``cse_ahb`` loads ``DROP_COUNT`` (0x018) from ``done_drops`` with the done
+  event, as it loads ``ATOM_COUNT``, and sets ``IRQ.range`` (bit 2) when the
+  count is not zero. ``irq_done`` takes the new bit with the other two.
+
+How the release is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is a functional ECO on the routed 1.0 database. ``rtl/``,
+``constraints/`` and the layout scripts of release 1.0 stay as released, so
+make still rebuilds and signs off the 1.0 database, and the 1.0 views and
+figures can be rebuilt from its tag. The changes to the RTL, the model, the
+testbench and the cases are kept as patches (``eco/rtl.patch``,
+``eco/model.patch``, ``eco/tb.patch`` and ``eco/cases.patch``), and ``make
+eco-src`` applies them to a copy of the sources in ``build/eco/src``. Every
+result of release 1.1 is built from that copy. The ECO runs these steps, and
+the letters name the rows of *Design review* that each one answers.
+
+#. The patched RTL is synthesized by the synthesis script of release 1.0,
+   unchanged, so the two netlists differ only where the function does.
+#. The endpoints of the ECO are every register, clock-gate enable and output
+   port whose function differs between the 1.0 and the 1.1 netlist, and the
+   fan-in cone of each is copied from the 1.1 netlist (F). Registers alone are
+   not enough. ``ahb_hrdata``, ``ahb_hresp`` and ``ahb_hreadyout`` are decoded
+   from the address without a register, and the enable of the weight unit's
+   inferred gate depends on whether the head atom is offered.
+#. Cells that then drive nothing, such as the 1.0 logic of the next state of
+   ``irq_done`` and the old pop and valid logic of the input buffer, are
+   removed, and their names are written to a list (H).
+#. The new cells are placed with every start cell locked.
+#. Each new flop hangs on a clock leaf whose gate is open in every cycle in
+   which the flop must load (G). The range flags, the running drop count and
+   ``IRQ.range`` go on free-running leaves with their enables in the D logic,
+   because the gates near them open only for a spread atom, a marker's pop, a
+   done event or a fab reset, and a step of drops alone, or a W1C of bit 2
+   alone, would give them no edge. ``done_drops`` sits beside the held step
+   count and ``DROP_COUNT`` beside ``ATOM_COUNT``, which load on the same
+   events.
+#. The range flags load from ``atom_data`` at the port, so they are port
+   registers under the particle input's budget and the port-register skew
+   check. 1.0 synthesis removed the upper integer bits of both entries (13 bits
+   in each), which had no load. Rather than store them again, the guard keeps
+   one flag for each entry (J).
+#. The new flops become scan flops and are stitched so that the 16 chains stay
+   within one flop of each other, with fab flops only in chains that already
+   have a fab part, so no lockup latch is added (I). The stripe boundaries of
+   the 1.0 stitching move by a few flops where needed, since scan connections
+   are not frozen. The rules of section "Scan" still hold.
+#. The touched nets are routed incrementally, only what the ECO touched is
+   repaired, the rows are filled, and the 1.1 database, GDS, SPEF and views
+   are written.
+
+The ECO has its own sign-off configuration in ``signoff/``. It includes the
+same locked limits as release 1.0 and sets its own goals on the figures of
+the ECO (cells added, cells moved and nets rerouted). Its ``[frozen]`` table
+compares the 1.1 layout with the 1.0 final database: the placement of the
+start cells, the ports, pins and pin order, the outline, and the clock tree
+apart from the new sinks. The removed cells are listed under ``except`` with
+their reason, and the ``cells_removed`` figure must equal the length of that
+list (H). Its list of unread inputs no longer holds the upper integer bits of
+``atom_data``, which the guard reads. The function checks run the 1.1
+testbench, coverage and mutants on the patched copy, prove the ECO netlist
+equal to the netlist synthesized from the 1.1 RTL and to the 1.1 RTL itself,
+and simulate the ECO netlist at gate level (F). The floorplan and scan
+check, the gated-flop check, the scan shift of all 16 chains and the
+port-register skew check run on the 1.1 layout. ``make signoff`` builds
+release 1.0, then the ECO, and runs the sign-off command on both
+configurations, and both must pass. *Verification plan*, section "Release
+1.1", lists the runs.
 
 Figures fixed by the RTL
 ------------------------

@@ -396,6 +396,65 @@ Row  Covered by
 21   ``reset_core``
 ===  ===================================================================
 
+Release 1.1
+-----------
+
+Release 1.1 is verified on the patched copy of the sources that ``make
+eco-src`` writes to ``build/eco/src``. The 1.1 testbench, its coverage and its
+mutants run there, and never on ``rtl/`` and ``tb/``, which stay those of
+release 1.0. Each case of the copy carries ``drops.hex``, and at every done
+event the 1.1 testbench must find ``DROP_COUNT`` equal to the step's line of
+that file and ``IRQ.range`` set exactly when a step since the last clear has
+dropped an atom. ``irq_done`` must follow all three ``IRQ`` bits. The runs
+below are new or extended for release 1.1, and none of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it adds
+   * - ``range_bounds``
+     - Atoms at the bounds of the range on each axis, and integer parts
+       whose low bits lie in range while the high bits do not (such as 0x15
+       on x). Each is spread or dropped as the rule says.
+   * - ``range_only``
+     - A step of dropped atoms alone with the engine otherwise idle, then a
+       W1C of ``IRQ.range`` with no other bit pending.
+   * - ``range_mixed``
+     - Drops among spread atoms at full rate. The brick, ``ATOM_COUNT``,
+       ``LAST_TAG`` and ``DROP_COUNT`` match the model, and the spread atoms
+       keep their rate.
+   * - ``ahb``
+     - ``DROP_COUNT`` and ``IRQ`` reads, a write to ``DROP_COUNT`` ignored
+       with OKAY, and a W1C of bit 2 alone.
+   * - ``cut_step``
+     - Atoms out of range among those that a discard drops, which
+       ``DROP_COUNT`` must not count.
+   * - ``reset_core``, ``reset_fab``
+     - The resets with drops in the step. The drop count held through a core
+       reset, and ``DROP_COUNT`` and ``IRQ.range`` cleared by a fab reset and
+       set again by an event in flight.
+   * - ``count_saturation``
+     - Under ``make bench-long``, ``DROP_COUNT`` saturating at 65535.
+
+The rows of *Design review* for release 1.1 map to these checks.
+
+===  ======================================================================
+Row  Covered by
+===  ======================================================================
+F    sign-off equivalence of the ECO netlist with the netlist synthesized
+     from the 1.1 RTL and with the 1.1 RTL, and the gate-level bench on the
+     ECO netlist with ``ahb``
+G    ``range_only`` on the RTL and on the ECO netlist, and the gated-flop
+     check on the 1.1 layout
+H    the frozen check of the ECO configuration, with the removed cells
+     listed and ``cells_removed`` equal to the length of the list
+I    the scan shift of all 16 chains and the floorplan and scan check, on
+     the 1.1 layout
+J    ``range_bounds``, and the port-register skew check on the 1.1 layout
+===  ======================================================================
+
 Not tested, or only in part
 ---------------------------
 
