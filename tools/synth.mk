@@ -26,3 +26,15 @@ $(SYNTH_DIR)/acamar_cse.v: $(SYNTH_DIR)/inputs.sha256
 	cat $(SYNTH_DIR)/cells.txt
 
 synth: $(SYNTH_DIR)/acamar_cse.v
+
+# $(call synthesis_run,SOURCE_FOLDER,OUT_DIR) runs the same script on another
+# source tree with its own rtl/rtl.f (the release 1.1 copy).
+define synthesis_run
+	@mkdir -p $(2)
+	rm -rf $(2)/hints $(2)/stages
+	@echo gatesyn tools/synth.tcl $(2)
+	@cd $(1) && gatesyn $(abspath tools/synth.tcl) acamar_cse rtl/rtl.f constraints/func.sdc $(abspath $(2)) $(THREADS) $(LIBS) \
+		> $(abspath $(2))/synth.log 2>&1 || { rm -f $(2)/acamar_cse.v; tail -n 30 $(2)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|SEQ-011|PROOF-001' $(2)/synth.log
+	cat $(2)/cells.txt
+endef
