@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/back.mk
 include flow/views.mk
 include scripts/scripts.mk
+include $(wildcard eco/eco.mk)
 
 # landing checks, as continuous integration runs them
 .PHONY: ci
