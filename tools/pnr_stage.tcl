@@ -8,7 +8,7 @@ switch [file rootname [file tail $::env(PNR_SCRIPT)]] {
   place {
     check_run {placement power_grid clocked timed}
   }
-  cts - eco - route - finish {
+  cts - eco - route - finish - layout {
     # Two modes and two corners are loaded from here on: the functional mode
     # replaces the default one (STA-3451), the fast libraries repeat the slow
     # ones' cells (STA-9719), and the fast RVT XOR and XNOR views miss an arc
@@ -18,7 +18,7 @@ switch [file rootname [file tail $::env(PNR_SCRIPT)]] {
     # own reports, because unloaded input ports count as untimed ends once
     # port delays take a reference pin.
     set checks {placement power_grid clocked}
-    if {[file rootname [file tail $::env(PNR_SCRIPT)]] in {route finish}} {
+    if {[file rootname [file tail $::env(PNR_SCRIPT)]] in {route finish layout}} {
       lappend checks routed route_violations antennas
     }
     check_run -allow {STA-9719 STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3451} $checks

@@ -11,11 +11,12 @@ LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/rtl.f | grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*[-+]')
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_INPUTS = rtl/rtl.f $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl $(LIBS)
+SYNTH_VERSION = gatesyn --version
 
 .PHONY: synth
 
 $(SYNTH_DIR)/inputs.sha256: content-check
-	$(call content_stamp,$(SYNTH_INPUTS),$$(gatesyn --version))
+	$(call content_stamp,$(SYNTH_INPUTS),$$($(SYNTH_VERSION)))
 
 $(SYNTH_DIR)/acamar_cse.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/stages
