@@ -33,9 +33,11 @@ eco-src: $(ECO_SRC)/.applied
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 
 $(ECO_SYNTH_DIR)/inputs.sha256: content-check
-	$(call content_stamp,$(ECO_PATCHES) $(SYNTH_INPUTS),$$(gatesyn --version))
+	$(call content_stamp,eco/rtl.patch $(SYNTH_INPUTS),$$($(SYNTH_VERSION)))
 
-$(ECO_SYNTH_DIR)/acamar_cse.v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SRC)/.applied
+# The copy is an order-only input: its stamp already holds the patches and
+# the released sources, so a new copy alone does not run synthesis again.
+$(ECO_SYNTH_DIR)/acamar_cse.v: $(ECO_SYNTH_DIR)/inputs.sha256 | $(ECO_SRC)/.applied
 	$(call synthesis_run,$(ECO_SRC),$(ECO_SYNTH_DIR))
 
 .PHONY: eco-synth
@@ -45,8 +47,94 @@ eco-synth: $(ECO_SYNTH_DIR)/acamar_cse.v
 $(ECO_DIR)/layout/endpoints.json: $(SYNTH_DIR)/acamar_cse.v $(ECO_SYNTH_DIR)/acamar_cse.v eco/endpoints.py
 	@mkdir -p $(@D)
 	python3 eco/endpoints.py --old $(SYNTH_DIR)/acamar_cse.v --new $(ECO_SYNTH_DIR)/acamar_cse.v \
-		--lib $(LIBS) --out $@ > $(@D)/endpoints.log 2>&1 || { tail -n 30 $(@D)/endpoints.log; exit 1; }
+		--lib $(LIBS) --timeout-ms 2000 --out $@ --tcl $(@D)/endpoints.tcl > $(@D)/endpoints.log 2>&1 || { tail -n 30 $(@D)/endpoints.log; exit 1; }
 	@grep -v '^endpoints: changed' $(@D)/endpoints.log
 
 .PHONY: eco-endpoints
 eco-endpoints: $(ECO_DIR)/layout/endpoints.json
+
+# the ECO stage on the final 1.0 database, then fill and the final files of
+# the 1.1 layout by the release's own finishing script
+ECO_LAYOUT = $(ECO_DIR)/layout
+
+$(ECO_LAYOUT)/eco.sha256: content-check
+	$(call content_stamp,$(BACK_SCRIPTS) eco/layout.tcl,$$($(PNR_VERSION)) threads $(THREADS))
+
+$(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/eco.sha256 $(FLOW_DIR)/6_final.odb $(ECO_LAYOUT)/endpoints.json
+	@echo layout eco/layout.tcl $(ECO_LAYOUT)/eco.log
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FLOW_SDC) $(BACK_ENVIRONMENT) \
+		FLOW_FROM=$(FLOW_DIR)/6_final.odb ECO_ENDPOINTS=$(ECO_LAYOUT)/endpoints.tcl \
+		$(call PNR,eco/layout.tcl) > $(ECO_LAYOUT)/eco.log 2>&1 \
+		|| { tail -n 30 $(ECO_LAYOUT)/eco.log; exit 1; }
+	@grep -E '^(eco|timing): |Design area' $(ECO_LAYOUT)/eco.log
+
+$(ECO_LAYOUT)/6_final.sha256: content-check
+	$(call content_stamp,$(BACK_SCRIPTS) flow/finish.tcl,$$($(PNR_VERSION)) threads $(THREADS))
+
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.sha256 $(ECO_LAYOUT)/eco.odb
+	@echo layout flow/finish.tcl $(ECO_LAYOUT)/6_final.log
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FLOW_SDC) $(BACK_ENVIRONMENT) \
+		FLOW_FROM=$(ECO_LAYOUT)/eco.odb $(call PNR,flow/finish.tcl) > $(ECO_LAYOUT)/6_final.log 2>&1 \
+		|| { tail -n 30 $(ECO_LAYOUT)/6_final.log; exit 1; }
+	@grep -E '^(final|timing): |Design area' $(ECO_LAYOUT)/6_final.log
+
+$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(ECO_LAYOUT)/6_final.odb
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=acamar_cse -rd in_def=$(realpath $(ECO_LAYOUT)/6_final.def) \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_TECH) \
+		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/6_final_gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_LAYOUT)/6_final_gds.log; exit 1; }
+	@test -s $@
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_LAYOUT)/eco.odb
+eco-gds: $(ECO_LAYOUT)/6_final.gds
+
+# hand-off views of release 1.1, made as the release's own views are
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_VIEWS_MODEL_DIR = $(ECO_VIEWS_DIR)/model
+
+$(ECO_VIEWS_MODEL_DIR)/acamar_cse_%.lib: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.spef $(VIEWS_MODEL_SDC) \
+		$(FLOW_SDC) $(SHIFT_SDC) flow/views.tcl
+	@mkdir -p $(@D)
+	@echo views $* of release 1.1
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+		VIEWS_OUT=$(ECO_VIEWS_DIR) VIEWS_MODEL_OUT=$(ECO_VIEWS_MODEL_DIR) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC) \
+		$(call PNR,flow/views.tcl) > $(ECO_VIEWS_DIR)/$*.log 2>&1 \
+		|| { tail -n 30 $(ECO_VIEWS_DIR)/$*.log; exit 1; }
+	@test -s $@
+
+$(ECO_VIEWS_MODEL_DIR)/acamar_cse.lef: $(ECO_VIEWS_MODEL_DIR)/acamar_cse_slow.lib
+	@test -s $@
+
+.SECONDARY: $(ECO_VIEWS_MODEL_DIR)/acamar_cse_slow.lib $(ECO_VIEWS_MODEL_DIR)/acamar_cse_fast.lib
+
+$(ECO_VIEWS_DIR)/acamar_cse_%.lib: $(ECO_VIEWS_MODEL_DIR)/acamar_cse_%.lib
+	{ echo '/* $(VIEWS_HEADER) */'; $(PNR_STRIP_STAMP) $<; } > $@
+	@! grep -n '$(PNR_STAMP_PATTERN)' $@
+
+$(ECO_VIEWS_DIR)/acamar_cse.lef: $(ECO_VIEWS_MODEL_DIR)/acamar_cse.lef
+	{ echo '# $(VIEWS_HEADER)'; $(PNR_STRIP_STAMP) $<; } > $@
+	@! grep -n '$(PNR_STAMP_PATTERN)' $@
+
+$(addprefix $(ECO_VIEWS_DIR)/acamar_cse.,gds v spef): $(ECO_VIEWS_DIR)/acamar_cse.%: $(ECO_LAYOUT)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_VIEWS_COMMITTED_DIR = views/release-1.1
+
+.PHONY: eco-views eco-views-commit
+eco-views: $(addprefix $(ECO_VIEWS_DIR)/acamar_cse,.gds .lef _slow.lib _fast.lib .v .spef)
+
+eco-views-commit: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_COMMITTED))
+	@mkdir -p $(ECO_VIEWS_COMMITTED_DIR)
+	cp $^ $(ECO_VIEWS_COMMITTED_DIR)/
+
+# the removed cells, as the sign-off configuration lists them
+$(ECO_LAYOUT)/frozen.toml: $(ECO_LAYOUT)/eco.odb eco/frozen.py
+	python3 eco/frozen.py $(ECO_LAYOUT)/eco_removed.tsv $@
+
+# the design description of release 1.1, with its paths in the copy
+$(ECO_DIR)/design.json: $(ECO_SRC)/.applied eco/design.py
+	python3 eco/design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
