@@ -94,6 +94,7 @@ eco-gds: $(ECO_LAYOUT)/6_final.gds
 # hand-off views of release 1.1, made as the release's own views are
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_VIEWS_MODEL_DIR = $(ECO_VIEWS_DIR)/model
+ECO_VIEWS_HEADER = written by make eco-views from the release 1.1 layout and committed by make eco-views-commit; do not edit
 
 $(ECO_VIEWS_MODEL_DIR)/acamar_cse_%.lib: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.spef $(VIEWS_MODEL_SDC) \
 		$(FLOW_SDC) $(SHIFT_SDC) flow/views.tcl
@@ -110,12 +111,12 @@ $(ECO_VIEWS_MODEL_DIR)/acamar_cse.lef: $(ECO_VIEWS_MODEL_DIR)/acamar_cse_slow.li
 
 .SECONDARY: $(ECO_VIEWS_MODEL_DIR)/acamar_cse_slow.lib $(ECO_VIEWS_MODEL_DIR)/acamar_cse_fast.lib
 
-$(ECO_VIEWS_DIR)/acamar_cse_%.lib: $(ECO_VIEWS_MODEL_DIR)/acamar_cse_%.lib
-	{ echo '/* $(VIEWS_HEADER) */'; $(PNR_STRIP_STAMP) $<; } > $@
+$(ECO_VIEWS_DIR)/acamar_cse_%.lib: $(ECO_VIEWS_MODEL_DIR)/acamar_cse_%.lib eco/eco.mk
+	{ echo '/* $(ECO_VIEWS_HEADER) */'; $(PNR_STRIP_STAMP) $<; } > $@
 	@! grep -n '$(PNR_STAMP_PATTERN)' $@
 
-$(ECO_VIEWS_DIR)/acamar_cse.lef: $(ECO_VIEWS_MODEL_DIR)/acamar_cse.lef
-	{ echo '# $(VIEWS_HEADER)'; $(PNR_STRIP_STAMP) $<; } > $@
+$(ECO_VIEWS_DIR)/acamar_cse.lef: $(ECO_VIEWS_MODEL_DIR)/acamar_cse.lef eco/eco.mk
+	{ echo '# $(ECO_VIEWS_HEADER)'; $(PNR_STRIP_STAMP) $<; } > $@
 	@! grep -n '$(PNR_STAMP_PATTERN)' $@
 
 $(addprefix $(ECO_VIEWS_DIR)/acamar_cse.,gds v spef): $(ECO_VIEWS_DIR)/acamar_cse.%: $(ECO_LAYOUT)/6_final.%
@@ -133,8 +134,59 @@ eco-views-commit: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_COMMITTED))
 
 # the removed cells, as the sign-off configuration lists them
 $(ECO_LAYOUT)/frozen.toml: $(ECO_LAYOUT)/eco.odb eco/frozen.py
-	python3 eco/frozen.py $(ECO_LAYOUT)/eco_removed.tsv $@
+	python3 eco/frozen.py $(ECO_LAYOUT)/eco_removed.tsv $(ECO_LAYOUT)/eco_renamed.tsv $(ECO_LAYOUT)/endpoints.json $@
 
 # the design description of release 1.1, with its paths in the copy
 $(ECO_DIR)/design.json: $(ECO_SRC)/.applied eco/design.py
 	python3 eco/design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+# own checks of release 1.1
+# They run in the copy, so that the idle power runs and the four-state reset
+# run use the 1.1 testbench, RTL and cases, on the 1.1 layout.
+ECO_CHECK_INPUTS = CHECK_NETLIST=$(abspath $(ECO_LAYOUT)/6_final.v) CHECK_LAYOUT=$(abspath $(ECO_LAYOUT)/6_final.odb) \
+	CHECK_SPEF=$(abspath $(ECO_LAYOUT)/6_final.spef) SCAN_CHAINS=$(abspath $(ECO_LAYOUT)/scan_chains.tsv)
+
+.PHONY: eco-checks eco-reset-x eco-floorplan
+eco-checks: $(ECO_LAYOUT)/6_final.odb
+	$(MAKE) -C $(ECO_SRC) checks BUILD=$(abspath $(ECO_DIR)/build) $(ECO_CHECK_INPUTS)
+
+eco-reset-x: $(ECO_SRC)/.applied
+	$(MAKE) -C $(ECO_SRC) reset-x BUILD=$(abspath $(ECO_DIR)/build)
+
+eco-floorplan: $(ECO_LAYOUT)/6_final.odb
+	$(FLOORPLAN_CHECK) --floorplan-def $(FLOW_DIR)/1_floorplan.def --def $(ECO_LAYOUT)/6_final.def \
+		--chains $(ECO_LAYOUT)/scan_chains.tsv
+
+# whole sign-off of release 1.1, then its own checks
+# Like the 1.0 run it is started alone, with the release bars.
+.PHONY: eco-signoff eco-signoff-full
+eco-signoff-full: $(ECO_LAYOUT)/6_final.gds $(ECO_DIR)/design.json $(ECO_LAYOUT)/frozen.toml \
+		$(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_COMMITTED))
+	signoff run signoff/acamar_cse_eco.toml -j 8 --release --out $(ECO_DIR)/signoff-full
+
+eco-signoff: eco-signoff-full
+	$(MAKE) eco-checks eco-reset-x eco-floorplan
+
+# function checks of release 1.1, as continuous integration runs them
+.PHONY: eco-function
+eco-function: $(ECO_DIR)/design.json
+	$(MAKE) -C $(ECO_SRC) check-model check-cases BUILD=$(abspath $(ECO_DIR)/build)
+	signoff run signoff/acamar_cse_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		--out $(ECO_DIR)/signoff-function
+
+# the project's bench on the 1.1 RTL, with its white-box checks and late
+# synchronizers, at 12 lanes and at 6 to 11, and the long run
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/.applied
+	$(MAKE) -C $(ECO_SRC) bench bench-lanes bench-long BUILD=$(abspath $(ECO_DIR)/build)
+
+# picture of the 1.1 layout for the README, drawn as the release's own
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/6_final.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_LAYOUT)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+		> $(ECO_LAYOUT)/final_picture.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/final_picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_LAYOUT)/final.png
+	cp $< doc/layout-1.1.png

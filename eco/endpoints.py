@@ -610,6 +610,27 @@ def main():
                 targets["register/%s/D" % key] = data
             continue
         problems.append("%s: enable changed from %s to %s" % (key, old_clock, new_clock))
+    # A gate whose registers keep their next state can still change its
+    # enable, where the new enable differs only in cycles in which D equals
+    # the value held. Equivalence compares the gate itself, so its enable is
+    # an endpoint too.
+    pairs = []
+    gate_pairs = []
+    for old_gate, registers in sorted(old_sinks.items()):
+        if old_gate in gate_updates:
+            continue
+        new_gates = {new_clock_of.get(r) for r in registers}
+        if len(new_gates) != 1:
+            continue
+        new_clock = next(iter(new_gates))
+        if not new_clock or new_clock[0] != "gate":
+            continue
+        gate_pairs.append((old_gate, new_clock[1]))
+        pairs.append((gate_enable(old_hash, old, ("gate", old_gate)), gate_enable(new_hash, new, new_clock)))
+    for (old_gate, new_gate), verdict in zip(gate_pairs, judge.equal(pairs, ["gate/%s" % g for g, _ in gate_pairs])):
+        if verdict == "differs":
+            gate_updates[old_gate] = {new_gate}
+
     for old_gate, new_gates in sorted(gate_updates.items()):
         if len(new_gates) != 1:
             problems.append("%s: its registers now sit behind %s" % (old_gate, sorted(new_gates)))
@@ -619,6 +640,21 @@ def main():
             if new_clock_of.get(register) != ("gate", new_gate):
                 problems.append("%s: register %s leaves for %s" % (old_gate, register, new_clock_of.get(register)))
         targets["gate/%s/ENA" % old_gate] = new.instances[new_gate][1]["ENA"]
+
+    # Equivalence pairs clock gates by name, and 1.1 synthesis numbers some
+    # gates anew. A released gate whose registers all sit behind one 1.1 gate
+    # of another name takes that name, where no released gate holds it, so
+    # that one name never stands for two different gates.
+    renames = {}
+    for old_gate, registers in sorted(old_sinks.items()):
+        new_gates = {new_clock_of.get(r) for r in registers}
+        if len(new_gates) != 1:
+            continue
+        new_clock = next(iter(new_gates))
+        if not new_clock or new_clock[0] != "gate" or new_clock[1] == old_gate:
+            continue
+        if old_gate in new.instances and new_clock[1] not in old.instances:
+            renames[old_gate] = new_clock[1]
 
     # output ports and macro inputs
     others = [k for k in old_ends if k.split("/")[0] in ("port", "macro") and k in new_ends]
@@ -703,6 +739,7 @@ def main():
             "macro_pins_changed": sum(1 for k in targets if k.startswith("macro/")),
             "endpoints": len(targets),
             "cells_to_copy": len(copied),
+            "gates_renamed": len(renames),
             "equal_on_random_cycles_only": len(judge.unproved),
         },
         "targets": targets,
@@ -712,6 +749,7 @@ def main():
         "register_names": register_names,
         "free_registers": free,
         "gate_registers": beside,
+        "gate_renames": renames,
         "starts": starts,
         "cells": {name: {"cell": new.instances[name][0], "pins": new.instances[name][1]} for name in sorted(copied)},
     }
@@ -720,7 +758,7 @@ def main():
     if args.tcl:
         with open(args.tcl, "w") as handle:
             handle.write("# written by eco/endpoints.py from %s and %s\n" % (args.old, args.new))
-            for key in ("targets", "starts", "register_names", "free_registers", "gate_registers"):
+            for key in ("targets", "starts", "register_names", "free_registers", "gate_registers", "gate_renames"):
                 handle.write("set eco_%s %s\n" % (key, tcl_value(result[key])))
             handle.write("set eco_registers_added %s\n" % tcl_value(result["registers_added"]))
             handle.write("set eco_cells %s\n" % tcl_value(result["cells"]))

@@ -124,7 +124,7 @@ foreach entry $eco_registers_added {
     error "new register $name is a [dict get $entry cell]"
   }
   set inst [new_inst SDF${edge}x${drive}_ASAP7_75t_$vt [odb_name $name]]
-  [$inst findITerm QN] connect [new_net eco_[clean $name]_qn]
+  [$inst findITerm QN] connect [new_net eco_net_[clean $name]_qn]
   dict set new_registers [dict get $entry key] $inst
   dict set eco_register_names [dict get $entry key] $name
 }
@@ -139,7 +139,7 @@ proc port_net {port} {
   if {[llength [$net getITerms]] == 0} {
     set buffer [new_inst BUFx2_ASAP7_75t_R eco_input_[clean $port]]
     [$buffer findITerm A] connect $net
-    set out [new_net eco_input_[clean $port]]
+    set out [new_net eco_net_input_[clean $port]]
     [$buffer findITerm Y] connect $out
     touch $net
     return $out
@@ -164,7 +164,7 @@ proc start_net {net11} {
       set inst [find_inst [dict get $::eco_register_names $key]]
       set net [[$inst findITerm $pin] getNet]
       if {$net eq "NULL"} {
-        set net [new_net eco_[clean [$inst getName]]_$pin]
+        set net [new_net eco_net_[clean [$inst getName]]_$pin]
         [$inst findITerm $pin] connect $net
       }
       return $net
@@ -179,7 +179,7 @@ proc start_net {net11} {
     }
     C0 - C1 {
       set tie [new_inst [expr {$start eq "C0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}] eco_tie_[incr ::tie_count]]
-      set net [new_net eco_tie_$::tie_count]
+      set net [new_net eco_net_tie_$::tie_count]
       [$tie findITerm [expr {$start eq "C0" ? "L" : "H"}]] connect $net
       return $net
     }
@@ -191,7 +191,7 @@ proc eco_net {net11} {
   if {[dict exists $::eco_starts $net11]} {
     return [start_net $net11]
   }
-  return [new_net eco_[clean $net11]]
+  return [new_net eco_net_[clean $net11]]
 }
 
 # copied cones
@@ -250,11 +250,11 @@ proc connect_endpoint {kind name pin net} {
       set ao [new_inst AO21x1_ASAP7_75t_R eco_[clean $name]_load]
       [$nor findITerm A] connect $net
       [$nor findITerm B] connect [[$inst findITerm QN] getNet]
-      [$nor findITerm Y] connect [new_net eco_[clean $name]_hold]
+      [$nor findITerm Y] connect [new_net eco_net_[clean $name]_hold]
       [$ao findITerm A1] connect $net
       [$ao findITerm A2] connect $data
       [$ao findITerm B] connect [[$nor findITerm Y] getNet]
-      [$ao findITerm Y] connect [new_net eco_[clean $name]_next]
+      [$ao findITerm Y] connect [new_net eco_net_[clean $name]_next]
       [$inst findITerm D] disconnect
       [$inst findITerm D] connect [[$ao findITerm Y] getNet]
     }
@@ -345,6 +345,37 @@ proc sweep {} {
 }
 sweep
 puts "eco: [llength $removed] released cells removed after the endpoints"
+
+# Released gates that 1.1 synthesis numbers anew take their 1.1 names. The
+# cells that each one clocks, through the tree's buffers, are listed for the
+# sign-off configuration, since their gate's name changes.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks [$inst getName]
+    }
+  }
+  return $sinks
+}
+set listing [open $out_dir/eco_renamed.tsv w]
+puts $listing "# written by eco/layout.tcl: released clock gates renamed, and the cells that they clock"
+dict for {old_name new_name} $eco_gate_renames {
+  set gate [find_inst $old_name]
+  $gate rename [odb_name $new_name]
+  foreach sink [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    puts $listing "$old_name\t$new_name\t$sink"
+  }
+}
+close $listing
+puts "eco: [dict size $eco_gate_renames] clock gates renamed"
 
 
 # placement
@@ -804,10 +835,7 @@ dict for {name -} $touched_nets {
 puts "eco: [dict size $touched_nets] nets touched, $rerouted of them had wires"
 global_connect
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_timing_summary connected
 
-# repair of what the change touched
 # The start cells and the nets that kept their wires are out of repair's
 # reach, so it can size only new cells and buffer only touched nets.
 foreach inst [$block getInsts] {
@@ -820,23 +848,26 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-global_route -start_incremental
-proc repair_electrical {} {
-  foreach mode {shift func} {
-    set_mode $mode
-    unset_case_analysis [get_ports {test_mode scan_en}]
+
+# detailed route of the new guides
+# Untouched nets have routes but no guides in this session, so timing before
+# the detailed route would estimate them. The repair waits for extraction.
+detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  foreach scene {slow fast shift_slow shift_fast} {
+    read_spef -corner $scene $::out_dir/$name.spef
   }
-  repair_design -slew_margin 15 -cap_margin 10
-  read_budgets_behind_tree
 }
-repair_electrical
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+read_extraction eco_connected
+read_budgets_behind_tree
+report_timing_summary connected
 
 # The new sinks load some leaves of the released tree, so their registers
 # take the clock a few ps later, which can cost hold on an untouched path
-# into them. The data net of every such endpoint is given to repair as well,
-# with its wires taken up.
+# into them. The data net of every such endpoint is given to repair as well.
 proc release_hold_endpoints {} {
   set released 0
   foreach scene {slow fast shift_slow shift_fast} {
@@ -845,9 +876,6 @@ proc release_hold_endpoints {} {
       set net [$::block findNet [get_full_name [get_nets -of_objects [get_property $path endpoint]]]]
       if {$net ne "NULL" && [$net isDoNotTouch]} {
         $net setDoNotTouch 0
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
         touch $net
         incr released
       }
@@ -855,30 +883,10 @@ proc release_hold_endpoints {} {
   }
   return $released
 }
-set released [release_hold_endpoints]
-puts "eco: $released untouched nets into hold misses given to repair"
-if {$released} {
-  repair_timing -hold -hold_margin 5
-}
-repair_electrical
-detailed_placement -max_displacement {60 30}
-check_placement -verbose
-global_connect
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_timing_summary repaired
+puts "eco: [release_hold_endpoints] untouched nets into hold misses given to repair"
 
-set setup_worst [worst_slack slow max]
-set hold_worst [expr {min([worst_slack fast min], [worst_slack shift_slow min], [worst_slack shift_fast min])}]
-if {$setup_worst < -15.0 || $hold_worst < 0.0} {
-  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -scenes {fast shift_slow shift_fast} -fields {slew cap fanout} -digits 1
-  error [format "eco: setup %.1f ps, hold %.1f ps after repair, too far from closing to route in detail" \
-    $setup_worst $hold_worst]
-}
-
-# detailed route of the new guides, then repair on extracted wires
-detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1
+# repair on extracted wires
+# The margins are those of the release's own route stage.
 repair_routed 3 20 3 15 10 $platform/rcx_patterns.rules
 check_antennas -report_file $out_dir/eco_antennas.rpt
 global_connect
@@ -907,3 +915,9 @@ report_timing_summary routed
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes {fast shift_slow shift_fast} -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set setup_worst [worst_slack slow max]
+set hold_worst [expr {min([worst_slack fast min], [worst_slack shift_slow min], [worst_slack shift_fast min])}]
+if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+  error [format "eco: setup %.1f ps, hold %.1f ps on the routed ECO" $setup_worst $hold_worst]
+}
