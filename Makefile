@@ -24,9 +24,11 @@ ci:
 # command, the project's own checks (the four-state reset run among them) and
 # the figures of the integration notes
 # The views come first, because sign-off compares the committed ones with them.
+# Release 1.1 follows on the 1.0 layout, signed off by its own configuration.
 .PHONY: signoff
 signoff: gds
 	$(MAKE) views
 	$(MAKE) signoff-full
 	$(MAKE) checks reset-x
 	$(MAKE) integration-figures
+	$(MAKE) eco-signoff
