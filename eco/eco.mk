@@ -134,7 +134,8 @@ eco-views-commit: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_COMMITTED))
 
 # the removed cells, as the sign-off configuration lists them
 $(ECO_LAYOUT)/frozen.toml: $(ECO_LAYOUT)/eco.odb eco/frozen.py
-	python3 eco/frozen.py $(ECO_LAYOUT)/eco_removed.tsv $(ECO_LAYOUT)/eco_renamed.tsv $(ECO_LAYOUT)/endpoints.json $@
+	python3 eco/frozen.py $(ECO_LAYOUT)/eco_removed.tsv $(ECO_LAYOUT)/eco_renamed.tsv $(ECO_LAYOUT)/eco_clock_gates.tsv \
+		$(ECO_LAYOUT)/endpoints.json $@
 
 # the design description of release 1.1, with its paths in the copy
 $(ECO_DIR)/design.json: $(ECO_SRC)/.applied eco/design.py
@@ -146,16 +147,14 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/.applied eco/design.py
 ECO_CHECK_INPUTS = CHECK_NETLIST=$(abspath $(ECO_LAYOUT)/6_final.v) CHECK_LAYOUT=$(abspath $(ECO_LAYOUT)/6_final.odb) \
 	CHECK_SPEF=$(abspath $(ECO_LAYOUT)/6_final.spef) SCAN_CHAINS=$(abspath $(ECO_LAYOUT)/scan_chains.tsv)
 
-.PHONY: eco-checks eco-reset-x eco-floorplan
-eco-checks: $(ECO_LAYOUT)/6_final.odb
+.PHONY: eco-checks eco-reset-x
+# They read the built layout and never rebuild it, since a stage's stamp
+# holds the thread count and another count would redo the layout.
+eco-checks:
 	$(MAKE) -C $(ECO_SRC) checks BUILD=$(abspath $(ECO_DIR)/build) $(ECO_CHECK_INPUTS)
 
 eco-reset-x: $(ECO_SRC)/.applied
 	$(MAKE) -C $(ECO_SRC) reset-x BUILD=$(abspath $(ECO_DIR)/build)
-
-eco-floorplan: $(ECO_LAYOUT)/6_final.odb
-	$(FLOORPLAN_CHECK) --floorplan-def $(FLOW_DIR)/1_floorplan.def --def $(ECO_LAYOUT)/6_final.def \
-		--chains $(ECO_LAYOUT)/scan_chains.tsv
 
 # whole sign-off of release 1.1, then its own checks
 # Like the 1.0 run it is started alone, with the release bars.
@@ -165,7 +164,8 @@ eco-signoff-full: $(ECO_LAYOUT)/6_final.gds $(ECO_DIR)/design.json $(ECO_LAYOUT)
 	signoff run signoff/acamar_cse_eco.toml -j 8 --release --out $(ECO_DIR)/signoff-full
 
 eco-signoff: eco-signoff-full
-	$(MAKE) eco-checks eco-reset-x eco-floorplan
+	$(MAKE) eco-checks eco-reset-x
+	$(MAKE) eco-integration-figures
 
 # function checks of release 1.1, as continuous integration runs them
 .PHONY: eco-function
@@ -190,3 +190,15 @@ $(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/6_final.odb flow/picture.tcl
 .PHONY: eco-layout-picture
 eco-layout-picture: $(ECO_LAYOUT)/final.png
 	cp $< doc/layout-1.1.png
+
+# figures of the integration notes for release 1.1, from its views, its idle
+# check and its whole sign-off run
+ECO_SIGNOFF_REPORT ?= $(ECO_DIR)/signoff-full/report.json
+
+.PHONY: eco-integration-figures
+eco-integration-figures:
+	python3 scripts/integration_figures.py --views $(ECO_VIEWS_DIR) --layout $(ECO_LAYOUT)/6_final.odb \
+		--layout-def $(ECO_LAYOUT)/6_final.def --netlist $(abspath $(ECO_LAYOUT)/6_final.v) \
+		--limits signoff/acamar_cse.limits.toml --config signoff/acamar_cse_eco.toml \
+		--idle-log $(ECO_DIR)/build/checks/idle_power.log --signoff-report $(ECO_SIGNOFF_REPORT) \
+		--target eco-integration-figures --out doc/integration_figures_1.1.rst

@@ -378,6 +378,38 @@ close $listing
 puts "eco: [dict size $eco_gate_renames] clock gates renamed"
 
 
+# gates of the new registers beside a released gate
+# Each 1.1 gate of such registers becomes a copy of the released gate whose
+# enable equals its own, on the same clock, enable and test enable nets. The
+# released gate's own net would carry twice its sinks, at a slew far over the
+# limit.
+set listing [open $out_dir/eco_clock_gates.tsv w]
+puts $listing "# written by eco/layout.tcl: clock gates added beside released ones, and their registers"
+set clones [dict create]
+foreach entry $eco_registers_added {
+  if {[dict get $entry beside] eq ""} {
+    continue
+  }
+  set gate_name [lindex [dict get $entry clock] 1]
+  if {![dict exists $clones $gate_name]} {
+    set twin [find_inst [dict get $entry beside]]
+    set clone [new_inst [[$twin getMaster] getName] eco_[clean $gate_name]]
+    foreach pin {CLK ENA SE} {
+      set net [[$twin findITerm $pin] getNet]
+      [$clone findITerm $pin] connect $net
+      touch $net
+    }
+    [$clone findITerm GCLK] connect [new_net eco_net_[clean $gate_name]_gclk]
+    dict set clones $gate_name $clone
+  }
+  set clone [dict get $clones $gate_name]
+  set inst [dict get $new_registers [dict get $entry key]]
+  [$inst findITerm CLK] connect [[$clone findITerm GCLK] getNet]
+  puts $listing "[$clone getName]\t[dict get $entry beside]\t[dict get $entry name]"
+}
+close $listing
+puts "eco: [dict size $clones] clock gates copied for new registers"
+
 # placement
 # Each new cell starts at the mean of the cells and ports it connects to,
 # over a few rounds so that chains of new cells settle between their ends.
@@ -496,29 +528,30 @@ proc nearest {inst names} {
 }
 
 # clocks
-# A new register takes the leaf net of the nearest register that shares its
-# clock: a free-running one of the same clock port, or one behind the released
-# gate whose enable equals its own. Its scan enable comes from the same
-# neighbour's leaf of the scan_en tree.
+# A free-running new register takes the leaf net of the nearest free-running
+# register of its clock port. Every new register takes its scan enable from
+# the nearest register that shares its clock, on that one's leaf of the
+# scan_en tree.
 set new_domain [dict create]
 foreach entry $eco_registers_added {
   set inst [dict get $new_registers [dict get $entry key]]
   lassign [dict get $entry clock] kind source
   if {[dict get $entry beside] ne ""} {
     set neighbour [nearest $inst [dict get $eco_gate_registers [dict get $entry beside]]]
+    set clock_net [[$inst findITerm CLK] getNet]
   } elseif {$kind eq "port"} {
     set neighbour [nearest $inst [dict get $eco_free_registers $source]]
+    set clock_net [[$neighbour findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $clock_net
   } else {
     error "new register [$inst getName] has no leaf for its clock $kind $source"
   }
-  set clock_net [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock_net
   touch $clock_net
   set scan_net [[$neighbour findITerm SE] getNet]
   [$inst findITerm SE] connect $scan_net
   touch $scan_net
   dict set new_domain $inst [clock_port [$inst findITerm CLK]]
-  puts "eco: [$inst getName] clocked beside [$neighbour getName] on [$clock_net getName]"
+  puts "eco: [$inst getName] clocked on [$clock_net getName], scan enable beside [$neighbour getName]"
 }
 
 # scan chains of the start

@@ -666,7 +666,8 @@ def write(arguments):
     section("What the views leave out", left_out)
 
     order = ["Port timing", "Pins and supply", "Power figures", "What the views leave out"]
-    parts = [HEADER, ""] + [heading(title) + "\n" + sections[title] for title in order]
+    header = HEADER.replace("make integration-figures", f"make {arguments.target}")
+    parts = [header, ""] + [heading(title) + "\n" + sections[title] for title in order]
     Path(arguments.out).write_text("\n".join(parts))
     for problem in problems:
         print(f"integration figures: {problem}", file=sys.stderr)
@@ -689,6 +690,7 @@ def main():
     parser.add_argument("--idle-log", required=True)
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default="integration-figures", help="the make target named in the header")
     return write(parser.parse_args())
 
 

@@ -1,4 +1,4 @@
-# written by eco/frozen.py from the ECO stage's list of removed cells, the new registers and the renamed gates; do not edit
+# written by eco/frozen.py from the ECO stage's list of removed cells, the new registers and gates, and the renamed gates; do not edit
 [frozen]
 except = [
   "_3215_",
@@ -385,6 +385,12 @@ except = [
   "ctrl.drop_count[7]$_DFFE_PP_",
   "ctrl.drop_count[8]$_DFFE_PP_",
   "ctrl.drop_count[9]$_DFFE_PP_",
+  "eco_ahb.clockgate$_5",
+  "eco_ahb.clockgate$_6",
+  "eco_ahb.clockgate$_7",
+  "eco_ctrl.clockgate$_1",
+  "eco_ctrl.clockgate$_2",
+  "eco_ctrl.clockgate$_3",
   "fanout3087",
   "fanout3369",
   "fanout3370",
@@ -625,4 +631,4 @@ except = [
   "weight._2437_",
   "weight._2479_",
 ]
-reason = "released logic that drives nothing once the changed cones are copied in, buffers of the scan paths that the restitched chains no longer use, the new registers, which are new sinks on leaves of the released clock tree, and clock gates renamed to the names that 1.1 synthesis gives them, each under its old and its new name and with the cells that it clocks"
+reason = "released logic that drives nothing once the changed cones are copied in, buffers of the scan paths that the restitched chains no longer use, the new registers and the copies of released gates that clock some of them, which are new sinks of the released clock tree, and clock gates renamed to the names that 1.1 synthesis gives them, each under its old and its new name and with the cells that it clocks"

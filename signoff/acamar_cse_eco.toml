@@ -20,8 +20,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # sustained workload, from the first atom taken to the last grid word
+# The run is named by its whole plusargs, since each 1.1 run also names the
+# copy's case folder.
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/src/tests/cases"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
