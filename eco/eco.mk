@@ -80,12 +80,22 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.sha256 $(ECO_LAYOUT)/eco.odb
 
 $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(ECO_LAYOUT)/6_final.odb
 
-$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(KLAYOUT_TECH)
+# KLayout finds the LEF files relative to the DEF's folder, so the 1.1
+# layout has a technology file of its own.
+ECO_KLAYOUT_TECH = $(ECO_LAYOUT)/klayout.lyt
+
+$(ECO_KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KLAYOUT_LEFS) --reference-dir $(ECO_LAYOUT)
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(ECO_KLAYOUT_TECH)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=acamar_cse -rd in_def=$(realpath $(ECO_LAYOUT)/6_final.def) \
-		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_TECH) \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_KLAYOUT_TECH) \
 		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/6_final_gds.log 2>&1 \
 		|| { tail -n 20 $(ECO_LAYOUT)/6_final_gds.log; exit 1; }
 	@test -s $@
+	@! grep -q 'creating dummy macro' $(ECO_LAYOUT)/6_final_gds.log || { echo "the GDS merge missed cell views"; exit 1; }
 
 .PHONY: eco-layout eco-gds
 eco-layout: $(ECO_LAYOUT)/eco.odb

@@ -821,6 +821,19 @@ if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
 }
 
 sweep
+
+# Nets that the ECO left without a single pin go, so that the netlist
+# declares no wire that nothing uses.
+set emptied 0
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
+    dict unset touched_nets [$net getName]
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "eco: $emptied nets without pins removed"
+
 set listing [open $out_dir/eco_removed.tsv w]
 puts $listing "# written by eco/layout.tcl: released cells that drive nothing in release 1.1"
 foreach entry [lsort -index 0 $removed] {
