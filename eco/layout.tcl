@@ -382,7 +382,9 @@ puts "eco: [dict size $eco_gate_renames] clock gates renamed"
 # Each 1.1 gate of such registers becomes a copy of the released gate whose
 # enable equals its own, on the same clock, enable and test enable nets. The
 # released gate's own net would carry twice its sinks, at a slew far over the
-# limit.
+# limit. The copy is one size up, because its registers are placed by their
+# data and lie farther apart than a gate's registers from the released
+# placement.
 set listing [open $out_dir/eco_clock_gates.tsv w]
 puts $listing "# written by eco/layout.tcl: clock gates added beside released ones, and their registers"
 set clones [dict create]
@@ -393,7 +395,7 @@ foreach entry $eco_registers_added {
   set gate_name [lindex [dict get $entry clock] 1]
   if {![dict exists $clones $gate_name]} {
     set twin [find_inst [dict get $entry beside]]
-    set clone [new_inst [[$twin getMaster] getName] eco_[clean $gate_name]]
+    set clone [new_inst [string map {ICGx1_ ICGx2_} [[$twin getMaster] getName]] eco_[clean $gate_name]]
     foreach pin {CLK ENA SE} {
       set net [[$twin findITerm $pin] getNet]
       [$clone findITerm $pin] connect $net
@@ -477,6 +479,23 @@ for {set round 0} {$round < 12} {incr round} {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
   }
+}
+# A copied gate goes to the middle of its registers, which its clock net
+# reaches alone.
+dict for {gate_name clone} $clones {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$clone findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $clone} {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+      incr count
+    }
+  }
+  $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $clone setPlacementStatus PLACED
 }
 foreach inst $new_insts {
   if {[$inst getPlacementStatus] eq "NONE"} {
