@@ -382,9 +382,12 @@ same way and adds rows here.
        output port whose function differs between the 1.0 and the 1.1
        netlist, and the cones of all of them are copied.
      - Sign-off equivalence of the ECO netlist with the netlist synthesized
-       from the 1.1 RTL and with the 1.1 RTL. The gate-level bench on the ECO
-       netlist, with ``+test=ahb`` reading ``DROP_COUNT`` and ``IRQ``. Not
-       yet run.
+       from the 1.1 RTL and with the 1.1 RTL, and sign-off's gate-level runs
+       of the 1.1 bench on the ECO netlist, ``+test=ahb`` reading
+       ``DROP_COUNT`` and ``IRQ`` among them (run record 11). The ECO's
+       endpoints are 203: the D pins of 118 released and 51 new registers,
+       15 gate enables, 18 outputs (``ahb_hresp``, ``ahb_hreadyout`` and
+       ``ahb_hrdata[15:0]``) and the enable of one new flag.
    * - G
      - New flops on gated clock leaves miss their loads. The engine is
        enabled and empty, and a step brings three atoms at x = 14.5 and a
@@ -402,8 +405,9 @@ same way and adds rows here.
        ``ATOM_COUNT``.
      - ``+test=range_only``: a step of drops alone with the engine otherwise
        idle, then a W1C of ``IRQ.range`` with nothing else pending, on the
-       RTL and on the ECO netlist. The gated-flop check on the 1.1 layout.
-       Not yet run.
+       RTL and in sign-off's gate-level runs on the ECO netlist, and the
+       gated-flop check on the 1.1 layout (run record 11). It fails on an RTL
+       whose ``IRQ.range`` clears only with ``IRQ.done``.
    * - H
      - Removing dead cells fails the ``[frozen]`` placement check. Once the
        1.1 cone of ``irq_done`` is copied, the 1.0 gate that formed its next
@@ -414,8 +418,9 @@ same way and adds rows here.
      - The ECO writes out the cells it removes, and the ECO's sign-off
        configuration lists them under ``except`` with a reason.
      - The frozen check of the ECO configuration, with the removed cells
-       listed and ``cells_removed`` equal to the length of the list. Not yet
-       run.
+       listed under ``except`` and the goal on ``cells_removed`` (run record
+       11). The first frozen run without the new sinks listed failed on
+       them, and the list is written by the ECO stage.
    * - I
      - Stitching the new flops into the nearest chains unbalances them. The
        1.0 chains are 16 stripes of 609 and 610 flops, and the registers near
@@ -427,8 +432,12 @@ same way and adds rows here.
      - The 16 chains stay within one flop of each other, fab flops go only
        into chains that have a fab part, and stripe boundaries move by a few
        flops where needed, since scan connections are not frozen.
-     - The scan shift of all 16 chains and the floorplan and scan check, on
-       the 1.1 layout. Not yet run.
+     - The scan shift of all 16 chains on the 1.1 netlist (run record 11).
+       The ECO stage stops when two chains differ by more than one flop,
+       which it did once, at 612 against 614, before the boundaries were
+       planned chain by chain. The floorplan and scan check reads placed
+       designs only: on a routed one it stops at the inverters that hold
+       repair puts on scan paths, for 1.0 as for 1.1.
    * - J
      - The count of new flops leaves out the stored position bits. 1.0
        synthesis removed bits 20 to 23, 44 to 47 and 67 to 71 of both buffer
@@ -439,8 +448,9 @@ same way and adds rows here.
      - One range flag for each entry, formed from all eight integer bits of
        each axis as the entry is written. The flags are port registers.
      - ``+test=range_bounds``: integer parts whose low bits are in range and
-       whose high bits are not, on each axis, beside the bounds themselves.
-       The port-register skew check on the 1.1 layout. Not yet run.
+       whose high bits are not, on each axis, beside the bounds themselves,
+       and the port-register skew check on the 1.1 layout (run record 11).
+       The run fails on an RTL whose check reads only the low four bits of x.
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
@@ -486,5 +496,6 @@ the counts through a core or fab reset. ``+test=range_mixed`` (drops among
 spread atoms at full rate), ``+test=cut_step`` (drops under discard),
 ``+test=reset_core`` and ``+test=reset_fab`` (with drops in the step) and
 ``count_saturation`` (``DROP_COUNT`` at 65535) cover them. The runs of rows F
-to J run on the patched copy of release 1.1 and have not been run. As for the
-earlier rows, each test must fail on the design from before the fix.
+to J run on the patched copy of release 1.1, and run record 11 gives their
+results. The bench's checks of rows G and J were seen to fail on copies of
+the 1.1 RTL with the fault of the row put back.

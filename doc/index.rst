@@ -18,6 +18,7 @@ Page                                   Content
 *Acamar-CSE interface*                 ports, registers and what is seen at them
 *Acamar-CSE integration notes*         what the chip provides around the macro, and the
                                        hand-off views
+*Integration figures of release 1.1*   port timing, pins and power of the 1.1 views
 *Design review*                        faults found in the design and the runs that
                                        cover them
 *Verification plan*                    the reference model, the testbench runs, the

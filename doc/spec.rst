@@ -712,7 +712,7 @@ How the release is made
 Release 1.1 is a functional ECO on the routed 1.0 database. ``rtl/``,
 ``constraints/`` and the layout scripts of release 1.0 stay as released, so
 make still rebuilds and signs off the 1.0 database, and the 1.0 views and
-figures can be rebuilt from its tag. The changes to the RTL, the model, the
+figures can be rebuilt from its commit (9abaa37). The changes to the RTL, the model, the
 testbench and the cases are kept as patches (``eco/rtl.patch``,
 ``eco/model.patch``, ``eco/tb.patch`` and ``eco/cases.patch``), and ``make
 eco-src`` applies them to a copy of the sources in ``build/eco/src``. Every
@@ -730,6 +730,10 @@ the letters name the rows of *Design review* that each one answers.
 #. Cells that then drive nothing, such as the 1.0 logic of the next state of
    ``irq_done`` and the old pop and valid logic of the input buffer, are
    removed, and their names are written to a list (H).
+#. 1.1 synthesis numbers some clock gates anew, so a name can stand for one
+   gate in 1.0 and another in 1.1, which equivalence would pair. A released
+   gate whose registers all sit behind one 1.1 gate of a name that no
+   released gate holds takes that name (three gates of the AHB unit).
 #. The new cells are placed with every start cell locked.
 #. Each new flop hangs on a clock leaf whose gate is open in every cycle in
    which the flop must load (G). The range flags, the running drop count and
@@ -738,7 +742,9 @@ the letters name the rows of *Design review* that each one answers.
    done event or a fab reset, and a step of drops alone, or a W1C of bit 2
    alone, would give them no edge. ``done_drops`` sits beside the held step
    count and ``DROP_COUNT`` beside ``ATOM_COUNT``, which load on the same
-   events.
+   events, each group of them behind a copy of the released gate on the same
+   clock, enable and test enable nets. The released gate alone would drive
+   twice its sinks, at a clock slew far over the limit.
 #. The range flags load from ``atom_data`` at the port, so they are port
    registers under the particle input's budget and the port-register skew
    check. 1.0 synthesis removed the upper integer bits of both entries (13 bits
@@ -746,27 +752,35 @@ the letters name the rows of *Design review* that each one answers.
    one flag for each entry (J).
 #. The new flops become scan flops and are stitched so that the 16 chains stay
    within one flop of each other, with fab flops only in chains that already
-   have a fab part, so no lockup latch is added (I). The stripe boundaries of
-   the 1.0 stitching move by a few flops where needed, since scan connections
-   are not frozen. The rules of section "Scan" still hold.
-#. The touched nets are routed incrementally, only what the ECO touched is
-   repaired, the rows are filled, and the 1.1 database, GDS, SPEF and views
-   are written.
+   have a fab part, so no lockup latch is added (I). A flop goes only
+   between two flops of its own clock, so no segment changes its ends. The
+   new flops lie near the west and south edges, so the stripe boundaries of
+   the 1.0 stitching move, each by as many flops as the stripes on its west
+   side hold over the mean, which moves about 250 flops to a neighbouring
+   chain without moving any cell. Scan connections are not frozen, and the
+   rules of section "Scan" still hold.
+#. The touched nets are routed incrementally, in detail too, and only what
+   the ECO touched is then repaired on extracted wires. Start cells cannot
+   be sized and untouched nets cannot be buffered, except the data net of an
+   untouched path into a hold miss. The rows are filled, and the 1.1
+   database, GDS, SPEF and views are written.
 
 The ECO has its own sign-off configuration in ``signoff/``. It includes the
 same locked limits as release 1.0 and sets its own goals on the figures of
 the ECO (cells added, cells moved and nets rerouted). Its ``[frozen]`` table
 compares the 1.1 layout with the 1.0 final database: the placement of the
 start cells, the ports, pins and pin order, the outline, and the clock tree
-apart from the new sinks. The removed cells are listed under ``except`` with
-their reason, and the ``cells_removed`` figure must equal the length of that
-list (H). Its list of unread inputs no longer holds the upper integer bits of
+apart from the new sinks. The removed cells, the new registers and gates and
+the renamed gates with the cells that they clock are listed under
+``except`` with their reason, and a goal bounds ``cells_removed`` at the
+length of the removed cells' list with the renamed gates (H). Its list of unread inputs no longer holds the upper integer bits of
 ``atom_data``, which the guard reads. The function checks run the 1.1
 testbench, coverage and mutants on the patched copy, prove the ECO netlist
 equal to the netlist synthesized from the 1.1 RTL and to the 1.1 RTL itself,
-and simulate the ECO netlist at gate level (F). The floorplan and scan
-check, the gated-flop check, the scan shift of all 16 chains and the
-port-register skew check run on the 1.1 layout. ``make signoff`` builds
+and simulate the ECO netlist at gate level (F). The ECO stage stops when
+two chains differ by more than one flop, and the gated-flop check, the scan
+shift of all 16 chains and the port-register skew check run on the 1.1
+layout. ``make signoff`` builds
 release 1.0, then the ECO, and runs the sign-off command on both
 configurations, and both must pass. *Verification plan*, section "Release
 1.1", lists the runs.

@@ -404,9 +404,18 @@ eco-src`` writes to ``build/eco/src``. The 1.1 testbench, its coverage and its
 mutants run there, and never on ``rtl/`` and ``tb/``, which stay those of
 release 1.0. Each case of the copy carries ``drops.hex``, and at every done
 event the 1.1 testbench must find ``DROP_COUNT`` equal to the step's line of
-that file and ``IRQ.range`` set exactly when a step since the last clear has
-dropped an atom. ``irq_done`` must follow all three ``IRQ`` bits. The runs
-below are new or extended for release 1.1, and none of them has been run yet.
+that file and ``IRQ.range`` equal to a model of the bit that the done events
+set and the bus clears (a W1C of bit 2 or a fab reset). After every ``IRQ``
+read, ``irq_done`` must equal ``CTRL.irq_enable`` and any ``IRQ`` bit on the
+next ``fab_clk`` edge. The bench also applies the range rule of *Arithmetic and
+unit boundaries* to every atom of a case and fails at load when
+``drops.hex`` disagrees with it.
+
+The sign-off bench takes twelve runs at most, and 1.0 uses all twelve. In the
+1.1 list the three ``backpressure`` seeds run one after another in a single
+run (``+seed=N`` still runs one), and the ``test_mode`` steps run at the end of
+``reset_core`` (``+test=test_mode`` still runs them alone), which leaves room
+for the three new runs.
 
 .. list-table::
    :header-rows: 1
@@ -415,28 +424,65 @@ below are new or extended for release 1.1, and none of them has been run yet.
    * - Run
      - What it adds
    * - ``range_bounds``
-     - Atoms at the bounds of the range on each axis, and integer parts
-       whose low bits lie in range while the high bits do not (such as 0x15
-       on x). Each is spread or dropped as the rule says.
+     - The ``range`` case, with integer parts 1, 2, 12 and 13 on x and y and
+       1, 2, 4 and 5 on z at the smallest and largest fraction, and integer
+       parts whose low bits lie in range while the high bits do not (such as
+       0x15 on x). The case runs as two steps (12 and 24 drops), then every
+       atom again as a step of its own, where a dropped atom must leave a
+       clear brick and ``DROP_COUNT`` 1, and the spread atoms' bricks must
+       add up to the case's brick.
    * - ``range_only``
-     - A step of dropped atoms alone with the engine otherwise idle, then a
-       W1C of ``IRQ.range`` with no other bit pending.
+     - A step of 40 dropped atoms with the engine otherwise idle: the brick
+       drains as zeros, ``DROP_COUNT`` reads 40 and ``IRQ`` 0x5. With done
+       cleared, ``IRQ`` reads 0x4 and ``irq_done`` stays high, and a W1C of
+       0x4 alone clears both. W1C writes of 0x5 and 0x4 are swept across the
+       done event of a step with drops and of a step without.
    * - ``range_mixed``
-     - Drops among spread atoms at full rate. The brick, ``ATOM_COUNT``,
-       ``LAST_TAG`` and ``DROP_COUNT`` match the model, and the spread atoms
-       keep their rate.
+     - 87 drops among 233 spread atoms at full rate (case ``range_mixed``).
+       The brick, ``ATOM_COUNT``, ``LAST_TAG`` and ``DROP_COUNT`` match the
+       model, and spread atoms that follow two spread atoms come 18 cycles
+       apart.
    * - ``ahb``
-     - ``DROP_COUNT`` and ``IRQ`` reads, a write to ``DROP_COUNT`` ignored
-       with OKAY, and a W1C of bit 2 alone.
+     - ``DROP_COUNT`` and ``IRQ`` reads with OKAY and no wait state, a write
+       to ``DROP_COUNT`` ignored with OKAY, bits 31:16 of ``DROP_COUNT`` and
+       31:3 of ``IRQ`` reading 0, and a W1C of bit 2 alone.
+   * - ``backpressure``, ``events``
+     - The bench inserts out-of-range atoms of its own into the steps, which
+       leaves the bricks, ``ATOM_COUNT`` and ``LAST_TAG`` unchanged and makes
+       ``DROP_COUNT`` vary from step to step.
    * - ``cut_step``
      - Atoms out of range among those that a discard drops, which
        ``DROP_COUNT`` must not count.
-   * - ``reset_core``, ``reset_fab``
-     - The resets with drops in the step. The drop count held through a core
-       reset, and ``DROP_COUNT`` and ``IRQ.range`` cleared by a fab reset and
-       set again by an event in flight.
+   * - ``reset_core``
+     - A core reset 17 atoms into a step of 40 drops. The held count of the
+       step before stays in ``DROP_COUNT`` with ``IRQ.range``, and the rest of
+       the step then reports 23.
+   * - ``reset_fab``
+     - ``DROP_COUNT`` reads 0 in the first cycle after a fab reset, and an
+       event reported again after the reset carries its own count.
+   * - ``overlap``
+     - Must take exactly 4,977 cycles at 12 lanes, as in 1.0.
    * - ``count_saturation``
-     - Under ``make bench-long``, ``DROP_COUNT`` saturating at 65535.
+     - Under ``make eco-bench`` (with ``bench-long``), a step of 65,537
+       drops and one spread atom: ``DROP_COUNT`` reads 65535 and the dropped
+       atoms take one cycle each.
+
+``make eco-function`` runs the model self-test and the cases of the copy and
+the sign-off function checks of the 1.1 configuration (lock, design, bench,
+coverage, mutants), and continuous integration runs it. ``make eco-bench``
+runs the project bench of the copy with its white-box checks, the late
+synchronizers, the other lane counts and the long run. The whole sign-off of
+the 1.1 configuration runs the same bench on the synthesized 1.1 netlist and
+on the ECO's final netlist. Run record 11 gives the results.
+
+Each new check was seen to fail on a broken copy of the RTL or a wrong
+expectation: a wrong line of ``drops.hex``, an expected ``DROP_COUNT`` one too
+high, a range check that reads only the low four bits of x, ``IRQ.range``
+cleared only with ``IRQ.done``, ``irq_done`` ignoring ``IRQ.range``, a core
+reset that keeps the running count, a fab reset that keeps ``DROP_COUNT``,
+``IRQ.range`` set without drops, a W1C winning over a done event in the same
+cycle, bits 31:16 of ``DROP_COUNT`` reading 1, the overlap bound at 4,976, a
+bound missing from the ``range`` case and a drop rate bound of 0.99 cycles.
 
 The rows of *Design review* for release 1.1 map to these checks.
 
@@ -444,14 +490,14 @@ The rows of *Design review* for release 1.1 map to these checks.
 Row  Covered by
 ===  ======================================================================
 F    sign-off equivalence of the ECO netlist with the netlist synthesized
-     from the 1.1 RTL and with the 1.1 RTL, and the gate-level bench on the
-     ECO netlist with ``ahb``
-G    ``range_only`` on the RTL and on the ECO netlist, and the gated-flop
-     check on the 1.1 layout
+     from the 1.1 RTL and with the 1.1 RTL, and sign-off's gate-level runs of
+     the 1.1 bench (``ahb`` among them) on the ECO netlist
+G    ``range_only`` on the RTL and in sign-off's gate-level runs on the ECO
+     netlist, and the gated-flop check on the 1.1 layout
 H    the frozen check of the ECO configuration, with the removed cells
-     listed and ``cells_removed`` equal to the length of the list
-I    the scan shift of all 16 chains and the floorplan and scan check, on
-     the 1.1 layout
+     listed under ``except`` and ``cells_removed`` bounded by the run's goal
+I    the scan shift of all 16 chains on the 1.1 netlist, and the ECO stage's
+     own stop when two chains differ by more than one flop
 J    ``range_bounds``, and the port-register skew check on the 1.1 layout
 ===  ======================================================================
 
@@ -487,3 +533,7 @@ Not tested, or only in part
   throughout.
 * The unit testbenches check the units against their own references and the
   cases, but add nothing at the ports that the top-level runs do not check.
+* In release 1.1 the running drop count ignores atoms dropped under
+  ``CTRL.discard``. The pop of the discarded step's marker clears the running
+  count anyway, so removing that guard changes nothing at the ports, and no
+  run can tell the two designs apart. The guard stands on reading alone.

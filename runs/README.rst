@@ -39,8 +39,15 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 09   grid framing and fab mark gate       GDS                +23.0  0       +4.2 (FF)         0         0    9976
 09   whole sign-off with the record       SIGNOFF PASS       +28.0  0       +5.9 (FF)         0         0    9976
 10   make signoff, release, at 9abaa37    SIGNOFF PASS       +28.0  0       +5.9 (FF)         0         0    9976
+11   1.1 ECO, first checks                part, 2 fail       +27.4  0       +4.5 (FF)         0         0
+11   1.1 gate names, sinks listed         sign-off, 1 fail                                           0         0
+11   1.1 gate copies, one size up         SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
+The first row of record 11 ran only sign-off's timing, electrical,
+equivalence and frozen checks, and the second failed the clock slew at the
+typical corner, whose figures were not kept. Record 11's rows are the
+release 1.1 ECO on the 1.0 layout, signed off by its own configuration.
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first three rows of record 09 were scratch
 layouts checked only by sign-off's timing and electrical checks, with the

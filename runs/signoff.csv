@@ -19,3 +19,24 @@ acamar_cse,setup_slack_ns,0.027997
 acamar_cse,synth_cells,36829
 acamar_cse,timed_endpoints,44581
 acamar_cse,wire_length_um,302520
+acamar_cse_eco,bench_cycles,5697
+acamar_cse_eco,bench_cycles_per_atom,18
+acamar_cse_eco,bench_idle_from_ns,2024.5
+acamar_cse_eco,bench_idle_to_ns,5024.5
+acamar_cse_eco,bench_overlap_cycles,4977
+acamar_cse_eco,bench_range_mixed_cycles,5284
+acamar_cse_eco,bench_workload_from_ns,1831
+acamar_cse_eco,bench_workload_to_ns,7528
+acamar_cse_eco,cell_area_um2,7624.45
+acamar_cse_eco,core_area_um2,15318.7
+acamar_cse_eco,die_area_um2,16423
+acamar_cse_eco,excepted_endpoints,2286
+acamar_cse_eco,exceptions,11
+acamar_cse_eco,hold_slack_ns,0.004973
+acamar_cse_eco,max_delays_ns,3
+acamar_cse_eco,period_ns,1
+acamar_cse_eco,power_mw,83.1162
+acamar_cse_eco,setup_slack_ns,0.028445
+acamar_cse_eco,synth_cells,37165
+acamar_cse_eco,timed_endpoints,44798
+acamar_cse_eco,wire_length_um,307076

@@ -467,7 +467,7 @@ def read_full_load(path, layout):
         if not isinstance(figures.get(name), (int, float)):
             raise Missing(f"the power check of {path} gives no {name}")
     items = {item["name"]: item["text"] for item in power.get("items", [])}
-    total = re.match(r"[\d.e+-]+ mW on the run (\S+), mode (\S+), corner (\S+)$", items.get("total", ""))
+    total = re.match(r"[\d.e+-]+ mW on the run (.+), mode (\S+), corner (\S+)$", items.get("total", ""))
     annotated = re.match(r"([\d.e+-]+) % \(at least [\d.]+\),? of (\d+) pins", items.get("annotated", ""))
     window = next((re.match(r"activity is counted from ([\d.e+-]+) to ([\d.e+-]+) ns", note)
                    for note in power.get("notes", []) if note.startswith("activity is counted from")), None)

@@ -7,7 +7,10 @@ Gaussian kernel (216 grid points an atom, bit-exact against a C model), and at
 the end-of-step marker streams the brick to the mesh convolution block in
 1,024 cycles. It is one flat ASAP7 macro, `acamar_cse`, closed at 1.0 GHz at
 the slow corner, with twelve multiply lanes, eight 128x64 two-port grid SRAMs
-and one 64x28 Gaussian table SRAM behind a 32-bit AHB-Lite control port.
+and one 64x28 Gaussian table SRAM behind a 32-bit AHB-Lite control port. Release 1.1 adds a range guard at the
+particle input: an atom whose footprint would leave the brick is dropped and
+counted in `DROP_COUNT`, and `IRQ` bit 2 reports it. It is made as a
+functional ECO on the routed 1.0 layout.
 
 <img src="doc/layout.png" width="480" alt="routed layout of acamar_cse">
 
@@ -18,23 +21,34 @@ particle port west, the grid port east and the control port south. Drawn by
 
 ## Status
 
-The block is signed off and released as 1.0. `make signoff` from a clean
-checkout of commit 9abaa37 (tag `v1.0`) rebuilt every stage and ran the whole
-sign-off with the release bars, which ended in `SIGNOFF PASS acamar_cse: 30
-passed` with the record compared and both goals met, followed by the own
-checks, the four-state reset run and the integration figures (run record
-[10](runs/10-release-1.0.rst)). The layout is the one of commit 2944163,
-recorded by the whole run at commit 54ca4d9 (run record
-[09](runs/09-third-review.rst)). The RTL was frozen at commit
-3359726. Two reviews after the freeze changed it, as the specification lists
-in its sections "Changes after the second review" and "Changes after the third
-review". Figures that touch the SRAMs rest on their typical-only timing and
-power views and are estimates.
+| Release | Commit | Run record | What changed |
+|---|---|---|---|
+| 1.0 | 9abaa37 | [10](runs/10-release-1.0.rst) | The block as chip integration takes it, signed off with the release bars. |
+| 1.1 | e6d329e | [11](runs/11-release-1.1.rst) | The range guard, as a functional ECO on the routed 1.0 database, with its own sign-off configuration. |
+
+Both releases are built by `make signoff` from one checkout: the 1.0 layout
+from `rtl/`, which stays as released, and release 1.1 from a copy with the
+patches of `eco/`. Each is signed off by its own configuration with the same
+locked limits (`signoff/acamar_cse.toml` and `signoff/acamar_cse_eco.toml`).
+The commit of a release is named in the table, because only the branch lands,
+not its tags.
+
+Release 1.0 was rebuilt from a clean checkout of commit 9abaa37 and ended in
+`SIGNOFF PASS acamar_cse: 30 passed` with the record compared and both goals
+met, followed by the own checks, the four-state reset run and the
+integration figures (run record [10](runs/10-release-1.0.rst)). The RTL was
+frozen at commit 3359726. Two reviews after the freeze changed it, as the
+specification lists in its sections "Changes after the second review" and
+"Changes after the third review". Figures that touch the SRAMs rest on their
+typical-only timing and power views and are estimates.
+
+Release 1.1 is described in the specification's section "Release 1.1" and
+signed off as run record [11](runs/11-release-1.1.rst) gives.
 
 ## Release 1.0
 
 Release 1.0 is the block as chip integration takes it, cut from the layout of
-record 09 and tagged `v1.0`. It is signed off at 1.0 GHz on `core_clk` and
+record 09 at commit 9abaa37. It is signed off at 1.0 GHz on `core_clk` and
 400 MHz on `fab_clk`, in functional and scan shift mode, at the slow and fast
 corners, with every check of the sign-off command passing and nothing
 pending. `make signoff` builds every view below from a clean checkout.
@@ -52,6 +66,65 @@ pending. `make signoff` builds every view below from a clean checkout.
 The integration notes tell an integrator how to use them. The figures leave
 out what the next section lists, and above all the SRAMs' typical-only views
 make every SRAM path, the power and the IR drop estimates.
+
+## Release 1.1
+
+Release 1.1 keeps the 1.0 layout and changes only what the range guard needs.
+`make eco-src` copies the released sources into `build/eco/src` and applies
+the patches of `eco/` (RTL, reference model, cases and testbench). The copy's
+RTL is synthesized by the release's own script, and `eco/endpoints.py`
+compares that netlist with the 1.0 netlist. Every register, clock-gate enable
+and output port whose function differs is an endpoint, and the ECO stage
+(`eco/layout.tcl`, `make eco-layout`) copies the 1.1 cone of each into the
+routed 1.0 database, removes the released logic that then drives nothing,
+hangs the new flops on leaves of the released clock tree, stitches them into
+the scan chains and routes only the touched nets. Start cells keep their
+places. The 1.0 finishing script then fills the rows and writes the final
+files.
+
+| ECO figure | Value |
+|---|---|
+| Endpoints | 203: the D pins of 118 released and 51 new registers, 15 gate enables, 18 outputs and one enable in front of a new flag |
+| Cells copied from the 1.1 netlist | 738 |
+| New registers and clock gates | 51 scan flops, and 6 copies of released gates for the held counts |
+| Released cells removed | 551 |
+| Clock gates renamed to their 1.1 names | 3 |
+| Cells added, moved, resized (sign-off) | 1,279 (465 of them hold buffers), 0, 0 |
+| Nets rerouted (sign-off) | 3,146 |
+| Scan chains | 16 of 612 or 613 flops; 255 released flops changed chain, none moved |
+
+| View | File | Make target |
+|---|---|---|
+| Layout | `build/eco/views/acamar_cse.gds` | `make eco-views` |
+| Abstract, timing models | `views/release-1.1/`, committed | `make eco-views`, then `make eco-views-commit` |
+| Netlist and parasitics | `build/eco/views/acamar_cse.v`, `build/eco/views/acamar_cse.spef` | `make eco-views` |
+
+Release 1.1 is signed off with the same bars as 1.0: the whole run of its
+configuration with `--record` on the build of commit e6d329e ended in
+`SIGNOFF PASS acamar_cse_eco: 30 passed`, and the own checks and the
+four-state reset run passed on the 1.1 layout and RTL (run record
+[11](runs/11-release-1.1.rst)). Where a figure differs from 1.0's:
+
+| Target | Limit | 1.1 result | From |
+|---|---|---|---|
+| Setup at SS, functional mode | 1.0 GHz on core_clk | +28.4 ps | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +5.0 ps | S |
+| Scan shift mode | 16 balanced chains | 16 chains of 612 and 613 flops shift in simulation | O |
+| Port budgets | as 1.0 | met, port registers within 16.9 ps of the mean arrival | S, O |
+| Sustained throughput | 18 cycles an atom | 18.000, and 18.000 between spread atoms with drops mixed in (5,284 cycles for `range_mixed`) | B, S |
+| Placed cells | about 45,000 | 45,821 placed, 37,165 synthesized | S |
+| Utilization | die as 1.0 | 65.6% routed | O, S |
+| SLVT share | at most 28% | 4.7% | O |
+| Clock-gated flops | at least 90% | 96.9% | O |
+| Idle standard-cell power | at most 15% | 3.4% (0.872 of 25.301 mW) | O |
+| Clock slew at registers, typical | 60 ps | 49.1 ps | S |
+| Static IR drop | at most 2% | 0.71% worst rail | S |
+| Coverage, mutants | 90% each; 85% and 70% | 100% and 97.9%; 29 of 30 and 18 of 20 | S |
+
+Power under the workload is 83.1 mW at the typical corner. The constraints
+are those of 1.0. The layout picture of 1.1
+(`doc/layout-1.1.png`, `make eco-layout-picture`) looks like the one above,
+since the ECO's cells sit among the released ones.
 
 ## Targets and results
 
@@ -90,8 +163,8 @@ timing of the hand-off models.
 
 ## What the figures leave out
 
-Nothing is pending in `signoff/` or `tb/`. These limits of the figures and
-checks are known:
+Nothing is pending in `signoff/` or `tb/`, in either release. These limits
+of the figures and checks are known:
 
 - The SRAMs have typical-only timing and power views (derated by 10% in
   timing), so every path through them and the power and IR-drop figures are
@@ -121,6 +194,23 @@ checks are known:
   change by one edge at random), and only at the timings that those runs
   meet. Scan capture is not tested. The verification plan lists these in its
   section "Not tested, or only in part".
+- The layout has no spare cells, so every change after 1.0, release 1.1
+  among them, needs new base layers. Release 1.1 accepts that; a later
+  release that wants metal-only changes needs spare cells first.
+- In release 1.1 the running drop count ignores atoms dropped under
+  `CTRL.discard`, but the pop of the discarded step's marker clears that count
+  anyway, so no run can show the guard (the verification plan lists it).
+- The ECO's endpoint search judged the next state of about 110 tensor and
+  weight registers equal to 1.0 on random cycles only, since its solver ran
+  out of time on the restructured arithmetic, and left their cones alone.
+  Sign-off's equivalence check of the ECO netlist with the 1.1 netlist then
+  proved every register.
+- 465 of the cells that the ECO adds are hold buffers: on the copied input
+  cones of the particle buffer, whose ports have no minimum input delay, on
+  the scan and data inputs of the new flops, and on rerouted nets into the
+  weight unit's held fields, where the 1.0 layout had a few ps of hold slack.
+  255 released flops changed chain to keep the 16 chains within
+  one flop; their places did not change.
 - The placed design has 45,096 cells at 12 lanes, the top of the accepted
   range. The first plan counted about 50,000, and the plan now takes what the
   frozen RTL gives. No logic was added to reach either figure (run record
@@ -134,17 +224,21 @@ inputs has changed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests. It ends with a line `N passed, N failed`. |
+| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests, and for release 1.1 `make eco-function`. It ends with a line `N passed, N failed`. |
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, then each again at ten seeds with late-resolving synchronizers; and the runs at each of 6 to 11 lanes. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
 | `make reset-x` | The four-state reset run. |
 | `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
-| `make signoff` | The layout from a clean checkout, the hand-off views, the whole sign-off run with the release bars, the own checks, the four-state reset run and the integration figures. |
+| `make signoff` | The layout from a clean checkout, the hand-off views, the whole sign-off run with the release bars, the own checks, the four-state reset run and the integration figures; then the same for release 1.1 (`make eco-signoff`). |
 | `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the constraints of both modes. |
 | `make views-commit` | Copies the abstract LEF and both Liberty models into `views/`, where sign-off compares them with the built ones. Run it after every new layout. |
 | `make integration-figures` | Writes the tables of `doc/integration_figures.rst` from the views, the idle check and the whole run's report. |
 | `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift. |
+| `make eco-src`, `make eco-synth` | Release 1.1: the patched copy of the sources in `build/eco/src`, and its synthesis by the release's own script. |
+| `make eco-gds`, `make eco-views` | Release 1.1: endpoints, the ECO stage on the final 1.0 database, fill and final files, GDS and hand-off views. |
+| `make eco-signoff` | Release 1.1: the whole sign-off of `signoff/acamar_cse_eco.toml` with the release bars, then the own checks, the four-state reset run and the floorplan and scan check on the 1.1 layout. `make signoff` ends with it. |
+| `make eco-function`, `make eco-bench` | Release 1.1: the model and cases of the copy with the sign-off's function checks (continuous integration runs this), and the copy's project bench with its white-box checks, late synchronizers, other lane counts and long run. |
 
 The build needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
