@@ -754,9 +754,9 @@ the letters name the rows of *Design review* that each one answers.
    within one flop of each other, with fab flops only in chains that already
    have a fab part, so no lockup latch is added (I). A flop goes only
    between two flops of its own clock, so no segment changes its ends. The
-   new flops lie near the west and south edges, so the stripe boundaries of
-   the 1.0 stitching move, each by as many flops as the stripes on its west
-   side hold over the mean, which moves about 250 flops to a neighbouring
+   new flops sit together near their units, so the stripe boundaries of the
+   1.0 stitching move, each by as many flops as the stripes on its west side
+   hold over the mean, which moves about 250 flops to a neighbouring
    chain without moving any cell. Scan connections are not frozen, and the
    rules of section "Scan" still hold.
 #. The touched nets are routed incrementally, in detail too, and only what

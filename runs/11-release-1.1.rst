@@ -101,7 +101,7 @@ The ECO stage
 
 The new flops went into the chain links nearest to them, between two flops
 of their own clock, the 17 fab flops into the fab parts of chains 1 and 2.
-They lie near the west and south edges, so 255 released flops changed chain
+They sit together near their units, so 255 released flops changed chain
 at the stripe boundaries to bring every chain to 612 or 613 flops. No cell
 moved for it. The timing, first on extracted wires after the detailed route
 of the touched nets, then after repair on extracted wires (ps):

@@ -7,10 +7,10 @@ Gaussian kernel (216 grid points an atom, bit-exact against a C model), and at
 the end-of-step marker streams the brick to the mesh convolution block in
 1,024 cycles. It is one flat ASAP7 macro, `acamar_cse`, closed at 1.0 GHz at
 the slow corner, with twelve multiply lanes, eight 128x64 two-port grid SRAMs
-and one 64x28 Gaussian table SRAM behind a 32-bit AHB-Lite control port. Release 1.1 adds a range guard at the
-particle input: an atom whose footprint would leave the brick is dropped and
-counted in `DROP_COUNT`, and `IRQ` bit 2 reports it. It is made as a
-functional ECO on the routed 1.0 layout.
+and one 64x28 Gaussian table SRAM behind a 32-bit AHB-Lite control port.
+Release 1.1 adds a range guard at the particle input: an atom whose footprint
+would leave the brick is dropped and counted in `DROP_COUNT`, and `IRQ` bit 2
+reports it. It is made as a functional ECO on the routed 1.0 layout.
 
 <img src="doc/layout.png" width="480" alt="routed layout of acamar_cse">
 
@@ -98,6 +98,7 @@ files.
 | Layout | `build/eco/views/acamar_cse.gds` | `make eco-views` |
 | Abstract, timing models | `views/release-1.1/`, committed | `make eco-views`, then `make eco-views-commit` |
 | Netlist and parasitics | `build/eco/views/acamar_cse.v`, `build/eco/views/acamar_cse.spef` | `make eco-views` |
+| Power and port timing figures | `doc/integration_figures_1.1.rst` | `make eco-integration-figures` |
 
 Release 1.1 is signed off with the same bars as 1.0: the whole run of its
 configuration with `--record` on the build of commit e6d329e ended in
@@ -243,8 +244,9 @@ inputs has changed.
 The build needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
-step. OpenROAD and KLayout draw the pictures and merge the GDS, and Verilator,
-gcc, Python 3, Tcl and GNU make do the rest. The ASAP7 kit is read where the
+step. OpenROAD and KLayout draw the pictures and merge the GDS, the z3 solver
+decides the endpoints of the release 1.1 ECO that random cycles do not, and
+Verilator, gcc, Python 3, Tcl and GNU make do the rest. The ASAP7 kit is read where the
 installed flow keeps it (`$FLOW_HOME/platforms/asap7`).
 
 ## Documents
