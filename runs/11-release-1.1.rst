@@ -154,6 +154,14 @@ Mutants caught, all          29 of 30     29 of 30
 Mutants caught, control      18 of 20     18 of 20
 ===========================  ===========  ===========
 
+A second whole run of the same configuration with ``--release``, on the same
+build and after the record was written, compared the record and passed::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS acamar_cse_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its report gives ``release: true``.
+
 The surviving mutants are those of 1.0 (the event guard and the weight
 unit's stall path), which *Verification plan* argues.
 
@@ -199,6 +207,6 @@ What was not run
 the 1.0 stages and its whole sign-off take about 40 minutes and the 1.1 ones
 about 45 more. The 1.0 stages at commit e6d329e rebuilt the layout of
 record 10 (routed slow setup +23.0 ps, hold +4.2 ps before its ECO round),
-and the 1.0 sign-off was not run again. The 1.1 run here is with
-``--record``, not ``--release``, since sign-off takes a record only outside a
-release run; nothing in either configuration is pending.
+and the 1.0 sign-off was not run again. The 1.1 record was taken
+by a run of its own, since sign-off takes no record in a release run, and the
+release run followed. Nothing in either configuration is pending.

@@ -100,9 +100,9 @@ files.
 | Netlist and parasitics | `build/eco/views/acamar_cse.v`, `build/eco/views/acamar_cse.spef` | `make eco-views` |
 | Power and port timing figures | `doc/integration_figures_1.1.rst` | `make eco-integration-figures` |
 
-Release 1.1 is signed off with the same bars as 1.0: the whole run of its
-configuration with `--record` on the build of commit e6d329e ended in
-`SIGNOFF PASS acamar_cse_eco: 30 passed`, and the own checks and the
+Release 1.1 is signed off with the same bars as 1.0: on the build of commit
+e6d329e, the whole run of its configuration with the release bars ended in
+`SIGNOFF PASS acamar_cse_eco: 31 passed` with the record compared, and the own checks and the
 four-state reset run passed on the 1.1 layout and RTL (run record
 [11](runs/11-release-1.1.rst)). Where a figure differs from 1.0's:
 
