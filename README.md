@@ -238,7 +238,7 @@ inputs has changed.
 | `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift. |
 | `make eco-src`, `make eco-synth` | Release 1.1: the patched copy of the sources in `build/eco/src`, and its synthesis by the release's own script. |
 | `make eco-gds`, `make eco-views` | Release 1.1: endpoints, the ECO stage on the final 1.0 database, fill and final files, GDS and hand-off views. |
-| `make eco-signoff` | Release 1.1: the whole sign-off of `signoff/acamar_cse_eco.toml` with the release bars, then the own checks, the four-state reset run and the floorplan and scan check on the 1.1 layout. `make signoff` ends with it. |
+| `make eco-signoff` | Release 1.1: the whole sign-off of `signoff/acamar_cse_eco.toml` with the release bars, then the own checks and the four-state reset run on the 1.1 layout and RTL, and the 1.1 integration figures. `make signoff` ends with it. |
 | `make eco-function`, `make eco-bench` | Release 1.1: the model and cases of the copy with the sign-off's function checks (continuous integration runs this), and the copy's project bench with its white-box checks, late synchronizers, other lane counts and long run. |
 
 The build needs the `signoff` command, which is the project's sign-off, and
