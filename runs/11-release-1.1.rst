@@ -200,13 +200,33 @@ long run, in which ``DROP_COUNT`` saturated at 65535 after 65,537 drops, each
 taking one cycle (1,250,673 cycles). ``range_mixed`` took 5,284 cycles at 12
 lanes and spread atoms 18.000 cycles apart.
 
+Clean-checkout run
+------------------
+
+``make signoff THREADS=8`` was then run from a clean clone of commit b6de6b4,
+with ``build/`` empty, in 80 minutes, beside the landing checks of
+``bash .ci/run`` in a second clone (22 minutes, ``13 passed, 0 failed``). It
+built the 1.0 layout, which came out as in record 10 (routed slow setup
++23.0 ps, hold +4.2 ps before its ECO round), its views, its whole sign-off
+with the release bars, the own checks, the four-state reset run and the
+integration figures, and then release 1.1 in the same way::
+
+    SIGNOFF PASS acamar_cse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS acamar_cse_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+Both reports give ``release: true`` and nothing left unrun, with the figures
+of record 10 and of the release run above (1.0: setup +28.0 ps, hold +5.9
+ps; 1.1: setup +28.4 ps, hold +5.0 ps, record 23 of 23). The own checks on
+both layouts passed with the figures of record 10 and of the table above,
+both four-state runs ended in ``BENCH PASS``, and the committed views and
+integration figures of both releases equal the rebuilt ones (the clone had no
+changed file afterwards). The lock check was not applicable there, because a
+clone outside the project's working folder has no locked limits beside it to
+compare; the release run above, in the working folder, passed it.
+
 What was not run
 ----------------
 
-``make signoff`` was not run from a clean checkout for this record, because
-the 1.0 stages and its whole sign-off take about 40 minutes and the 1.1 ones
-about 45 more. The 1.0 stages at commit e6d329e rebuilt the layout of
-record 10 (routed slow setup +23.0 ps, hold +4.2 ps before its ECO round),
-and the 1.0 sign-off was not run again. The 1.1 record was taken
-by a run of its own, since sign-off takes no record in a release run, and the
-release run followed. Nothing in either configuration is pending.
+The 1.1 record was taken by a run of its own, since sign-off takes no record
+in a release run, and the release run followed. Nothing in either
+configuration is pending.

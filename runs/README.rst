@@ -42,6 +42,7 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 11   1.1 ECO, first checks                part, 2 fail       +27.4  0       +4.5 (FF)         0         0
 11   1.1 gate names, sinks listed         sign-off, 1 fail                                           0         0
 11   1.1 gate copies, one size up         SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
+11   make signoff, both, at b6de6b4       SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,

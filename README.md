@@ -43,7 +43,12 @@ specification lists in its sections "Changes after the second review" and
 typical-only timing and power views and are estimates.
 
 Release 1.1 is described in the specification's section "Release 1.1" and
-signed off as run record [11](runs/11-release-1.1.rst) gives.
+signed off as run record [11](runs/11-release-1.1.rst) gives. `make signoff`
+from a clean checkout of commit b6de6b4 then rebuilt both releases in 80
+minutes: both sign-off runs with the release bars ended in SIGNOFF PASS, the
+own checks and the four-state runs of both passed, and the committed views
+and integration figures came out unchanged (run record 11, section
+"Clean-checkout run").
 
 ## Release 1.0
 
