@@ -17,7 +17,7 @@ define flow_stage
 		|| { tail -n 30 $(FLOW_DIR)/$(2); exit 1; }
 endef
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-selftest early
+.PHONY: floorplan place picture check-floorplan check-floorplan-selftest check-floorplan-final-selftest early
 
 # stages
 # Each stage is redone when the content of its scripts or inputs changes.
@@ -69,10 +69,47 @@ check-floorplan: $(PLACED_DEF) $(FLOW_DIR)/scan_chains.tsv
 	$(FLOORPLAN_CHECK) --floorplan-def $(FLOW_DIR)/1_floorplan.def --def $(PLACED_DEF) \
 		--chains $(FLOW_DIR)/scan_chains.tsv
 
+# $(call floorplan_fault,DIR,NAME,FAULT,PATTERN,MODE) cuts DIR/NAME.def with
+# one fault from DIR/layout.def. The check must then fail with PATTERN and
+# on nothing else, or pass where PATTERN is empty.
+FLOORPLAN_CUT = $(FLOORPLAN_CHECK) --cut --keep chains --keep fences --keep wires
+FLOORPLAN_FAULT_GROUPS = keepouts,chains,layers
+
+define floorplan_fault
+	@$(FLOORPLAN_CUT) --def $(1)/layout.def --chains $(1)/layout_chains.tsv $(3) \
+		--out $(1)/$(2).def --chains-out $(1)/$(2)_chains.tsv
+	@$(FLOORPLAN_CHECK) $(5) --only $(FLOORPLAN_FAULT_GROUPS) --def $(1)/$(2).def --chains $(1)/$(2)_chains.tsv \
+		> $(1)/$(2).log 2>&1; status=$$?; \
+	if [ -z '$(4)' ]; then \
+		if [ $$status -ne 0 ]; then grep '^FAIL' $(1)/$(2).log; echo "check_floorplan failed the good input $(2).def"; exit 1; fi; \
+		echo "check_floorplan passed $(2).def"; \
+	else \
+		if [ $$status -eq 0 ]; then echo "check_floorplan passed the bad input $(2).def"; exit 1; fi; \
+		grep -E '$(4)' $(1)/$(2).log || { grep '^FAIL' $(1)/$(2).log; echo "check_floorplan failed $(2).def otherwise than expected"; exit 1; }; \
+		if grep '^FAIL' $(1)/$(2).log | grep -v -E '$(4)'; then echo "check_floorplan failed $(2).def on more than its fault"; exit 1; fi; \
+	fi
+endef
+
+# Scan chains, fences and port nets are cut from a layout, as they are and
+# with a fab flop moved behind its chain's lockup latch, with a cell from
+# outside the fences moved into a bank channel, and with a spare cell in a
+# channel, in the fence's group and outside it.
+# $(call floorplan_faults,DEF,CHAINS,DIR,MODE)
+define floorplan_faults
+	@mkdir -p $(3)
+	$(FLOORPLAN_CUT) --def $(1) --chains $(2) --out $(3)/layout.def --chains-out $(3)/layout_chains.tsv
+	$(call floorplan_fault,$(3),as_cut,,,$(4))
+	$(call floorplan_fault,$(3),spare_in_group,--spare-in-fence member,,$(4))
+	$(call floorplan_fault,$(3),fab_after_lockup,--fab-after-lockup,^FAIL  chains .* after its lockup latch,$(4))
+	$(call floorplan_fault,$(3),stranger_in_fence,--stranger-in-fence,^FAIL  keepouts +bank_channel_0: .* 1 other cells inside,$(4))
+	$(call floorplan_fault,$(3),spare_off_group,--spare-in-fence stranger,^FAIL  keepouts .* spare cells that are not in the fence.s group,$(4))
+endef
+
 # The check must fail on a copy of the placed design's macros and pins with
-# one macro turned, and on one with a grid pin moved to the north edge.
+# one macro turned, and on one with a grid pin moved to the north edge, and
+# on the faults above.
 SELFTEST_DIR = $(FLOW_DIR)/selftest
-check-floorplan-selftest: $(PLACED_DEF)
+check-floorplan-selftest: $(PLACED_DEF) $(FLOW_DIR)/scan_chains.tsv
 	@mkdir -p $(SELFTEST_DIR)
 	python3 scripts/check_floorplan.py --cut --def $(PLACED_DEF) --out $(SELFTEST_DIR)/good.def
 	python3 scripts/check_floorplan.py --cut --def $(PLACED_DEF) --turn-macro --out $(SELFTEST_DIR)/turned_macro.def
@@ -84,6 +121,16 @@ check-floorplan-selftest: $(PLACED_DEF)
 		fi; \
 		grep '^FAIL' $(SELFTEST_DIR)/$$bad.log; \
 	done
+	$(call floorplan_faults,$(PLACED_DEF),$(FLOW_DIR)/scan_chains.tsv,$(SELFTEST_DIR)/placed,)
+
+# The same faults cut from a final layout, which has fill in the channels
+# and routed wires, and one more with a port net's wire moved above the top
+# routing layer.
+# CHECK_DEF and SCAN_CHAINS are those of check-floorplan-final, so the
+# layout is never rebuilt here.
+check-floorplan-final-selftest:
+	$(call floorplan_faults,$(CHECK_DEF),$(SCAN_CHAINS),$(SELFTEST_DIR)/final,--final)
+	$(call floorplan_fault,$(SELFTEST_DIR)/final,wire_above_top,--wire-on M8,^FAIL  layers .* nets have wires on M8,--final)
 
 # early sign-off on the placed DEF
 early: $(PLACED_DEF)

@@ -9,6 +9,8 @@ CHECK_LAYOUT ?= $(BUILD)/flow/6_final.odb
 CHECK_SPEF ?= $(BUILD)/flow/6_final.spef
 CHECK_SDC ?= constraints/func.sdc
 SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.tsv
+CHECK_DEF ?= $(BUILD)/flow/6_final.def
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/flow/1_floorplan.def
 
 # limits of the specification, and the floorplan's start
 SLVT_LIMIT_PCT = 28
@@ -37,9 +39,10 @@ define check_logged
 endef
 
 .PHONY: checks check-slvt check-clock-gates check-utilization check-clock-skew check-idle-power \
-	check-scan-shift check-scripts-selftest
+	check-scan-shift check-floorplan-final check-scripts-selftest
 
-checks: check-slvt check-clock-gates check-utilization check-clock-skew check-idle-power check-scan-shift
+checks: check-slvt check-clock-gates check-utilization check-clock-skew check-idle-power check-scan-shift \
+	check-floorplan-final
 
 check-slvt:
 	$(call check_logged,slvt,tclsh scripts/check_slvt.tcl $(CHECK_NETLIST) $(SLVT_LIMIT_PCT),slvt:)
@@ -54,6 +57,11 @@ check-utilization:
 check-clock-skew:
 	$(call check_logged,clock_skew,CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
 		CHECK_REPORT=$(CHECKS_DIR)/clock_latency.tsv $(call check_layout_run,scripts/check_clock_skew.tcl),clock skew:)
+
+# floorplan and scan targets on the final layout, with its fill left out
+check-floorplan-final:
+	$(call check_logged,floorplan_final,$(FLOORPLAN_CHECK) --final --floorplan-def $(CHECK_FLOORPLAN_DEF) \
+		--def $(CHECK_DEF) --chains $(SCAN_CHAINS),check_floorplan:)
 
 # idle power
 # Each run goes twice through the simulator: once whole, which must pass and
@@ -147,6 +155,9 @@ check-scripts-selftest: $(CHECKS_DIR)/cells/lvt_slvt.v
 		|| { echo "selftest: the chain list of broken_chains.v was not read"; exit 1; }
 	$(call expect_failure,scan_shift,$(call check_gate_run,scan_shift_tb,$(CHECK_MODELS),$(CHECK_INPUTS)/broken_chains.v \
 		scripts/scan_shift_tb.sv +chains=$(CHECKS_SELFTEST_DIR)/broken_chains.hex),^FAIL scan_shift: 2 of 16 chains)
+	$(call expect_failure,reset_x_netlist,{ sh $(CHECK_INPUTS)/reset_sync_cut.sh $(SYNTH_DIR)/acamar_cse.v $(CHECKS_SELFTEST_DIR)/reset_sync_cut.v \
+		&& $(MAKE) --no-print-directory reset-x-netlist CHECK_NETLIST=$(CHECKS_SELFTEST_DIR)/reset_sync_cut.v \
+		RESET_X_NETLIST_DIR=$(CHECKS_SELFTEST_DIR)/reset_x_netlist; },^BENCH FAIL: core control output unknown)
 	@echo "selftest: every check failed on its bad input"
 
 # figures of the integration notes
