@@ -14,21 +14,31 @@ include flow/back.mk
 include flow/views.mk
 include scripts/scripts.mk
 include $(wildcard eco/eco.mk)
+include $(wildcard spares/spares.mk)
 
 # landing checks, as continuous integration runs them
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
 
-# whole sign-off from the committed files: layout, hand-off views, the sign-off
-# command, the project's own checks (the four-state reset run among them) and
-# the figures of the integration notes
-# The views come first, because sign-off compares the committed ones with them.
-# Release 1.1 follows on the 1.0 layout, signed off by its own configuration.
+# whole sign-off from the committed files: the three releases' layouts and
+# hand-off views, their whole sign-off runs with the release bars, the own
+# checks (the four-state reset runs among them) and the figures of the
+# integration notes
+# Release 1.1 is a stage on the 1.0 layout and release 1.2 one on the 1.1
+# layout. The views come first, because sign-off compares the committed ones
+# with them. The three sign-off runs then go side by side, five jobs each.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SIDE_BY_SIDE_JOBS = 5
+
 .PHONY: signoff
-signoff: gds
-	$(MAKE) views
-	$(MAKE) signoff-full
-	$(MAKE) checks reset-x
+signoff:
+	$(MAKE) gds eco-gds spares-gds
+	$(MAKE) views eco-views spares-views
+	$(MAKE) -j 3 signoff-full eco-signoff-full spares-signoff-full SIGNOFF_JOBS=$(SIGNOFF_SIDE_BY_SIDE_JOBS)
+	$(MAKE) checks reset-x reset-x-netlist check-floorplan-final-selftest
 	$(MAKE) integration-figures
-	$(MAKE) eco-signoff
+	$(MAKE) eco-checks eco-reset-x
+	$(MAKE) eco-integration-figures
+	$(MAKE) spares-checks spares-reset-x spares-check-spares spares-equiv
+	$(MAKE) spares-integration-figures

@@ -4,7 +4,10 @@
 
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# The four patches of 1.1 by name, in the order they have always been
+# applied. A later release keeps its own patches in a folder of its own, so
+# they never reach the 1.1 copy.
+ECO_PATCHES = eco/cases.patch eco/model.patch eco/rtl.patch eco/tb.patch
 # what the copy needs to build and run its bench on its own
 ECO_COPIED = Makefile design.json constraints flow model rtl scripts signoff sim tb tests tools
 
@@ -155,7 +158,8 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/.applied eco/design.py
 # They run in the copy, so that the idle power runs and the four-state reset
 # run use the 1.1 testbench, RTL and cases, on the 1.1 layout.
 ECO_CHECK_INPUTS = CHECK_NETLIST=$(abspath $(ECO_LAYOUT)/6_final.v) CHECK_LAYOUT=$(abspath $(ECO_LAYOUT)/6_final.odb) \
-	CHECK_SPEF=$(abspath $(ECO_LAYOUT)/6_final.spef) SCAN_CHAINS=$(abspath $(ECO_LAYOUT)/scan_chains.tsv)
+	CHECK_SPEF=$(abspath $(ECO_LAYOUT)/6_final.spef) SCAN_CHAINS=$(abspath $(ECO_LAYOUT)/scan_chains.tsv) \
+	CHECK_DEF=$(abspath $(ECO_LAYOUT)/6_final.def) CHECK_FLOORPLAN_DEF=$(abspath $(FLOW_DIR)/1_floorplan.def)
 
 .PHONY: eco-checks eco-reset-x
 # They read the built layout and never rebuild it, since a stage's stamp
@@ -164,14 +168,14 @@ eco-checks:
 	$(MAKE) -C $(ECO_SRC) checks BUILD=$(abspath $(ECO_DIR)/build) $(ECO_CHECK_INPUTS)
 
 eco-reset-x: $(ECO_SRC)/.applied
-	$(MAKE) -C $(ECO_SRC) reset-x BUILD=$(abspath $(ECO_DIR)/build)
+	$(MAKE) -C $(ECO_SRC) reset-x reset-x-netlist BUILD=$(abspath $(ECO_DIR)/build) $(ECO_CHECK_INPUTS)
 
 # whole sign-off of release 1.1, then its own checks
 # Like the 1.0 run it is started alone, with the release bars.
 .PHONY: eco-signoff eco-signoff-full
 eco-signoff-full: $(ECO_LAYOUT)/6_final.gds $(ECO_DIR)/design.json $(ECO_LAYOUT)/frozen.toml \
 		$(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_COMMITTED))
-	signoff run signoff/acamar_cse_eco.toml -j 8 --release --out $(ECO_DIR)/signoff-full
+	signoff run signoff/acamar_cse_eco.toml -j $(SIGNOFF_JOBS) --release --out $(ECO_DIR)/signoff-full
 
 eco-signoff: eco-signoff-full
 	$(MAKE) eco-checks eco-reset-x

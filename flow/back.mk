@@ -74,7 +74,7 @@ gds: $(FLOW_DIR)/6_final.gds
 # is started by hand and never beside another heavy job. It runs with the
 # release bars, so nothing may be pending.
 signoff-full: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/acamar_cse.toml -j 8 --release --out $(BUILD)/signoff-full
+	signoff run signoff/acamar_cse.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff-full
 
 # picture of the routed layout for the README
 # doc/layout.png is committed; this target draws it again from the final DEF.
