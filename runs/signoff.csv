@@ -40,3 +40,24 @@ acamar_cse_eco,setup_slack_ns,0.028445
 acamar_cse_eco,synth_cells,37165
 acamar_cse_eco,timed_endpoints,44798
 acamar_cse_eco,wire_length_um,307076
+acamar_cse_spares,bench_cycles,5697
+acamar_cse_spares,bench_cycles_per_atom,18
+acamar_cse_spares,bench_idle_from_ns,2024.5
+acamar_cse_spares,bench_idle_to_ns,5024.5
+acamar_cse_spares,bench_overlap_cycles,4977
+acamar_cse_spares,bench_range_mixed_cycles,5284
+acamar_cse_spares,bench_workload_from_ns,1831
+acamar_cse_spares,bench_workload_to_ns,7528
+acamar_cse_spares,cell_area_um2,7685.99
+acamar_cse_spares,core_area_um2,15318.7
+acamar_cse_spares,die_area_um2,16423
+acamar_cse_spares,excepted_endpoints,2286
+acamar_cse_spares,exceptions,11
+acamar_cse_spares,hold_slack_ns,0.003305
+acamar_cse_spares,max_delays_ns,3
+acamar_cse_spares,period_ns,1
+acamar_cse_spares,power_mw,83.1552
+acamar_cse_spares,setup_slack_ns,0.028495
+acamar_cse_spares,synth_cells,45821
+acamar_cse_spares,timed_endpoints,44862
+acamar_cse_spares,wire_length_um,308311
