@@ -435,9 +435,9 @@ same way and adds rows here.
      - The scan shift of all 16 chains on the 1.1 netlist (run record 11).
        The ECO stage stops when two chains differ by more than one flop,
        which it did once, at 612 against 614, before the boundaries were
-       planned chain by chain. The floorplan and scan check reads placed
-       designs only: on a routed one it stops at the inverters that hold
-       repair puts on scan paths, for 1.0 as for 1.1.
+       planned chain by chain. The floorplan and scan check on the final 1.1
+       layout passes (run record 13), now that it traces scan paths through
+       the inverter pairs that hold repair puts there.
    * - J
      - The count of new flops leaves out the stored position bits. 1.0
        synthesis removed bits 20 to 23, 44 to 47 and 67 to 71 of both buffer
@@ -451,6 +451,59 @@ same way and adds rows here.
        whose high bits are not, on each axis, beside the bounds themselves,
        and the port-register skew check on the 1.1 layout (run record 11).
        The run fails on an RTL whose check reads only the low four bits of x.
+   * - K
+     - Stitching each spare flop into its nearest link, as the 1.1 stage
+       did, puts a column's four or five spares into the one stripe that
+       holds it. About nine chains get none, and the chains run from 612 to
+       617. Rebalancing moves released flops between chains, and each
+       restitched link leaves its hold buffers without a load. They are
+       removed, so the frozen placement check and a ``cells_removed`` goal
+       of 0 fail.
+     - medium
+     - The spare flops are a multiple of 16 and each chain's share is fixed
+       first. The flops are matched to chain places by the least scan wire
+       added in all, and each goes into the cheapest link of its chain, so
+       no released flop changes chain.
+     - The frozen check and the goals of 0 on ``cells_removed``,
+       ``cells_moved`` and ``cells_resized`` in the 1.2 sign-off, the scan
+       shift of all 16 chains and the floorplan and scan check on the 1.2
+       layout (run records 12 and 13). The chains hold 614 and 615 flops.
+   * - L
+     - The grid leaves out the bank channels. The bank group covers 16 of
+       the grid's 35 points, so about 23 groups fit outside it, and a cell
+       at mid-height in a 33.6 um channel is about 17 um from the channel's
+       end and more from the nearest group. The channels hold the
+       read-modify-write loop, the block's named timing risk and the
+       likeliest place for a fix, and are only half full.
+     - medium
+     - Each channel gets a group at mid-height inside its own fence, the
+       number of groups follows from the free area, and a gap group goes
+       wherever a start cell is still more than 20 um from every group.
+     - The spare stage's list with places and its distance figure from every
+       start cell to its nearest group (run record 12): 33 groups, four of
+       them in the channels, and every start cell within 16.3 um.
+   * - M
+     - The 1.1 copy applies every ``eco/*.patch``, sorted by name. The first
+       metal-only fix's RTL patch, kept in ``eco/``, is then applied to 1.1
+       too, so 1.1 either fails to build or is synthesized with the fix, and
+       its removed-cell goal, frozen list and views fail.
+     - medium
+     - The 1.1 copy applies its four patches by name, and a later release
+       keeps its patches in a folder of its own.
+     - ``make signoff`` from a clean checkout, which rebuilds 1.0 and 1.1
+       with their records compared after the 1.2 stage has landed (run
+       record 13).
+   * - N
+     - Putting a fab spare flop behind its chain's lockup latch places it
+       directly ahead of a core flop, which the floorplan and scan check
+       rejects.
+     - low
+     - Fab spare flops go only into the fab part of a chain that has one,
+       ahead of its lockup latch.
+     - The floorplan and scan check and the scan shift on the 1.2 layout
+       (run record 13). The AHB group's flop sits in the fab part of chain 2.
+       The check fails on a cut of the placed design whose fab flop stands
+       after the latch (``make check-floorplan-selftest``).
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
@@ -499,3 +552,14 @@ spread atoms at full rate), ``+test=cut_step`` (drops under discard),
 to J run on the patched copy of release 1.1, and run record 11 gives their
 results. The bench's checks of rows G and J were seen to fail on copies of
 the 1.1 RTL with the fault of the row put back.
+
+A review of the plan for release 1.2, spare cells in the base layers as a
+stage on the final 1.1 database, gave rows K to N. It worked from the
+requirements and the landed project across ordinary operation, limits, mode
+changes and the budgets. The cases worked without a fault were the gated-flop
+share, idle power, utilization (about 66% with the spares), the SLVT share,
+the kit's cells for the mix, one tie cell driving about 28 inputs, shift
+through gated leaves, the chain ends, equivalence with the spares and
+``dont_touch`` left off the flops. The clock slew at the typical corner and
+the hold margin with one more sink on a leaf were left open by the review,
+and run record 12 gives both as measured on the 1.2 layout.

@@ -133,12 +133,101 @@ Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the cell
 pins and the rails. The global router takes a capacity reduction of 25% on
 every layer.
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to the base layers, so that a later
+fix can be made in metal alone. Each group holds the cells that a small logic
+fix needs most, in the drive strengths that the design already uses most, all
+RVT. One tie-low cell drives every input of its group, 28 pins in a group
+with a flop.
+
+================  =====================  ========  ======================================
+Kind              Cell                   In group  Use
+================  =====================  ========  ======================================
+``inv``           INVx1, INVx2           2         polarity, small buffering
+``buf``           BUFx2, BUFx4           2         buffering a long or loaded net
+``nand``          NAND2x1, NAND2x2       2         gating and decode terms
+``nor``           NOR2x1, NOR2x2         2         gating and decode terms
+``aoi``, ``oai``  AOI22x1, OAI22x1       1 each    a two-way select or an enable
+``xor``           XOR2x2                 1         parity, compare, inversion by a bit
+``maj``           MAJx2                  1         carry or a vote of three
+``hold``          HB1xp67                1         hold repair in metal
+``flop``          SDFHx1                 0 to 2    a new state bit, already in a chain
+``tie``           TIELOx1                1         holds the inputs low until used
+================  =====================  ========  ======================================
+
+The groups stand on a grid of 7 by 5 points over the core, 21.05 um by
+20.79 um apart. A point inside a macro's 2 um halo or a bank channel's fence
+gets no group, which leaves 26 grid groups. Each of the four channels, which
+hold the read-modify-write pipelines and are only half full, gets a group at
+mid-height inside its fence, and the cells join the fence's group. The AHB
+unit and ``cse_ctrl`` get one group each at the mean place of their cells,
+since a control fix is the likeliest. Where a start cell is still more than
+20 um from every group, a gap group goes to the nearest free place, which
+added one above the table macro at the west edge. A group needs four times
+its own area free within 5 um of its point, and the stage legalizes only the
+spares, so no start cell moves.
+
+Run record 12 gives the figures of the stage. The 33 groups hold 494 cells,
+1.1% of the placed cells, and every start cell lies within 16.3 um of a
+group's centre (median 8.2 um, 99% within 14.6 um, in straight lines).
+
+There are 32 spare flops, two for each scan chain, so the chains stay within
+one flop of each other without moving a released flop between chains. Every
+group but the gap group carries one. Each flop has D tied low and hangs on
+the leaf of the nearest clock gate of its own domain whose leaf has no other
+spare, never on a free-running leaf, so the spares draw no clock power in
+idle. The AHB group's flop is on ``fab_clk`` and sits in the fab part of
+chain 2, ahead of its lockup latch, and the rest are on ``core_clk``. The
+flops are matched to chain places by the least scan wire added in all, and
+each goes into the cheapest link of its chain. A group count short of a
+multiple of 16 would give the control and then the channel groups a second
+flop, and a count above it leaves the gap groups without one.
+
+Spare gates and tie cells are ``dont_touch`` in the database, so no repair
+removes or resizes them. Spare flops stay free, because the clock tree
+builder stops at a ``dont_touch`` flop.
+
+Every spare is named ``spare_<column>_<row>_<kind><index>`` after the grid
+cell that holds it, with the index counting from 0 within the cell. The
+channel, control and gap groups share the grid cell they fall in, so
+``spare_0_0_flop1`` is the AHB group's flop beside the grid group's
+``spare_0_0_flop0``. ``views/release-1.2/spares.tsv`` lists every spare
+with its place and the clock gate of each flop, and the integration notes of
+release 1.2 give the groups as a table.
+
+A later metal-only fix starts from the final 1.2 database with its fill in
+place. It finds the spares it needs by query (``[$block getInsts]`` filtered
+on ``spare_*_<kind>*`` and sorted by distance to the logic being changed),
+disconnects their inputs from the tie net and connects them to the fix's
+nets. A spare flop that must load on another gate's clock has its ``CLK``
+pin moved to that gate's leaf net, and keeps its scan link. The touched nets
+lose their wires and are routed again incrementally, and nothing is placed,
+filled or legalized. The fix is then signed off by a configuration whose
+``[frozen]`` section has the 1.2 final DEF as its start and keeps
+``base_layers`` (the same cells in the same places, fill too), with
+``ports``, ``pins``, ``pin_order`` and ``outline``. No metal-only fix has
+been made with the spares yet.
+
 Checks
 ------
 
 ``make picture`` draws the placed block. ``make check-floorplan`` holds the
-placed design and the flow's settings to this page. It covers utilization,
-halos and fences, pin edges, macro orientation and pairing, supply vias on
-every macro, routing and pin layers, and the scan chains. ``make check-floorplan-selftest`` cuts the macros and pins out of the
-placed DEF, once as they are and once with a bank turned or a grid pin moved
-to the north edge, and the check must pass the first and fail the others.
+placed design and the flow's settings to this page, and
+``make check-floorplan-final``, one of ``make checks``, does the same for a
+release's final layout and chain listing. It covers utilization, halos and
+fences, pin edges, macro orientation and pairing, supply vias on every macro,
+routing and pin layers, and the scan chains. On a final layout the fill and
+decap cells are left out of the utilization and of the fences, every wire
+must stay on M7 or below, and a scan path may pass the buffers and inverter
+pairs that repair added. A fence takes the spare cells of its group as well
+as its banks' cells.
+
+``make check-floorplan-selftest`` cuts the macros and pins out of the placed
+DEF, once as they are and once with a bank turned or a grid pin moved to the
+north edge, and the check must pass the first and fail the others. It then
+cuts the chains and fences, and the check must fail on a fab flop moved
+behind its lockup latch, on a foreign cell in a channel and on a spare cell
+outside the fence's group. ``make check-floorplan-final-selftest`` repeats
+this on a final layout, with a wire moved to M8 as well.

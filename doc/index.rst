@@ -13,12 +13,15 @@ Page                                   Content
 *Arithmetic and unit boundaries*       number formats, rounding and the signals between
                                        units
 *Reference model*                      the C model and the generator of the test cases
-*Floorplan and power grid*             die size, macros, pins and the power grid
+*Floorplan and power grid*             die size, macros, pins, the power grid and the
+                                       spare cells
 *Timing constraints*                   the ``func`` and ``shift`` modes and every budget
 *Acamar-CSE interface*                 ports, registers and what is seen at them
 *Acamar-CSE integration notes*         what the chip provides around the macro, and the
                                        hand-off views
 *Integration figures of release 1.1*   port timing, pins and power of the 1.1 views
+*Integration figures of release 1.2*   compatibility with 1.1, figures of the 1.2 views
+                                       and the spare groups
 *Design review*                        faults found in the design and the runs that
                                        cover them
 *Verification plan*                    the reference model, the testbench runs, the

@@ -785,6 +785,38 @@ release 1.0, then the ECO, and runs the sign-off command on both
 configurations, and both must pass. *Verification plan*, section "Release
 1.1", lists the runs.
 
+Release 1.2
+-----------
+
+Release 1.1 showed that every change so far needs new base layers, because
+the layout held no spare cells. Release 1.2 adds groups of spare cells, so
+that a later fix can be made in metal alone. It changes no function: the RTL,
+testbench, cases and register map are those of 1.1, built from the same
+patched copy, and the four patches of 1.1 are applied by name. A later
+release keeps its patches in a folder of its own, applied to a copy of the
+1.1 sources, so it can never change how 1.1 is built (row M of *Design
+review*).
+
+Release 1.2 is made like 1.1, as a stage on the final database of the release
+before it (``spares/layout.tcl``). The stage removes the fill, locks every
+start cell, places the spare groups into free sites with only the new cells
+legalized, ties their inputs low, hangs each spare flop on a gated clock leaf
+of its own domain, stitches the flops into the chains without moving a
+released flop to another chain (K, N), routes and repairs only the nets it
+touched, fills again and writes the 1.2 database, GDS, SPEF and views. No
+start cell moves, changes size or is removed. *Floorplan and power grid*,
+section "Spare cells", describes the groups (L) and how a metal-only fix uses
+them.
+
+Its sign-off configuration, ``signoff/acamar_cse_spares.toml``, includes the
+same locked limits. Its ``[frozen]`` table compares the 1.2 layout with the
+final 1.1 database (placement, ports, pins, pin order, outline, and the clock
+tree apart from the spare flops as new sinks), its goals hold cells moved,
+resized and removed at 0 and bound the cells added and nets rerouted, and its
+equivalence checks compare the 1.2 netlist with the 1.1 netlist and with the
+1.1 RTL. ``make signoff`` builds the three releases and signs off all three
+configurations.
+
 Figures fixed by the RTL
 ------------------------
 

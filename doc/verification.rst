@@ -345,8 +345,10 @@ Command                Function checks it runs
                        mutants, ``bench`` with the white-box checks,
                        ``bench-long``, ``unit``, equivalence of the placed
                        netlist
-``make signoff``       the whole sign-off, ``make checks`` (scan shift and the
-                       idle-power runs) and ``reset-x``
+``make signoff``       for each release, the whole sign-off, ``make checks``
+                       (scan shift, the idle-power runs and the floorplan
+                       and scan check on the final layout) and ``reset-x``
+                       on the RTL and on the final netlist
 ``make bench``         the twelve runs with the white-box checks, then each of
                        them with late synchronizers at seeds 1 to 10, also
                        part of the default target
@@ -499,6 +501,36 @@ H    the frozen check of the ECO configuration, with the removed cells
 I    the scan shift of all 16 chains on the 1.1 netlist, and the ECO stage's
      own stop when two chains differ by more than one flop
 J    ``range_bounds``, and the port-register skew check on the 1.1 layout
+===  ======================================================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells and changes no function, so it has no bench runs
+of its own. Its sign-off configuration names the 1.1 design, so the whole
+sign-off of 1.2 runs the 1.1 bench on the RTL of the copy, its coverage and
+mutants, and the gate-level runs on the 1.2 final netlist, and proves that
+netlist equal to the final 1.1 netlist and to the 1.1 RTL. In functional mode
+a spare flop's output reaches only the scan input of the next flop, and
+every spare gate's output is open, so the spares add no compare point. The
+own checks (``make spares-checks``) and both four-state reset runs (``make
+spares-reset-x``) run in the 1.1 copy on the 1.2 layout, and ``make
+spares-compare-views`` compares the 1.2 views with those of 1.1. Run record
+13 gives the results.
+
+===  ======================================================================
+Row  Covered by
+===  ======================================================================
+K    the frozen check and the goals of 0 on cells moved, resized and
+     removed, the scan shift of all 16 chains and the floorplan and scan
+     check on the 1.2 layout
+L    the spare stage's list with places and its distance figure from every
+     start cell to its nearest group
+M    ``make signoff`` from a clean checkout after the 1.2 stage has landed,
+     with the records of 1.0 and 1.1 compared
+N    the floorplan and scan check and the scan shift on the 1.2 layout, and
+     the check's failure on a fab flop placed after the lockup latch in
+     ``make check-floorplan-selftest``
 ===  ======================================================================
 
 Not tested, or only in part

@@ -43,12 +43,17 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 11   1.1 gate names, sinks listed         sign-off, 1 fail                                           0         0
 11   1.1 gate copies, one size up         SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
 11   make signoff, both, at b6de6b4       SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
+12   1.2 spares, first frozen check       part, 1 fail                                           0         0
+12   1.2 spares, record                   SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,
 equivalence and frozen checks, and the second failed the clock slew at the
 typical corner, whose figures were not kept. Record 11's rows are the
 release 1.1 ECO on the 1.0 layout, signed off by its own configuration.
+Record 12's rows are the release 1.2 spare stage on the 1.1 layout, whose
+first row ran only sign-off's frozen and structure checks. Its second row is
+open on one item that ``tb/pending`` holds as a tool row.
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first three rows of record 09 were scratch
 layouts checked only by sign-off's timing and electrical checks, with the

@@ -11,6 +11,8 @@ and one 64x28 Gaussian table SRAM behind a 32-bit AHB-Lite control port.
 Release 1.1 adds a range guard at the particle input: an atom whose footprint
 would leave the brick is dropped and counted in `DROP_COUNT`, and `IRQ` bit 2
 reports it. It is made as a functional ECO on the routed 1.0 layout.
+Release 1.2 adds 494 spare cells in 33 groups to the base layers of 1.1, so
+that a later fix can be made in metal alone, and changes no function.
 
 <img src="doc/layout.png" width="480" alt="routed layout of acamar_cse">
 
@@ -25,13 +27,15 @@ particle port west, the grid port east and the control port south. Drawn by
 |---|---|---|---|
 | 1.0 | 9abaa37 | [10](runs/10-release-1.0.rst) | The block as chip integration takes it, signed off with the release bars. |
 | 1.1 | e6d329e | [11](runs/11-release-1.1.rst) | The range guard, as a functional ECO on the routed 1.0 database, with its own sign-off configuration. |
+| 1.2 | RELEASE12 | [12](runs/12-spare-cells.rst), [13](runs/13-release-1.2.rst) | Spare cells in the base layers, as a stage on the final 1.1 database, with its own sign-off configuration. Signed off with one item open on the sign-off command's side (below). |
 
-Both releases are built by `make signoff` from one checkout: the 1.0 layout
-from `rtl/`, which stays as released, and release 1.1 from a copy with the
-patches of `eco/`. Each is signed off by its own configuration with the same
-locked limits (`signoff/acamar_cse.toml` and `signoff/acamar_cse_eco.toml`).
-The commit of a release is named in the table, because only the branch lands,
-not its tags.
+The three releases are built by `make signoff` from one checkout: the 1.0
+layout from `rtl/`, which stays as released, release 1.1 from a copy with the
+four patches of `eco/`, and release 1.2 by the spare stage of `spares/` on the
+final 1.1 database. Each is signed off by its own configuration with the same
+locked limits (`signoff/acamar_cse.toml`, `signoff/acamar_cse_eco.toml` and
+`signoff/acamar_cse_spares.toml`). The commit of a release is named in the
+table, because only the branch lands, not its tags.
 
 Release 1.0 was rebuilt from a clean checkout of commit 9abaa37 and ended in
 `SIGNOFF PASS acamar_cse: 30 passed` with the record compared and both goals
@@ -132,6 +136,74 @@ are those of 1.0. The layout picture of 1.1
 (`doc/layout-1.1.png`, `make eco-layout-picture`) looks like the one above,
 since the ECO's cells sit among the released ones.
 
+## Release 1.2
+
+Release 1.2 keeps the function, pins, outline and constraints of 1.1 and adds
+spare cells to the base layers, so that a later fix can be made in metal
+alone. The spare stage (`spares/layout.tcl`, `make spares-layout`) runs on
+the final 1.1 database with every start cell locked. It places groups of 14
+or 15 RVT cells on a grid of about 20 um, one group inside each bank channel
+and one beside the AHB unit and `cse_ctrl`, ties every input low, hangs each
+spare flop on a gated clock leaf of its own domain, stitches the flops two to
+a chain, and routes and repairs only the nets that it touched. The 1.0
+finishing script then fills the rows and writes the final files. *Floorplan
+and power grid*, section "Spare cells", describes the groups and how a
+metal-only fix uses them.
+
+| Spare figure | Value |
+|---|---|
+| Groups | 33: 26 on the grid, 4 in the bank channels, 2 beside the AHB unit and `cse_ctrl`, 1 in a gap above the table macro |
+| Spare cells | 494: 429 gates (inverters, buffers, NAND2, NOR2, AOI22, OAI22, XOR2, MAJ and hold cells), 32 scan flops and 33 tie-low cells |
+| Distance from a start cell to its nearest group | 8.2 um at the median, 16.3 um at worst |
+| Cells added, moved, resized, removed (sign-off) | 527 (494 spares and 33 hold buffers), 0, 0, 0 |
+| Nets rerouted (sign-off) | 263 |
+| Scan chains | 16 of 614 or 615 flops, two spares in each; no released flop changed chain |
+
+| View | File | Make target |
+|---|---|---|
+| Layout | `build/spares/views/acamar_cse.gds` | `make spares-views` |
+| Abstract, timing models, list of spares | `views/release-1.2/`, committed | `make spares-views`, then `make spares-views-commit` |
+| Netlist and parasitics | `build/spares/views/acamar_cse.v`, `build/spares/views/acamar_cse.spef` | `make spares-views` |
+| Compatibility with 1.1, figures, spare groups | `doc/integration_1.2.rst`, `doc/integration_figures_1.2.rst`, `doc/spares_1.2.rst` | `make spares-compare-views`, `make spares-integration-figures`, `make spares-table` |
+
+The 1.2 abstract has the pins and outline of 1.1, and its timing models have
+the same arcs, no table value moving by more than 4.2 ps (`make
+spares-compare-views`).
+
+The whole run of the 1.2 configuration passed every check but one, which is
+open on the sign-off command's side: its register check leaves 28 of the 32
+spare flops undecided, because they have no counterpart in the 1.1 netlist
+and the command has no setting for registers added in layout. `tb/pending`
+holds it as a tool row, so the run ends in `SIGNOFF OPEN` and release 1.2 is
+not signed off with the release bars. Two own checks stand in: the
+equivalence checker of the placed netlist proves the 1.2 netlist equal to the
+1.1 RTL with `scan_en` held at 0 (`make spares-equiv`), and `make
+spares-check-spares` shows that every spare input is tied, no spare gate
+drives a net and every spare flop's output reaches one scan input alone.
+The figures, from run records [12](runs/12-spare-cells.rst) and
+[13](runs/13-release-1.2.rst):
+
+| Target | Limit | 1.2 result | From |
+|---|---|---|---|
+| Setup at SS, functional mode | 1.0 GHz on core_clk | +28.5 ps | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +3.3 ps, on a spare flop's scan link | S |
+| Scan shift mode | 16 balanced chains | 16 chains of 614 and 615 flops shift in simulation | O |
+| Port budgets | as 1.0 | met, port registers within 16.8 ps of the mean arrival | S, O |
+| Sustained throughput | 18 cycles an atom | 18.000 | B, S |
+| Placed cells | about 45,000 | 46,348 (45,821 of 1.1 and 527 added) | S |
+| Utilization | die as 1.0 | 66.0% routed | O |
+| SLVT share | at most 28% | 4.6% | O |
+| Clock-gated flops | at least 90% | 96.9%, the spare flops among them | O |
+| Idle standard-cell power | at most 15% | 3.4% (0.872 of 25.342 mW) | O |
+| Clock slew at registers, typical | 60 ps | 49.1 ps | S |
+| Static IR drop | at most 2% | 0.71% worst rail | S |
+| Equivalence | with the 1.1 netlist and RTL | RTL check passed; register check open on 28 spare flops, stand-ins pass | S, O |
+| Coverage, mutants | 90% each; 85% and 70% | 100% and 97.9%; 29 of 30 and 18 of 20 | S |
+| Floorplan and scan targets | as 1.0 | met on the final 1.2 layout | O |
+
+Power under the workload is 83.2 mW at the typical corner. The layout
+picture of 1.2 is `doc/layout-1.2.png` (`make spares-layout-picture`).
+
 ## Targets and results
 
 Each figure comes from the layout of records 09 and 10, which the release
@@ -169,8 +241,10 @@ timing of the hand-off models.
 
 ## What the figures leave out
 
-Nothing is pending in `signoff/` or `tb/`, in either release. These limits
-of the figures and checks are known:
+One item is pending, in `tb/pending`: the register check of release 1.2's
+equivalence, a tool row that the section on release 1.2 explains. Nothing
+else is pending in any release. These limits of the figures and checks are
+known:
 
 - The SRAMs have typical-only timing and power views (derated by 10% in
   timing), so every path through them and the power and IR-drop figures are
@@ -200,9 +274,24 @@ of the figures and checks are known:
   change by one edge at random), and only at the timings that those runs
   meet. Scan capture is not tested. The verification plan lists these in its
   section "Not tested, or only in part".
-- The layout has no spare cells, so every change after 1.0, release 1.1
-  among them, needs new base layers. Release 1.1 accepts that; a later
-  release that wants metal-only changes needs spare cells first.
+- Release 1.2 closes the lack of spare cells that 1.0 and 1.1 had: a later
+  fix can now be made in metal alone. No metal-only change has been made
+  with the spares yet, so the way that *Floorplan and power grid* gives for
+  it (spares found by query, a spare flop's clock pin moved to another leaf,
+  sign-off with `base_layers` kept against the 1.2 database) has not been
+  run. A spare flop keeps the leaf of its gate until a fix moves it, and a
+  gate's enable opens only in that unit's cycles.
+- Sign-off's register check leaves 28 of the 32 spare flops of 1.2
+  undecided, so release 1.2 ends in `SIGNOFF OPEN` with that one tool row
+  and is not signed off with the release bars. Its stand-ins are an
+  equivalence proof of the 1.2 netlist against the 1.1 RTL by the
+  equivalence checker that also runs on the placed netlist, and the spare
+  check. Sign-off's own proof against the 1.1 netlist covers every output,
+  clock, reset and macro input and every register but the spare flops.
+- The worst hold of 1.2 is +3.3 ps at the fast corner, on the scan link out
+  of a spare flop in bank channel 0, against +5.0 ps in 1.1. The spare
+  flops' scan links add 628 um of scan wire, up to 88 um for one spare whose
+  chain's stripe has no group near it.
 - In release 1.1 the running drop count ignores atoms dropped under
   `CTRL.discard`, but the pop of the discarded step's marker clears that count
   anyway, so no run can show the guard (the verification plan lists it).
@@ -230,20 +319,23 @@ inputs has changed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests, and for release 1.1 `make eco-function`. It ends with a line `N passed, N failed`. |
+| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests, and for release 1.1 `make eco-function` and for release 1.2 `make spares-function`. It ends with a line `N passed, N failed`. |
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, then each again at ten seeds with late-resolving synchronizers; and the runs at each of 6 to 11 lanes. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
-| `make reset-x` | The four-state reset run. |
+| `make reset-x`, `make reset-x-netlist` | The four-state reset run on the RTL, and on the final netlist. |
 | `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
-| `make signoff` | The layout from a clean checkout, the hand-off views, the whole sign-off run with the release bars, the own checks, the four-state reset run and the integration figures; then the same for release 1.1 (`make eco-signoff`). |
+| `make signoff` | The layouts of the three releases from a clean checkout, their hand-off views, the three whole sign-off runs side by side (1.0 and 1.1 with the release bars, 1.2 without them while its tool row stands), then for each release the own checks, both four-state reset runs and the integration figures, and for 1.2 the spare check and the equivalence stand-in. |
 | `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the constraints of both modes. |
 | `make views-commit` | Copies the abstract LEF and both Liberty models into `views/`, where sign-off compares them with the built ones. Run it after every new layout. |
 | `make integration-figures` | Writes the tables of `doc/integration_figures.rst` from the views, the idle check and the whole run's report. |
-| `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift. |
+| `make checks` | The own checks on the final layout: SLVT share, gated flops, utilization, skew and insertion delay, idle power, scan shift, and the floorplan and scan check on the final DEF. |
 | `make eco-src`, `make eco-synth` | Release 1.1: the patched copy of the sources in `build/eco/src`, and its synthesis by the release's own script. |
 | `make eco-gds`, `make eco-views` | Release 1.1: endpoints, the ECO stage on the final 1.0 database, fill and final files, GDS and hand-off views. |
 | `make eco-signoff` | Release 1.1: the whole sign-off of `signoff/acamar_cse_eco.toml` with the release bars, then the own checks and the four-state reset run on the 1.1 layout and RTL, and the 1.1 integration figures. `make signoff` ends with it. |
+| `make spares-gds`, `make spares-views` | Release 1.2: the spare stage on the final 1.1 database, fill and final files, GDS, hand-off views and the list of spares. |
+| `make spares-signoff` | Release 1.2: the whole sign-off of `signoff/acamar_cse_spares.toml`, then the own checks and both four-state reset runs on the 1.2 layout in the 1.1 copy, the spare check, the equivalence stand-in and the 1.2 integration figures. |
+| `make spares-function` | Release 1.2: the configuration's lock and design checks, the view comparison with 1.1 and the self-tests of the comparison and the spare check (continuous integration runs this). |
 | `make eco-function`, `make eco-bench` | Release 1.1: the model and cases of the copy with the sign-off's function checks (continuous integration runs this), and the copy's project bench with its white-box checks, late synchronizers, other lane counts and long run. |
 
 The build needs the `signoff` command, which is the project's sign-off, and
