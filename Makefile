@@ -27,9 +27,10 @@ ci:
 # integration notes
 # Release 1.1 is a stage on the 1.0 layout and release 1.2 one on the 1.1
 # layout. The views come first, because sign-off compares the committed ones
-# with them. The three sign-off runs then go side by side, five jobs each.
+# with them. The three sign-off runs then go side by side, four jobs each, to
+# stay within the cores and memory (one run of eight jobs peaked at 15 GB).
 SIGNOFF_JOBS ?= 8
-SIGNOFF_SIDE_BY_SIDE_JOBS = 5
+SIGNOFF_SIDE_BY_SIDE_JOBS = 4
 
 .PHONY: signoff
 signoff:
