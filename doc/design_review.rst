@@ -560,6 +560,9 @@ changes and the budgets. The cases worked without a fault were the gated-flop
 share, idle power, utilization (about 66% with the spares), the SLVT share,
 the kit's cells for the mix, one tie cell driving about 28 inputs, shift
 through gated leaves, the chain ends, equivalence with the spares and
-``dont_touch`` left off the flops. The clock slew at the typical corner and
-the hold margin with one more sink on a leaf were left open by the review,
-and run record 12 gives both as measured on the 1.2 layout.
+``dont_touch`` left off the flops. Equivalence does hold, as the equivalence
+checker of the placed netlist proves against the 1.1 RTL, but sign-off's
+register check leaves the spare flops undecided, which run record 12
+describes. The clock slew at the typical corner and the hold margin with one
+more sink on a leaf were left open by the review, and run record 12 gives
+both as measured on the 1.2 layout.

@@ -139,7 +139,7 @@ Spare cells
 Release 1.2 adds groups of spare cells to the base layers, so that a later
 fix can be made in metal alone. Each group holds the cells that a small logic
 fix needs most, in the drive strengths that the design already uses most, all
-RVT. One tie-low cell drives every input of its group, 28 pins in a group
+RVT. One tie-low cell drives every input of its group, 27 pins in a group
 with a flop.
 
 ================  =====================  ========  ======================================

@@ -512,8 +512,15 @@ sign-off of 1.2 runs the 1.1 bench on the RTL of the copy, its coverage and
 mutants, and the gate-level runs on the 1.2 final netlist, and proves that
 netlist equal to the final 1.1 netlist and to the 1.1 RTL. In functional mode
 a spare flop's output reaches only the scan input of the next flop, and
-every spare gate's output is open, so the spares add no compare point. The
-own checks (``make spares-checks``) and both four-state reset runs (``make
+every spare gate's output is open, so no output or register of 1.1 depends
+on a spare. Sign-off's register check still takes each spare flop as a
+register without a counterpart and leaves 28 of them undecided, which
+``tb/pending`` holds as a tool row. ``make spares-equiv`` (the equivalence
+checker of the placed netlist, 1.2 netlist against the 1.1 RTL with
+``scan_en`` at 0 and registers free) and ``make spares-check-spares`` (every
+spare input tied, no spare gate loaded, every spare flop's output on one
+scan input) stand in, and the latter fails on a small netlist whose spare
+flop feeds logic. The own checks (``make spares-checks``) and both four-state reset runs (``make
 spares-reset-x``) run in the 1.1 copy on the 1.2 layout, and ``make
 spares-compare-views`` compares the 1.2 views with those of 1.1. Run record
 13 gives the results.

@@ -45,6 +45,8 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 11   make signoff, both, at b6de6b4       SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
 12   1.2 spares, first frozen check       part, 1 fail                                           0         0
 12   1.2 spares, record                   SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
+13   1.2 with the release bars            sign-off, 1 fail   +28.5  0       +3.3 (FF)         0         0    10105
+13   make signoff, three, at 9e7b6ac      SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,
@@ -53,7 +55,10 @@ typical corner, whose figures were not kept. Record 11's rows are the
 release 1.1 ECO on the 1.0 layout, signed off by its own configuration.
 Record 12's rows are the release 1.2 spare stage on the 1.1 layout, whose
 first row ran only sign-off's frozen and structure checks. Its second row is
-open on one item that ``tb/pending`` holds as a tool row.
+open on one item that ``tb/pending`` holds as a tool row. Record 13's rows
+are release 1.2's runs with the release bars, which fail on that item, and
+the clean-checkout run of all three releases, whose 1.0 and 1.1 runs passed
+with the release bars as in records 10 and 11.
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first three rows of record 09 were scratch
 layouts checked only by sign-off's timing and electrical checks, with the

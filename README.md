@@ -27,7 +27,7 @@ particle port west, the grid port east and the control port south. Drawn by
 |---|---|---|---|
 | 1.0 | 9abaa37 | [10](runs/10-release-1.0.rst) | The block as chip integration takes it, signed off with the release bars. |
 | 1.1 | e6d329e | [11](runs/11-release-1.1.rst) | The range guard, as a functional ECO on the routed 1.0 database, with its own sign-off configuration. |
-| 1.2 | RELEASE12 | [12](runs/12-spare-cells.rst), [13](runs/13-release-1.2.rst) | Spare cells in the base layers, as a stage on the final 1.1 database, with its own sign-off configuration. Signed off with one item open on the sign-off command's side (below). |
+| 1.2 | 9e7b6ac | [12](runs/12-spare-cells.rst), [13](runs/13-release-1.2.rst) | Spare cells in the base layers, as a stage on the final 1.1 database, with its own sign-off configuration. Signed off with one item open on the sign-off command's side (below). |
 
 The three releases are built by `make signoff` from one checkout: the 1.0
 layout from `rtl/`, which stays as released, release 1.1 from a copy with the
@@ -53,6 +53,18 @@ minutes: both sign-off runs with the release bars ended in SIGNOFF PASS, the
 own checks and the four-state runs of both passed, and the committed views
 and integration figures came out unchanged (run record 11, section
 "Clean-checkout run").
+
+Release 1.2 is described in the specification's section "Release 1.2" and
+recorded in run records [12](runs/12-spare-cells.rst) and
+[13](runs/13-release-1.2.rst). `make signoff THREADS=8` from a clean
+checkout of commit 9e7b6ac rebuilt all three releases in 96 minutes and ended
+in `SIGNOFF PASS acamar_cse: 30 passed`, `SIGNOFF PASS acamar_cse_eco: 31
+passed` (both with the release bars) and `SIGNOFF OPEN acamar_cse_spares: 30
+passed; open: equiv`, with the lock and the records compared for all three.
+The own checks, the floorplan and scan check and both four-state runs passed
+on all three layouts, and the committed views and integration figures came
+out unchanged. The open item of 1.2 is a tool row, explained below, and a run
+of 1.2 with the release bars fails on it.
 
 ## Release 1.0
 
