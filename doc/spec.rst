@@ -814,8 +814,10 @@ final 1.1 database (placement, ports, pins, pin order, outline, and the clock
 tree apart from the spare flops as new sinks), its goals hold cells moved,
 resized and removed at 0 and bound the cells added and nets rerouted, and its
 equivalence checks compare the 1.2 netlist with the 1.1 netlist and with the
-1.1 RTL. ``make signoff`` builds the three releases and signs off all three
-configurations.
+1.1 RTL. The register check against the 1.1 netlist leaves the spare flops
+undecided, since they have no counterpart there, and *Verification plan*,
+section "Release 1.2", gives the checks that stand in. ``make signoff``
+builds the three releases and signs off all three configurations.
 
 Figures fixed by the RTL
 ------------------------
