@@ -80,7 +80,9 @@ cut inputs for its own fault (a fab flop after the lockup latch, a stranger
 and an unlisted spare in a fence, a wire on M8) and passed the plain cut.
 
 The three sign-off runs side by side used at most 28.8 GB of the machine's
-47 GB. The whole ``make signoff`` took 96 minutes.
+47 GB. The whole ``make signoff`` took 96 minutes. ``bash .ci/run`` with an
+empty ``HOME`` in another clean clone, of the commit that followed, gave
+``14 passed, 0 failed`` in 24 minutes, ``make spares-function`` among them.
 
 What was not run
 ----------------
