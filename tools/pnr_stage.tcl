@@ -8,7 +8,7 @@ switch [file rootname [file tail $::env(PNR_SCRIPT)]] {
   place {
     check_run {placement power_grid clocked timed}
   }
-  cts - eco - route - finish - layout {
+  cts - eco - connect - route - finish - layout {
     # Two modes and two corners are loaded from here on: the functional mode
     # replaces the default one (STA-3451), the fast libraries repeat the slow
     # ones' cells (STA-9719), and the fast RVT XOR and XNOR views miss an arc
@@ -22,6 +22,14 @@ switch [file rootname [file tail $::env(PNR_SCRIPT)]] {
       lappend checks routed route_violations antennas
     }
     check_run -allow {STA-9719 STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3451} $checks
+  }
+  reroute {
+    # A scratch design of the metal fix with no libraries, so the global
+    # router has no timing (GRT-0300, GRT-0301). The clock pass keeps to M5
+    # and M6 and reaches its pins below them (DRT-9914), and the density
+    # rules stand as in every routed stage (DRT-9890). The stage that reads
+    # the spliced wiring back makes the end checks.
+    check_run -allow {GRT-0300 GRT-0301 DRT-9890 DRT-9914} -note {reroute pass {scratch wiring of the touched nets alone}}
   }
   views {
     # The timing model leaves out the bounds between the two clocks (LPN-0006).
