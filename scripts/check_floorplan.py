@@ -26,7 +26,9 @@ SPARE = "spare_"
 WIRE_KEYWORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW")
 
 # cells that a scan or clock path may pass, with the pin it passes in by
-SCAN_PATH = (("BUF", "A"), ("INV", "A"))
+# Hold repair can put the kit's hold buffers (HB1xp67 to HB4xp67) on a scan
+# link, so a scan path passes them as it passes buffers.
+SCAN_PATH = (("BUF", "A"), ("HB", "A"), ("INV", "A"))
 CLOCK_PATH = (("BUF", "A"), ("INV", "A"), ("ICG", "CLK"))
 
 PIN_SIDES = [
@@ -573,8 +575,8 @@ def check_chains(design, chains_path):
                            for flop in source_flops(net_of.get((instance, "D"))))}
 
     # stitching: each element's scan input comes from the previous element,
-    # through buffers and pairs of inverters that repair may have added, and
-    # a chain's fab flops come first, ahead of its lockup latch
+    # through buffers, hold buffers and pairs of inverters that repair may
+    # have added, and a chain's fab flops come first, ahead of its lockup latch
     broken = []
     path_cells = set()
 
@@ -617,9 +619,12 @@ def check_chains(design, chains_path):
                 broken.append(f"chain {chain} does not reach scan_out[{chain}]")
             if elements[-1][1] in first_stages:
                 broken.append(f"chain {chain} ends on the synchronizer stage {unescape(elements[-1][1])}")
-    buffers = sum(1 for cell in path_cells if design["components"][cell]["master"].startswith("BUF"))
-    report(not broken, "chains", f"every chain is stitched as listed, through {buffers} buffers and "
-           f"{len(path_cells) - buffers} inverters in pairs ({len(first_stages)} synchronizer first stages, "
+    passed_masters = [design["components"][cell]["master"] for cell in path_cells]
+    buffers = sum(1 for master in passed_masters if master.startswith("BUF"))
+    hold_buffers = sum(1 for master in passed_masters if master.startswith("HB"))
+    inverters = sum(1 for master in passed_masters if master.startswith("INV"))
+    report(not broken, "chains", f"every chain is stitched as listed, through {buffers} buffers, "
+           f"{hold_buffers} hold buffers and {inverters} inverters in pairs ({len(first_stages)} synchronizer first stages, "
            "none at a chain's end; fab flops first and a lockup latch at each passage from fab to core)"
            + "".join(f"; {text}" for text in broken[:5]))
 

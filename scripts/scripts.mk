@@ -148,6 +148,10 @@ check-scripts-selftest: $(CHECKS_DIR)/cells/lvt_slvt.v
 		CHECK_WORKLOAD_SAIF=$(CHECK_INPUTS)/busy_idle_workload.saif CHECK_IDLE_SAIF=$(CHECK_INPUTS)/busy_idle_idle.saif \
 		CHECK_WORKLOAD_WINDOW="0 1000" CHECK_IDLE_WINDOW="0 1000" CHECK_LIMIT_PCT=80 \
 		$(call check_layout_run,scripts/check_idle_power.tcl))
+	$(call expect_pass,floorplan_hold,$(FLOORPLAN_CHECK) --only chains --def $(CHECK_INPUTS)/hold_good.def \
+		--chains $(CHECK_INPUTS)/hold_chains.tsv)
+	$(call expect_failure,floorplan_hold_cut,$(FLOORPLAN_CHECK) --only chains --def $(CHECK_INPUTS)/hold_bad.def \
+		--chains $(CHECK_INPUTS)/hold_chains.tsv,^FAIL  chains +every chain is stitched as listed.*; chain 0 at chain0_second$$)
 	$(call expect_failure,scan_chains,tclsh scripts/scan_chain_list.tcl $(CHECK_INPUTS)/broken_chains.tsv \
 		$(CHECK_INPUTS)/slvt_heavy.v $(CHECKS_SELFTEST_DIR)/wrong_chains.hex,^FAIL scan_chain_list: .* is not in)
 	@tclsh scripts/scan_chain_list.tcl $(CHECK_INPUTS)/broken_chains.tsv $(CHECK_INPUTS)/broken_chains.v \

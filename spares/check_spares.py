@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the spare cells of a final netlist to their plan: tied, unloaded, and their flops unseen outside shift."""
+"""Holds the spare cells of a final netlist to their plan, and those that a metal fix used to its list."""
 
 import argparse
 import re
@@ -48,11 +48,38 @@ def read_netlist(path):
     return cells, ports
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Cell and pin nets of each spare that a metal fix used, from its list."""
+    lines = [line.rstrip("\n") for line in open(path)]
+    if not lines or not lines[0].startswith("#"):
+        sys.exit(f"check_spares.py: {path} does not start with a '#' line")
+    if len(lines) < 2 or lines[1].split("\t") != ["instance", "cell", "pin", "net"]:
+        sys.exit(f"check_spares.py: {path} has no header row instance, cell, pin, net")
+    used = {}
+    for number, line in enumerate(lines[2:], start=3):
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(fields):
+            sys.exit(f"check_spares.py: {path} line {number} cannot be read: {line!r}")
+        instance, master, pin, net = fields
+        entry = used.setdefault(plain(instance), (master, {}))
+        if entry[0] != master or pin in entry[1]:
+            sys.exit(f"check_spares.py: {path} line {number} contradicts an earlier row of {instance}")
+        entry[1][pin] = plain(net)
+    if not used:
+        sys.exit(f"check_spares.py: {path} lists no used spares")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spares", required=True, help="the spare stage's list")
-    parser.add_argument("--chains", type=int, default=16, help="the spare flops are a multiple of this")
+    parser.add_argument("--chains", type=int, default=16, help="the spare flops are a multiple of this, or any count with 0")
+    parser.add_argument("--used", help="the spares that a metal fix used, with their pin nets; --spares then lists those left")
     arguments = parser.parse_args()
 
     cells, ports = read_netlist(arguments.netlist)
@@ -60,7 +87,8 @@ def main():
     header, rows = rows[0], rows[1:]
     if header[:6] != ["group", "site", "column", "row", "instance", "cell"]:
         sys.exit(f"check_spares.py: {arguments.spares} has the columns {header}")
-    listed = {row[4].replace("\\", ""): row for row in rows}
+    listed = {plain(row[4]): row for row in rows}
+    used = read_used(arguments.used) if arguments.used else {}
 
     drivers = {}
     loads = {}
@@ -73,10 +101,30 @@ def main():
 
     missing = [name for name in listed if name not in cells]
     wrong = [name for name, row in listed.items() if name in cells and cells[name][0] != row[5]]
-    unlisted = [name for name in cells if name.startswith("spare_") and name not in listed]
+    unlisted = [name for name in cells if name.startswith("spare_") and name not in listed and name not in used]
     report(not missing and not wrong and not unlisted, "list",
            f"{len(listed)} listed, {len(missing)} missing, {len(wrong)} of another cell, {len(unlisted)} in the netlist only"
            + "".join(f"; {name}" for name in (missing + wrong + unlisted)[:3]))
+
+    # used spares: connected as the fix's list says, and no longer spare
+    if used:
+        differences = []
+        for name, (master, pins) in sorted(used.items()):
+            if name in listed:
+                differences.append(f"{name} is still in the list of spares left")
+            if name not in cells:
+                differences.append(f"{name} is not in the netlist")
+                continue
+            netlist_master, connections = cells[name]
+            connections = {pin: plain(net) for pin, net in connections.items()}
+            print(f"used  {name} {netlist_master}: " + ", ".join(f"{pin} {net}" for pin, net in sorted(connections.items())))
+            if netlist_master != master:
+                differences.append(f"{name} is a {netlist_master}, listed as {master}")
+            for pin in sorted(set(pins) | set(connections)):
+                if pins.get(pin) != connections.get(pin):
+                    differences.append(f"{name}/{pin} on {connections.get(pin, 'no net')}, listed on {pins.get(pin, 'no net')}")
+        report(not differences, "used", f"{len(used)} used spares connected as {arguments.used} lists them"
+               + "".join(f"; {text}" for text in differences[:5]))
 
     def kind(name):
         match = re.match(r"spare_\d+_\d+_([a-z]+)\d+$", name)
@@ -161,7 +209,8 @@ def main():
                 problems.append(f"{taker}/SE, after {name}, does not come from scan_en")
         elif not (taker_master.startswith("DLL") and pin == "D"):
             problems.append(f"{name}/QN reaches {taker}/{pin}")
-    report(not problems and flops and len(flops) % arguments.chains == 0, "flops",
+    count_ok = arguments.chains == 0 or (flops and len(flops) % arguments.chains == 0)
+    report(not problems and count_ok, "flops",
            f"{len(flops)} spare flops, each on a gated leaf and the scan enable tree, with its output on one scan input"
            + "".join(f"; {text}" for text in problems[:3]))
 

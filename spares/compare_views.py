@@ -15,6 +15,23 @@ def lef_pins(path):
     return size.groups(), pins
 
 
+def lef_obstructions(path, layers):
+    """Obstruction rectangles of the abstract on the given layers."""
+    text = open(path).read()
+    block = re.search(r"\n  OBS\n(.*?)\n  END", text, re.S)
+    if block is None:
+        sys.exit(f"compare_views.py: {path} has no OBS")
+    found = {layer: set() for layer in layers}
+    layer = None
+    for line in block.group(1).splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer in found:
+            found[layer].add(tuple(words[1:5]))
+    return found
+
+
 def lib_tables(path):
     text = open(path).read()
     tables = []
@@ -30,6 +47,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="folder of the earlier release's committed views")
     parser.add_argument("--new", required=True, help="folder of the later release's committed views")
+    parser.add_argument("--same-obstructions", nargs="*", default=[], metavar="LAYER",
+                        help="layers whose obstructions must be equal")
     arguments = parser.parse_args()
     failed = False
 
@@ -43,6 +62,16 @@ def main():
           f"{len(changed)} with other shapes, {len(missing)} in one release only"
           + "".join(f"; {name}" for name in (changed + missing)[:5]))
     failed |= not same
+
+    if arguments.same_obstructions:
+        old_obstructions = lef_obstructions(f"{arguments.old}/acamar_cse.lef", arguments.same_obstructions)
+        new_obstructions = lef_obstructions(f"{arguments.new}/acamar_cse.lef", arguments.same_obstructions)
+        for layer in arguments.same_obstructions:
+            old, new = old_obstructions[layer], new_obstructions[layer]
+            same = old == new and bool(new)
+            print(f"{'PASS' if same else 'FAIL'} obstructions {layer}: {len(new)} rectangles, "
+                  f"{len(old - new)} gone and {len(new - old)} new")
+            failed |= not same
 
     for corner in ("slow", "fast"):
         old_tables = lib_tables(f"{arguments.old}/acamar_cse_{corner}.lib")
