@@ -15,6 +15,7 @@ include flow/views.mk
 include scripts/scripts.mk
 include $(wildcard eco/eco.mk)
 include $(wildcard spares/spares.mk)
+include $(wildcard eco/release-1.3/release.mk eco/release-1.3/checks.mk)
 
 # landing checks, as continuous integration runs them
 .PHONY: ci

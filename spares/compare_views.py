@@ -2,6 +2,7 @@
 """Compares the hand-off views of two releases: abstract pins and size, and timing model tables."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -33,11 +34,14 @@ def lef_obstructions(path, layers):
 
 
 def lib_tables(path):
+    """Each table of the timing model with the pin that it belongs to."""
     text = open(path).read()
     tables = []
+    pins = [(match.start(), match.group(1)) for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)", text)]
     for match in re.finditer(r"values\s*\(([^;]*)\)\s*;", text):
         numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE]-?\d+)?", match.group(1))]
-        tables.append(numbers)
+        owner = [name for start, name in pins if start < match.start()]
+        tables.append((owner[-1] if owner else None, numbers))
     if not tables:
         sys.exit(f"compare_views.py: {path} has no table")
     return tables
@@ -47,6 +51,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="folder of the earlier release's committed views")
     parser.add_argument("--new", required=True, help="folder of the later release's committed views")
+    parser.add_argument("--resampled", nargs="*", default=[], metavar="PORT",
+                        help="ports whose logic changed, so that their tables may have other index points")
     parser.add_argument("--same-obstructions", nargs="*", default=[], metavar="LAYER",
                         help="layers whose obstructions must be equal")
     arguments = parser.parse_args()
@@ -76,17 +82,25 @@ def main():
     for corner in ("slow", "fast"):
         old_tables = lib_tables(f"{arguments.old}/acamar_cse_{corner}.lib")
         new_tables = lib_tables(f"{arguments.new}/acamar_cse_{corner}.lib")
-        shapes = len(old_tables) == len(new_tables) and all(
-            len(old) == len(new) for old, new in zip(old_tables, new_tables))
-        if not shapes:
+        same_arcs = [old[0] for old in old_tables] == [new[0] for new in new_tables]
+        resized = [new[0] for old, new in zip(old_tables, new_tables) if len(old[1]) != len(new[1])]
+        allowed = [port for port in resized if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.resampled)]
+        if not same_arcs or len(allowed) != len(resized):
             print(f"FAIL timing model {corner}: the tables differ in number or size "
-                  f"({len(old_tables)} and {len(new_tables)})")
+                  f"({len(old_tables)} and {len(new_tables)})"
+                  + "".join(f"; {port}" for port in resized if port not in allowed)[:200])
             failed = True
             continue
-        largest = max(abs(old - new) for old_table, new_table in zip(old_tables, new_tables)
-                      for old, new in zip(old_table, new_table))
-        print(f"PASS timing model {corner}: {len(new_tables)} tables of the same arcs and sizes, "
-              f"largest change {largest:.1f} (ps or fF)")
+        changes = {}
+        for (port, old_table), (_, new_table) in zip(old_tables, new_tables):
+            if len(old_table) == len(new_table):
+                change = max((abs(old - new) for old, new in zip(old_table, new_table)), default=0.0)
+                changes[port] = max(changes.get(port, 0.0), change)
+        largest = sorted(changes.items(), key=lambda pair: -pair[1])[:3]
+        print(f"PASS timing model {corner}: {len(new_tables)} tables of the same arcs, "
+              f"{len(resized)} of them with other index points ({', '.join(sorted(set(resized))) or 'none'}), "
+              f"largest changes in the others " + ", ".join(f"{value:.1f} ({port})" for port, value in largest)
+              + " (ps or fF)")
     sys.exit(1 if failed else 0)
 
 

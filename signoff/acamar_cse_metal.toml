@@ -1,0 +1,156 @@
+# Release 1.3: the range interrupt enable, made in metal alone on the 1.2 layout
+include = ["signoff/acamar_cse.limits.toml"]
+name = "acamar_cse_metal"
+design = "build/metal/design.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# sustained workload, from the first atom taken to the last grid word
+[power]
+workload = "+test=workload +cases=build/metal/src/tests/cases"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
+# The equivalence reference is the 1.3 RTL synthesized by the release's own
+# script.
+[files]
+synth = "build/metal/synth/acamar_cse.v"
+def = "build/metal/layout/6_final.def"
+gds = "build/metal/layout/6_final.gds"
+
+# the metal fix against the final 1.2 database
+# Every cell, fill among them, keeps its place and size. The fix routes on M2
+# to M6, so M7 and every layer and via above it are held.
+[frozen]
+start = "build/spares/layout/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_0_0_flop1"]
+reason = "spare_0_0_flop1 holds CTRL.range_irq_enable, so its clock pin moves from the gated leaf of eco_ahb.clockgate$_7 to the free-running fab_clk leaf of the CTRL flops; no cell of the tree moves, changes size or is removed"
+
+# the core reset: asserted at once, released through two core_clk stages
+# The synchronizer's output is the synchronous reset of the core's control
+# registers and opens every core clock gate, so its assertion reaches them
+# without a synchronizer, as the plan intends. Its release reaches them
+# through the two stages, which the reset entry below checks.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["atom_in.*", "ctrl.*", "cdc.armed", "cdc.issued", "cdc.table_acknowledge", "weight.*", "tensor.*", "g_lane*", "route.*", "g_bank*", "drain.*", "gaussian_table.*", "*_clock_gate.gate.ENA"]
+modes = ["func"]
+reason = "reset assertion: the synchronizer's output falls with core_rst_n and drives the control registers' synchronous reset and the clock gates' enables; a reset lasts at least four core_clk cycles with the clock running, so every register has settled to its reset value before the synchronous release"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset from outside the block, released by the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in shift, and the tester drives the reset on the shift clock"
+
+# handshake levels, each into its own two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb.enable_level$*", "ahb.discard_request$*", "ahb.reset_mark$*", "ahb.done_acknowledge$*", "ahb.reset_acknowledge$*", "ahb.table_request$*"]
+reason = "fab_clk levels of the enable, of the fab reset mark and of four-phase handshakes into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctrl.status_idle$*", "ctrl.status_busy$*", "ctrl.status_draining$*", "ctrl.status_clearing$*", "ctrl.status_discarding$*", "ctrl.discard_acknowledge$*", "ctrl.done_event.request$*", "ctrl.reset_event.request$*", "cdc.table_acknowledge$*", "cdc.reset_mark_sync.stage_two$*", "reset_sync.stage_two$*"]
+reason = "core_clk status levels, handshake levels, the echo of the fab reset mark and the core reset state into the fab domain"
+
+# data held by its sender until the handshake's acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["ahb.table_address*", "ahb.table_write*"]
+reason = "table access held stable while the table request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ctrl.done_count*", "ctrl.done_tag*", "ctrl.done_drops*", "cdc.read_hold*"]
+reason = "step figures, the step's drop count among them, and table read data held until the fab side acknowledges"
+
+# scan is stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the clock gates' scan enables are added after synthesis; the RTL ties scan_out low"
+
+# lockup latches between the fab and core parts of a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from fab_clk to core_clk flops goes through a lockup latch on the fab clock"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register is wider than 28 bits, and the interface reads bits 31:28 as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without bursts treats alike; the table is 28 bits wide; the range check of release 1.1 reads every integer bit of the positions"
+
+# committed hand-off views of release 1.3 and its lists of spares, against
+# those that make metal-views writes
+[[rebuilt]]
+committed = "views/release-1.3/acamar_cse.lef"
+built = "build/metal/views/acamar_cse.lef"
+
+[[rebuilt]]
+committed = "views/release-1.3/acamar_cse_slow.lib"
+built = "build/metal/views/acamar_cse_slow.lib"
+
+[[rebuilt]]
+committed = "views/release-1.3/acamar_cse_fast.lib"
+built = "build/metal/views/acamar_cse_fast.lib"
+
+[[rebuilt]]
+committed = "views/release-1.3/spares_used.tsv"
+built = "build/metal/views/spares_used.tsv"
+
+[[rebuilt]]
+committed = "views/release-1.3/spares_left.tsv"
+built = "build/metal/views/spares_left.tsv"
+
+# the metal fix's own figures
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the 21 nets that the fix touched and a few more, as run record 14 derives
+[[goal]]
+figure = "nets_rerouted"
+max = 24
