@@ -198,3 +198,10 @@ spares-check-spares-selftest:
 .PHONY: spares-equiv
 spares-equiv: $(ECO_SRC)/.applied $(SPARES_LAYOUT)/6_final.v
 	$(MAKE) -C $(ECO_SRC) equiv-placed NETLIST=$(abspath $(SPARES_LAYOUT)/6_final.v) BUILD=$(abspath $(ECO_DIR))
+
+# picture of the spare groups over the layout, for the floorplan document
+SPARES_PICTURE = $(or $(PYTHON_EXE),python3) spares/picture.py $(addprefix --lef ,$(KLAYOUT_LEFS))
+
+.PHONY: spares-picture
+spares-picture: $(SPARES_LAYOUT)/6_final.def views/release-1.2/spares.tsv spares/picture.py
+	$(SPARES_PICTURE) --def $(SPARES_LAYOUT)/6_final.def --spares views/release-1.2/spares.tsv --out doc/spares-1.2.png
