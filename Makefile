@@ -22,25 +22,29 @@ include $(wildcard eco/release-1.3/release.mk eco/release-1.3/checks.mk)
 ci:
 	bash scripts/ci.sh
 
-# whole sign-off from the committed files: the three releases' layouts and
-# hand-off views, their whole sign-off runs with the release bars, the own
-# checks (the four-state reset runs among them) and the figures of the
-# integration notes
-# Release 1.1 is a stage on the 1.0 layout and release 1.2 one on the 1.1
-# layout. The views come first, because sign-off compares the committed ones
-# with them. The three sign-off runs then go side by side, four jobs each, to
-# stay within the cores and memory (one run of eight jobs peaked at 15 GB).
+# whole sign-off from the committed files: the four releases' layouts and
+# hand-off views, their whole sign-off runs, the own checks (the four-state
+# reset runs among them) and the figures of the integration notes
+# Release 1.1 is a stage on the 1.0 layout, 1.2 one on the 1.1 layout and 1.3
+# one on the 1.2 layout. The views come first, because sign-off compares the
+# committed ones with them. The four sign-off runs then go side by side, three
+# jobs each, to stay within the cores and memory (three runs of four jobs
+# peaked at 28.8 GB). Continuous integration runs the function checks of the
+# 1.3 copy in place of those of 1.1, so the model and case checks of the 1.1
+# copy run here, and its bench, coverage and mutants in its whole sign-off.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_SIDE_BY_SIDE_JOBS = 4
+SIGNOFF_SIDE_BY_SIDE_JOBS = 3
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds eco-gds spares-gds
-	$(MAKE) views eco-views spares-views
-	$(MAKE) -j 3 signoff-full eco-signoff-full spares-signoff-full SIGNOFF_JOBS=$(SIGNOFF_SIDE_BY_SIDE_JOBS)
+	$(MAKE) gds eco-gds spares-gds metal-gds
+	$(MAKE) views eco-views spares-views metal-views
+	$(MAKE) -j 4 signoff-full eco-signoff-full spares-signoff-full metal-signoff-full SIGNOFF_JOBS=$(SIGNOFF_SIDE_BY_SIDE_JOBS)
 	$(MAKE) checks reset-x reset-x-netlist check-floorplan-final-selftest
 	$(MAKE) integration-figures
-	$(MAKE) eco-checks eco-reset-x
+	$(MAKE) eco-checks eco-reset-x eco-model
 	$(MAKE) eco-integration-figures
 	$(MAKE) spares-checks spares-reset-x spares-check-spares spares-equiv
 	$(MAKE) spares-integration-figures
+	$(MAKE) metal-checks metal-reset-x metal-check-spares metal-equiv metal-equiv-selftest
+	$(MAKE) metal-integration-figures

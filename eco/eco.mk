@@ -181,10 +181,14 @@ eco-signoff: eco-signoff-full
 	$(MAKE) eco-checks eco-reset-x
 	$(MAKE) eco-integration-figures
 
-# function checks of release 1.1, as continuous integration runs them
-.PHONY: eco-function
-eco-function: $(ECO_DIR)/design.json
+# function checks of release 1.1
+# The whole sign-off of 1.1 runs its bench, coverage and mutants, so make
+# signoff adds only the model and case checks of the copy (eco-model).
+.PHONY: eco-function eco-model
+eco-model: $(ECO_SRC)/.applied
 	$(MAKE) -C $(ECO_SRC) check-model check-cases BUILD=$(abspath $(ECO_DIR)/build)
+
+eco-function: $(ECO_DIR)/design.json eco-model
 	signoff run signoff/acamar_cse_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 		--out $(ECO_DIR)/signoff-function
 

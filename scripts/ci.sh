@@ -29,7 +29,7 @@ step() {
 step tools          make tools-present
 step model          make check-model check-cases
 step function       signoff run signoff/acamar_cse.toml -j "${THREADS:-8}" --only lock,design,bench,coverage,mutants --out "$build/ci/signoff-function"
-step release-1.1    make eco-function
+step release-1.3    make metal-function
 step release-1.2    make spares-function
 step bench          make bench
 step bench-long     make bench-long
