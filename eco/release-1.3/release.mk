@@ -201,11 +201,31 @@ metal-check-spares: $(METAL_LAYOUT)/6_final.v $(METAL_LAYOUT)/spares_left.tsv $(
 		status=$$?; cat $(METAL_DIR)/checks/spares.log; exit $$status
 
 # Equivalence of the 1.3 netlist with the 1.3 RTL by the equivalence checker
-# of the placed netlist, with scan_en held at 0. It stands in for sign-off's
-# register check, which leaves the spare flops undecided.
+# of the placed netlist, with scan_en held at 0 and the register hints of the
+# 1.3 synthesis. It stands in for sign-off's register check, which leaves the
+# spare flops undecided. The checker pairs registers by name, so it reads a
+# copy of the netlist in which the spare flop of the fix bears the name of
+# the register that it holds.
+METAL_REGISTERS = spare_0_0_flop1=ahb.range_irq_enable$$_SDFFE_PP0P_
+
+$(METAL_DIR)/equiv/netlist.v: $(METAL_LAYOUT)/6_final.v eco/release-1.3/register_names.py
+	@mkdir -p $(@D)
+	python3 eco/release-1.3/register_names.py --netlist $< --out $@ '$(METAL_REGISTERS)'
+
 .PHONY: metal-equiv
-metal-equiv: $(METAL_SRC)/.applied $(METAL_LAYOUT)/6_final.v
-	$(MAKE) -C $(METAL_SRC) equiv-placed NETLIST=$(abspath $(METAL_LAYOUT)/6_final.v) BUILD=$(abspath $(METAL_DIR))
+metal-equiv: $(METAL_SRC)/.applied $(METAL_DIR)/equiv/netlist.v $(METAL_SYNTH_DIR)/acamar_cse.v
+	$(MAKE) -C $(METAL_SRC) equiv-placed NETLIST=$(abspath $(METAL_DIR)/equiv/netlist.v) BUILD=$(abspath $(METAL_DIR))
+
+# The stand-in must fail on the 1.2 netlist, whose spare flop has D tied low.
+.PHONY: metal-equiv-selftest
+metal-equiv-selftest: $(METAL_SRC)/.applied $(SPARES_LAYOUT)/6_final.v $(METAL_SYNTH_DIR)/acamar_cse.v
+	@mkdir -p $(METAL_DIR)/selftest
+	python3 eco/release-1.3/register_names.py --netlist $(SPARES_LAYOUT)/6_final.v --out $(METAL_DIR)/selftest/netlist.v \
+		'$(METAL_REGISTERS)'
+	@if $(MAKE) -C $(METAL_SRC) equiv-placed NETLIST=$(abspath $(METAL_DIR)/selftest/netlist.v) BUILD=$(abspath $(METAL_DIR)) \
+		EQUIV_DIR=$(abspath $(METAL_DIR))/selftest/equiv > $(METAL_DIR)/selftest/equiv.log 2>&1; then \
+		echo "selftest: the 1.2 netlist passed equivalence with the 1.3 RTL"; exit 1; fi
+	@grep -E 'Verdict|eqcheck exit' $(METAL_DIR)/selftest/equiv.log
 
 # whole sign-off of release 1.3, then its own checks
 # Like 1.2 it runs without the release bars while tb/pending holds its tool
@@ -218,7 +238,7 @@ metal-signoff-full: $(METAL_LAYOUT)/6_final.gds $(METAL_DIR)/design.json $(METAL
 	signoff run signoff/acamar_cse_metal.toml -j $(SIGNOFF_JOBS) $(METAL_RELEASE) --out $(METAL_DIR)/signoff-full
 
 metal-signoff: metal-signoff-full
-	$(MAKE) metal-checks metal-reset-x metal-check-spares metal-equiv
+	$(MAKE) metal-checks metal-reset-x metal-check-spares metal-equiv metal-equiv-selftest
 
 # function checks of release 1.3, as continuous integration runs them
 .PHONY: metal-function
@@ -243,3 +263,14 @@ metal-spares-picture: $(METAL_LAYOUT)/6_final.def $(METAL_LAYOUT)/spares_used.ts
 		spares/picture.py
 	$(SPARES_PICTURE) --def $(METAL_LAYOUT)/6_final.def --spares views/release-1.2/spares.tsv \
 		--used $(METAL_LAYOUT)/spares_used.tsv --out doc/spares-1.3.png
+
+# figures of the integration notes for release 1.3
+METAL_SIGNOFF_REPORT ?= $(METAL_DIR)/signoff-full/report.json
+
+.PHONY: metal-integration-figures
+metal-integration-figures:
+	python3 scripts/integration_figures.py --views $(METAL_VIEWS_DIR) --layout $(METAL_LAYOUT)/6_final.odb \
+		--layout-def $(METAL_LAYOUT)/6_final.def --netlist $(abspath $(METAL_LAYOUT)/6_final.v) \
+		--limits signoff/acamar_cse.limits.toml --config signoff/acamar_cse_metal.toml \
+		--idle-log $(METAL_DIR)/build/checks/idle_power.log --signoff-report $(METAL_SIGNOFF_REPORT) \
+		--target metal-integration-figures --out doc/integration_figures_1.3.rst
