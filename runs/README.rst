@@ -47,6 +47,8 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 12   1.2 spares, record                   SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 13   1.2 with the release bars            sign-off, 1 fail   +28.5  0       +3.3 (FF)         0         0    10105
 13   make signoff, three, at 9e7b6ac      SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
+14   1.3 metal fix, logic checks          part, 1 fail                                           0         0
+15   1.3 metal fix, record                SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,
@@ -58,7 +60,12 @@ first row ran only sign-off's frozen and structure checks. Its second row is
 open on one item that ``tb/pending`` holds as a tool row. Record 13's rows
 are release 1.2's runs with the release bars, which fail on that item, and
 the clean-checkout run of all three releases, whose 1.0 and 1.1 runs passed
-with the release bars as in records 10 and 11.
+with the release bars as in records 10 and 11. Record 14's row is the release
+1.3 metal fix on the 1.2 layout, checked by sign-off's frozen, structure,
+equivalence and RTL checks alone before its tool row was written, and record
+15's rows are the whole run of 1.3 with the record and the clean-checkout run
+of all four releases. Both whole runs of 1.3 are open on one item that
+``tb/pending`` holds as a tool row.
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first three rows of record 09 were scratch
 layouts checked only by sign-off's timing and electrical checks, with the

@@ -40,6 +40,27 @@ acamar_cse_eco,setup_slack_ns,0.028445
 acamar_cse_eco,synth_cells,37165
 acamar_cse_eco,timed_endpoints,44798
 acamar_cse_eco,wire_length_um,307076
+acamar_cse_metal,bench_cycles,5697
+acamar_cse_metal,bench_cycles_per_atom,18
+acamar_cse_metal,bench_idle_from_ns,2024.5
+acamar_cse_metal,bench_idle_to_ns,5024.5
+acamar_cse_metal,bench_overlap_cycles,4977
+acamar_cse_metal,bench_range_mixed_cycles,5284
+acamar_cse_metal,bench_workload_from_ns,1831
+acamar_cse_metal,bench_workload_to_ns,7528
+acamar_cse_metal,cell_area_um2,7685.99
+acamar_cse_metal,core_area_um2,15318.7
+acamar_cse_metal,die_area_um2,16423
+acamar_cse_metal,excepted_endpoints,2286
+acamar_cse_metal,exceptions,11
+acamar_cse_metal,hold_slack_ns,0.003305
+acamar_cse_metal,max_delays_ns,3
+acamar_cse_metal,period_ns,1
+acamar_cse_metal,power_mw,83.1564
+acamar_cse_metal,setup_slack_ns,0.028522
+acamar_cse_metal,synth_cells,37066
+acamar_cse_metal,timed_endpoints,44864
+acamar_cse_metal,wire_length_um,308386
 acamar_cse_spares,bench_cycles,5697
 acamar_cse_spares,bench_cycles_per_atom,18
 acamar_cse_spares,bench_idle_from_ns,2024.5
