@@ -505,6 +505,75 @@ same way and adds rows here.
        The check fails on a cut of the placed design whose fab flop stands
        after the latch (``make check-floorplan-selftest``).
 
+   * - O
+     - The 1.3 netlist keeps 31 of the 32 spare flops, which have no
+       counterpart in the 1.3 RTL either, so sign-off's register check meets
+       them as it met the 1.2 spares while the only tool row is keyed to 1.2.
+       Both 1.2 stand-ins then fail on 1.3: the spare check finds
+       ``spare_0_0_flop1`` on a free-running leaf with its output on the
+       fix's logic, and 31 flops break its multiple-of-16 rule, while the
+       equivalence stand-in compares with the 1.1 RTL, which has no bit 3.
+     - medium
+     - 1.3 gets its own tool row and stand-ins: the placed-netlist
+       equivalence against the 1.3 RTL (``make metal-equiv``) and the spare
+       check on the spares left, with the used ones held to their listed
+       connections and no rule on the flop count (``make
+       metal-check-spares``). 1.2 and 1.3 end in SIGNOFF OPEN while the row
+       stands.
+     - The 1.3 whole sign-off run and both stand-ins on the 1.3 layout (run
+       records 14 and 15). The spare check fails on a used gate wired
+       otherwise than listed and on used spares still in the list of spares
+       left (``make metal-check-spares-selftest``), and the equivalence
+       stand-in fails on the 1.2 netlist against the 1.3 RTL.
+   * - P
+     - The integration notes tell the chip that the abstract's M7
+       obstructions follow the routed wires, so its supply vias reach the
+       straps through their gaps. Moving the clock pin of
+       ``spare_0_0_flop1`` adds clock wire, and any of it on M7 in a 1.2 gap
+       above an M6 strap meets a via that the chip placed from the 1.2
+       abstract and shorts the net to a supply.
+     - medium
+     - The fix routes on M2 to M6, the clock leaf on M5 and M6. Nets that
+       only lost pins are trimmed, and a spare whose tie wiring passes M7 is
+       left, so no M7 wire is cut. The frozen check holds V6 to M9, and the
+       1.3 abstract equals 1.2's in pins and M7 obstructions.
+     - The 1.3 frozen check with the held layers, ``make
+       metal-compare-views`` (which fails on 1.1 against 1.2, whose spare
+       stage routed on M7) and the list of changed layers in run record 14.
+   * - Q
+     - Moving the spare flop's clock changes its arrival against its chain-2
+       neighbours, and in 1.2 such leaf changes left hold misses on seven
+       scan links. A spare ``HB1xp67`` on the link then stops the floorplan
+       and scan check's trace, which passes only buffers and inverters, so
+       the check fails on the 1.3 layout while the spare check accepts it.
+     - low
+     - The floorplan and scan check traces scan paths through the kit's hold
+       buffer cells too, and still fails on its bad inputs.
+     - The floorplan and scan check and the scan shift of all 16 chains on
+       the 1.3 layout (run record 15), and the check's self-test, which
+       passes a chain through seven hold buffers and fails it cut behind one
+       (``make check-scripts-selftest``). The fix needed no hold buffer.
+   * - R
+     - The ECO's RTL and test changes must be kept as patches in ``eco/``,
+       and the plan put them in a new top-level folder.
+     - low
+     - The 1.3 patches and scripts live in ``eco/release-1.3/``, and the 1.1
+       copy still applies its four patches by name, so they never reach it.
+     - A clean ``make signoff`` that rebuilds 1.0 to 1.2 with their records
+       compared after 1.3 has landed (run record 15).
+   * - S
+     - A 1.1 driver told to set bit 3 does ``CTRL |= 0x8``. After a core
+       reset that cut a step, software has written 0x7, and the read returns
+       0x7 because ``CTRL.discard`` reads 1 until the core takes it. Once the
+       core has taken it, the write of 0xF sets a second discard, the next
+       good step is dropped with no drain and no done event, and software
+       waits for ever.
+     - low
+     - The integration notes tell drivers to write ``CTRL`` whole from their
+       own copy, never by read, modify and write.
+     - ``+test=range_irq`` (its ``rmw`` part, also ``+test=range_irq_rmw``),
+       which runs that sequence and shows the second discard, cited by
+       *Integration notes of release 1.3*.
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
 of five cycles, the port budgets, clock gating and idle power, static IR drop
@@ -566,3 +635,16 @@ register check leaves the spare flops undecided, which run record 12
 describes. The clock slew at the typical corner and the hold margin with one
 more sink on a leaf were left open by the review, and run record 12 gives
 both as measured on the 1.2 layout.
+
+A review of the plan for release 1.3, the range interrupt enable made in
+metal alone on the final 1.2 database, gave rows O to S. It worked from the
+requirements and the landed project across ordinary operation, limits, mode
+changes and the budgets. The cases worked without a fault were the function
+(a 1.0 driver gets the interrupt behaviour of 1.0, and a range event always
+comes with ``IRQ.done``), a fab reset alone, a core reset alone and an access
+in the first cycle after each reset, TABLE reads beside the new read term,
+the size of the fix (about eight cells of the AHB corner), the nets that it
+needs, the free-running leaf of the ``CTRL`` flops, the setup budget of the
+AHB ports, the gated share, idle power, port-register skew and IR drop. The
+runs of rows O to S are on the 1.3 copy and layout, and run records 14 and 15
+give their results.

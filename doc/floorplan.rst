@@ -197,18 +197,49 @@ channel, control and gap groups share the grid cell they fall in, so
 with its place and the clock gate of each flop, and the integration notes of
 release 1.2 give the groups as a table.
 
-A later metal-only fix starts from the final 1.2 database with its fill in
-place. It finds the spares it needs by query (``[$block getInsts]`` filtered
-on ``spare_*_<kind>*`` and sorted by distance to the logic being changed),
-disconnects their inputs from the tie net and connects them to the fix's
-nets. A spare flop that must load on another gate's clock has its ``CLK``
-pin moved to that gate's leaf net, and keeps its scan link. The touched nets
-lose their wires and are routed again incrementally, and nothing is placed,
-filled or legalized. The fix is then signed off by a configuration whose
-``[frozen]`` section has the 1.2 final DEF as its start and keeps
-``base_layers`` (the same cells in the same places, fill too), with
-``ports``, ``pins``, ``pin_order`` and ``outline``. No metal-only fix has
-been made with the spares yet.
+A metal-only fix starts from the final 1.2 database with its fill in place.
+It finds the spares it needs by query (every spare whose inputs are all on a
+tie net is free, and the nearest free one of a kind to the logic being
+changed is taken), disconnects their inputs from the tie net and connects
+them to the fix's nets. A spare flop that must load on another clock has its
+``CLK`` pin moved to that leaf net and keeps its scan link. Nets that only
+lost pins keep their wiring, trimmed of the branches to those pins, and the
+nets that gained pins lose their wiring and are routed again with every other
+net held. Nothing is placed, filled or legalized. The fix is signed off by a
+configuration whose ``[frozen]`` section has the 1.2 final DEF as its start
+and keeps ``base_layers`` (the same cells in the same places, fill too) with
+``ports``, ``pins``, ``pin_order``, ``outline`` and the layers that the fix
+leaves unchanged. M7 and its vias are always among those, because the chip
+places its supply vias through the gaps of the abstract's M7 obstructions,
+so a spare whose tie wiring passes M7 is left rather than trimmed.
+
+Release 1.3 is the first such fix (*Acamar-CSE specification*, section
+"Release 1.3"). It takes eight spares of the AHB corner: the AHB group's fab
+flop (``spare_0_0_flop1``) and seven gates of grid group 0 beside it. Seven
+gates of the AHB group hang from M7 through its tie net and were left. The
+picture shows the groups over the 1.3 layout, with the used spares in blue
+(``make metal-spares-picture``, from the spare list of 1.2 and the used list
+of 1.3).
+
+.. image:: spares-1.3.png
+   :width: 100%
+
+======================  =====  =====  ==========================================
+Group                   Cells  Used   Left
+======================  =====  =====  ==========================================
+0 (grid, AHB corner)    15     7      BUFx2, BUFx4, NAND2x1, XOR2x2, MAJx2,
+                                      HB1xp67, a ``core_clk`` flop and the tie
+30 (AHB unit)           15     1      every gate, no flop, and the tie
+the other 31 groups     464    0      all, with 30 flops
+======================  =====  =====  ==========================================
+
+After 1.3, 486 spares are left (the 33 tie cells among them), 31 of them
+flops, all on ``core_clk``. A
+later fix in the fab domain needs a ``core_clk`` spare flop moved to a
+``fab_clk`` leaf, with a lockup latch between the domains in its chain, or
+new base layers. ``views/release-1.3/spares_left.tsv`` lists the spares
+left and ``views/release-1.3/spares_used.tsv`` the used ones with their
+connections.
 
 Checks
 ------
@@ -220,8 +251,8 @@ release's final layout and chain listing. It covers utilization, halos and
 fences, pin edges, macro orientation and pairing, supply vias on every macro,
 routing and pin layers, and the scan chains. On a final layout the fill and
 decap cells are left out of the utilization and of the fences, every wire
-must stay on M7 or below, and a scan path may pass the buffers and inverter
-pairs that repair added. A fence takes the spare cells of its group as well
+must stay on M7 or below, and a scan path may pass the buffers, hold buffers
+and inverter pairs that repair added. A fence takes the spare cells of its group as well
 as its banks' cells.
 
 ``make check-floorplan-selftest`` cuts the macros and pins out of the placed

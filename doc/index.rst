@@ -22,6 +22,8 @@ Page                                   Content
 *Integration figures of release 1.1*   port timing, pins and power of the 1.1 views
 *Integration figures of release 1.2*   compatibility with 1.1, figures of the 1.2 views
                                        and the spare groups
+*Integration notes of release 1.3*     drivers on the range interrupt enable, the
+                                       spares used, compatibility with 1.2 and figures
 *Design review*                        faults found in the design and the runs that
                                        cover them
 *Verification plan*                    the reference model, the testbench runs, the

@@ -157,6 +157,10 @@ bits on release 1.1 and is harmless on release 1.0, which ignores unused
 bits. A driver that clears ``IRQ`` by writing back the value it read also
 clears bit 2, but learns nothing of the drops.
 
+Release 1.3 mends this with ``CTRL.range_irq_enable`` (bit 3), which lets
+``IRQ.range`` drive ``irq_done`` only while it is set. *Integration notes of
+release 1.3* says how 1.0 and 1.1 drivers behave on it.
+
 Power
 -----
 

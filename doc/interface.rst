@@ -213,7 +213,9 @@ Offset    Register        Access  Reset                  Fields
 ========  ==============  ======  =====================  ==========================
 0x000     ``CTRL``        RW      0                      0 ``enable``,
                                                          1 ``irq_enable``,
-                                                         2 ``discard``
+                                                         2 ``discard``,
+                                                         3 ``range_irq_enable``
+                                                         (release 1.3)
 0x004     ``STATUS``      RO      follows the core       5:0, below
 0x008     ``IRQ``         W1C     0                      0 ``done``,
                                                          1 ``core_reset``,
@@ -237,6 +239,12 @@ the core, and an enable set while the core is still finishing earlier work
 reaches it once the core is idle. After a core reset the core waits until it
 has seen enable low and then high. ``CTRL.irq_enable`` lets the ``IRQ`` bits
 drive ``irq_done``.
+
+``CTRL.range_irq_enable`` is new in release 1.3. It lets ``IRQ.range`` drive
+``irq_done`` and changes nothing else: ``IRQ.range`` and ``DROP_COUNT`` are
+set and cleared as in 1.1 whatever it holds. A fab reset clears it and a core
+reset keeps it. In releases 1.0 to 1.2 bit 3 reads 0 and a write to it is
+ignored.
 
 ``CTRL.discard`` is a request to the core to drop transfers, up to and
 including the next end-of-step marker. A write of 1 sets it, a write of 0
@@ -281,8 +289,10 @@ leaves the bit as it was, so it can still be set from an earlier step while
 ``DROP_COUNT`` reads 0. In release 1.0, bit 2 reads 0 and writes to it are
 ignored. Writing 1 to a bit clears it, and writing 0 leaves it, so a write of
 0x4 clears ``IRQ.range`` alone. ``irq_done`` is a register, high while
-``CTRL.irq_enable`` is set together with ``IRQ.done``, ``IRQ.core_reset`` or,
-in release 1.1, ``IRQ.range``. It follows them one fab cycle later.
+``CTRL.irq_enable`` is set together with ``IRQ.done``, ``IRQ.core_reset`` or
+``IRQ.range``. In releases 1.1 and 1.2 ``IRQ.range`` counts whenever it is
+set, and in release 1.3 only while ``CTRL.range_irq_enable`` is set. It
+follows them one fab cycle later.
 
 ``ORIGIN`` holds the brick origin in grid units on each axis, for software and
 the mesh side to read with the brick. Positions arrive relative to it, so the

@@ -819,6 +819,82 @@ undecided, since they have no counterpart there, and *Verification plan*,
 section "Release 1.2", gives the checks that stand in. ``make signoff``
 builds the three releases and signs off all three configurations.
 
+Release 1.3
+-----------
+
+Release 1.1 lets ``IRQ.range`` drive ``irq_done`` whenever
+``CTRL.irq_enable`` is set. A driver written for release 1.0 clears only
+``IRQ.done``, so on 1.1 and 1.2, once a step has dropped an atom, ``irq_done``
+stays high after every clear and the interrupt comes back at once. Release
+1.3 adds an enable for that term and makes it in metal alone, on the final
+1.2 database, with the spare cells of 1.2.
+
+* ``CTRL`` bit 3, ``range_irq_enable``, is read and written like the other
+  ``CTRL`` bits. It resets to 0 with a fab reset and is kept through a core
+  reset.
+* ``irq_done`` is high while ``CTRL.irq_enable`` is set together with
+  ``IRQ.done``, ``IRQ.core_reset``, or ``IRQ.range`` with bit 3 set, one fab
+  cycle after them as before.
+* ``IRQ.range`` and ``DROP_COUNT`` are set and cleared exactly as in 1.1
+  whatever bit 3 holds, so software that polls sees every drop.
+
+A 1.0 driver writes 0 to bit 3 and gets the interrupt behaviour of 1.0. A
+1.1 driver sets bit 3 to keep its range interrupt. Drivers write ``CTRL``
+whole from their own copy (row S of *Design review*). *Acamar-CSE
+integration notes of release 1.3* gives the reasons.
+
+The patches of 1.3 and its layout scripts live in ``eco/release-1.3/``
+(row R), and make applies the patches in name order to a copy of the 1.1
+sources in ``build/metal/src``, so 1.0, 1.1 and 1.2 build as before. The
+patched RTL is synthesized by the release 1.0 script. Its netlist is the
+equivalence reference and shows the gates that the fix must match.
+
+The metal stage starts from the final 1.2 database with its fill and places,
+removes, resizes and legalizes nothing.
+
+#. ``connect.tcl`` finds the logic that it joins by query from the registers
+   of the RTL: the ``CTRL`` write decode and its inverse at the hold gate of
+   ``CTRL.irq_enable``, the fab reset and the ``IRQ.range`` input of the gate
+   that forms ``irq_done``'s next state, the buffered ``ahb_hwdata[3]``, the
+   read data of bit 3 ahead of its output buffer, the register read strobe at
+   read data bit 2, and the ``CTRL`` address decode that ``CTRL.discard``'s
+   read term takes.
+#. It takes the free spares nearest that logic. The fab spare flop of the AHB
+   group holds the bit, and its clock pin moves to the free-running
+   ``fab_clk`` leaf of the ``CTRL`` flops while its scan link stays. An
+   inverter recovers the bit from ``QN``, an OAI22 and a NOR2 form its next
+   state (hold, write, fab reset), a NAND2 gates ``IRQ.range`` into
+   ``irq_done``'s next state, and a NOR2, an AOI22 and an inverter add the
+   bit to read data bit 3 while ``CTRL`` is read. A spare whose tie wiring
+   passes M7 is left, since trimming it would cut below M7.
+#. Nets that only lost pins (the two tie nets, the gated leaf that the flop
+   left and ``IRQ.range``'s output) keep their wiring, trimmed of the branches
+   to those pins (``wiring.py trim``). The 17 nets that gained pins lose their
+   wiring and are routed again in a scratch design in which every other net
+   is held as special wiring, the clock leaf on M5 and M6 and the rest on M2
+   to M6 (``reroute.tcl``), and their new wiring is spliced back
+   (``wiring.py splice``). M7 and its vias stay exactly as in 1.2, so the
+   1.3 abstract has the pins and M7 obstructions of 1.2 (row P).
+#. ``finish.tcl`` checks the result, extracts it and writes the 1.3 database,
+   GDS, SPEF and netlist, and ``wiring.py layers`` lists the layers that
+   differ from 1.2, the masks that a 1.3 wafer needs.
+
+The stage needs no hold repair, since the moved flop's scan links keep 22.5
+ps and more of hold slack at the fast corner. Had it needed any, only the
+spare hold buffers, the spare buffers and detours were allowed.
+
+Its sign-off configuration, ``signoff/acamar_cse_metal.toml``, includes the
+same locked limits. Its ``[frozen]`` table compares the 1.3 layout with the
+final 1.2 database: base layers (every cell, fill too, in its place),
+ports, pins, pin order, outline, the clock tree apart from the moved spare
+flop, and the layers V6 to M9 unchanged. Its goals hold cells added, removed,
+moved and resized at 0 and bound the nets rerouted. Equivalence compares the
+1.3 netlist with the netlist synthesized from the 1.3 RTL, and the RTL check
+with the 1.3 RTL. The register check meets the 31 spare flops that 1.3 leaves
+as it met the 32 of 1.2 (row O), and *Verification plan*, section "Release
+1.3", gives the checks that stand in. ``make signoff`` builds the four
+releases and signs off all four configurations.
+
 Figures fixed by the RTL
 ------------------------
 

@@ -440,7 +440,8 @@ for the three new runs.
        0x4 alone clears both. W1C writes of 0x5 and 0x4 are swept across the
        done event of a step with drops and of a step without.
    * - ``range_mixed``
-     - 87 drops among 233 spread atoms at full rate (case ``range_mixed``).
+     - 87 drops among 233 spread atoms at full rate (case ``range_mixed``);
+       in 1.3 it runs at the end of ``range_bounds``.
        The brick, ``ATOM_COUNT``, ``LAST_TAG`` and ``DROP_COUNT`` match the
        model, and spread atoms that follow two spread atoms come 18 cycles
        apart.
@@ -539,6 +540,109 @@ N    the floorplan and scan check and the scan shift on the 1.2 layout, and
      the check's failure on a fab flop placed after the lockup latch in
      ``make check-floorplan-selftest``
 ===  ======================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is verified on the copy that make builds in ``build/metal/src``,
+the 1.1 copy with the patches of ``eco/release-1.3/`` applied. Its bench
+keeps a driver's copy of ``CTRL`` and writes the register whole from it. In
+every run of 1.1 the driver sets bit 3, as a 1.1 driver does, so those runs
+check what they checked in 1.1. After every ``IRQ`` read, ``irq_done`` must
+equal ``CTRL.irq_enable`` with ``IRQ.done``, ``IRQ.core_reset``, or
+``IRQ.range`` with bit 3 set, on the next ``fab_clk`` edge. The twelve runs
+of 1.1 fill the sign-off bench, so ``range_mixed`` now runs at the end of
+``range_bounds`` (``+test=range_mixed`` still runs it alone), and the new
+checks run as one run, ``range_irq``, whose seven parts also run alone as
+``+test=range_irq_<part>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - What it checks
+   * - ``ctrl``
+     - Bit 3 reads 0 after power-up. Every pair of values of bits 3, 1 and 0
+       is written back to back and read back, so bit 3 and the other bits
+       are each seen to change alone. Writes to other registers, refused
+       ``CTRL`` writes and a discard request leave bit 3 as it was.
+   * - ``off``
+     - A 1.0 driver (bit 3 clear) runs steps with 3, 0 and 2 drops.
+       ``IRQ.range`` and ``DROP_COUNT`` behave as in 1.1, ``irq_done``
+       follows ``IRQ.done`` alone and stays low for 40 cycles after a write
+       of 0x1. After a core reset, ``IRQ.core_reset`` holds ``irq_done``
+       through a write of 0x1, and a write of 0x2 lets it fall.
+   * - ``on``
+     - The same step with bit 3 set: ``IRQ.range`` holds ``irq_done`` after
+       ``IRQ.done`` is cleared, until a write of 0x4.
+   * - ``toggle``
+     - Bit 3 set and cleared with ``IRQ.range`` alone, with ``IRQ.range`` and
+       ``IRQ.done``, with ``IRQ`` clear and with ``CTRL.irq_enable`` clear.
+       ``irq_done`` keeps its level on the first edge after the write and
+       shows the new one from the second.
+   * - ``resets``
+     - A fab reset in mid-step clears bit 3, read in the first cycle after
+       it. A core reset in mid-step keeps bit 3, set or clear.
+   * - ``first_cycle``
+     - Writes and reads of ``CTRL`` and ``IRQ``, each first once, in the
+       first fab cycle after a fab reset and after a core reset.
+   * - ``rmw``
+     - Case S: after a core reset that cut a step, the driver writes 0x7,
+       reads 0x7 back, the core takes the discard, and the driver writes
+       0xF. ``CTRL`` then reads 0xF, and the cut step sent again is taken and
+       dropped with no drain and no done event for 2,000 fab cycles (the log
+       line starting ``case S:``). A second half shows that a 0xF landing
+       while the first discard still drops merges with it.
+
+Each check was seen to fail on a copy of the 1.3 RTL with a fault put in:
+the 1.1 RTL, bit 3 kept through a fab reset or cleared by a core reset,
+``IRQ.range`` on ``irq_done`` whatever bit 3 holds or never, bit 3 taking
+effect a cycle early or late, the range term outside ``CTRL.irq_enable``, bit
+3 loaded by any register write or by a refused one, cleared when the core
+takes a discard, starting a discard, or reading 0. The ``rmw`` part fails
+when the driver writes 0xB from its own copy, since the resent step then
+drains. The sign-off bench of 1.3 ran its twelve runs in 5.5 s, ``workload``
+still gives 18.000 cycles an atom, coverage is 100% of lines and 97.9% of
+branches and the mutants 29 of 30 and 18 of 20, with the survivors of 1.1.
+Sign-off's draw placed no mutant in the new logic, so the faulty copies above
+are what covers it. A second draw (seed 13) left a survivor in the
+``DROP_COUNT`` decode, which the ``ahb`` run now catches by reading each
+register's offset with one more address bit set, and one in ``cse_bank``
+(``request`` stuck at 1 loading ``stage1_address``), which is not yet
+covered.
+
+The layout of 1.3 is a metal fix, and these runs cover its rows of *Design
+review*:
+
+===  ======================================================================
+Row  Covered by
+===  ======================================================================
+O    the whole sign-off of 1.3, ``make metal-equiv`` (the equivalence
+     checker of the placed netlist, 1.3 netlist against the 1.3 RTL with
+     ``scan_en`` at 0) and ``make metal-check-spares`` (every spare left is
+     tied and unloaded, every used spare has the connections of the fix's
+     list), each seen to fail once on a bad input (``make
+     metal-equiv-selftest`` on the 1.2 netlist, ``make
+     metal-check-spares-selftest``)
+P    the 1.3 frozen check with V6 to M9 held, ``make metal-compare-views``
+     and the list of changed layers in run record 14
+Q    the floorplan and scan check and the scan shift of all 16 chains on the
+     1.3 layout, and the check's self-test with a chain through hold buffers
+R    ``make signoff`` from a clean checkout after 1.3 has landed, with the
+     records of 1.0, 1.1 and 1.2 compared
+S    ``+test=range_irq`` (its ``rmw`` part), cited by *Integration notes of
+     release 1.3*
+===  ======================================================================
+
+Case S has a worse variant than the one that the review gives. The stray
+discard drops whatever the core meets next after taking it, and if the 0xF
+lands while the resent step is streaming, the atoms already spread stay in
+the banks and add into the next step's brick, which then drains as if whole.
+A scratch run of that timing read twice the expected value in the brick's
+first word. Only the integration notes' rule (write ``CTRL`` whole, never by
+read, modify and write) guards against it, and no bench run keeps that
+timing.
 
 Not tested, or only in part
 ---------------------------

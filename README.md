@@ -13,6 +13,10 @@ would leave the brick is dropped and counted in `DROP_COUNT`, and `IRQ` bit 2
 reports it. It is made as a functional ECO on the routed 1.0 layout.
 Release 1.2 adds 494 spare cells in 33 groups to the base layers of 1.1, so
 that a later fix can be made in metal alone, and changes no function.
+Release 1.3 adds `CTRL.range_irq_enable` (bit 3), which lets `IRQ.range`
+drive `irq_done` only while it is set, so a driver written for 1.0 gets the
+interrupt behaviour of 1.0 again. It is made in metal alone on the 1.2
+layout, with eight of its spare cells.
 
 <img src="doc/layout.png" width="480" alt="routed layout of acamar_cse">
 
@@ -28,13 +32,16 @@ particle port west, the grid port east and the control port south. Drawn by
 | 1.0 | 9abaa37 | [10](runs/10-release-1.0.rst) | The block as chip integration takes it, signed off with the release bars. |
 | 1.1 | e6d329e | [11](runs/11-release-1.1.rst) | The range guard, as a functional ECO on the routed 1.0 database, with its own sign-off configuration. |
 | 1.2 | 9e7b6ac | [12](runs/12-spare-cells.rst), [13](runs/13-release-1.2.rst) | Spare cells in the base layers, as a stage on the final 1.1 database, with its own sign-off configuration. SIGNOFF OPEN, not signed off with the release bars: one item is open on the sign-off command's side (below). |
+| 1.3 | RELEASE13 | [14](runs/14-metal-fix.rst), [15](runs/15-release-1.3.rst) | The range interrupt enable, made in metal alone on the final 1.2 database with its spare cells, with its own sign-off configuration. SIGNOFF OPEN, not signed off with the release bars: one item is open on the sign-off command's side, as for 1.2 (below). |
 
-The three releases are built by `make signoff` from one checkout: the 1.0
+The four releases are built by `make signoff` from one checkout: the 1.0
 layout from `rtl/`, which stays as released, release 1.1 from a copy with the
-four patches of `eco/`, and release 1.2 by the spare stage of `spares/` on the
-final 1.1 database. Each is signed off by its own configuration with the same
-locked limits (`signoff/acamar_cse.toml`, `signoff/acamar_cse_eco.toml` and
-`signoff/acamar_cse_spares.toml`). The commit of a release is named in the
+four patches of `eco/`, release 1.2 by the spare stage of `spares/` on the
+final 1.1 database, and release 1.3 by the metal stage of `eco/release-1.3/`
+on the final 1.2 database, from a copy of the 1.1 sources with the patches of
+that folder. Each is signed off by its own configuration with the same
+locked limits (`signoff/acamar_cse.toml`, `signoff/acamar_cse_eco.toml`,
+`signoff/acamar_cse_spares.toml` and `signoff/acamar_cse_metal.toml`). The commit of a release is named in the
 table, because only the branch lands, not its tags.
 
 Release 1.0 was rebuilt from a clean checkout of commit 9abaa37 and ended in
@@ -216,6 +223,80 @@ The figures, from run records [12](runs/12-spare-cells.rst) and
 Power under the workload is 83.2 mW at the typical corner. The layout
 picture of 1.2 is `doc/layout-1.2.png` (`make spares-layout-picture`).
 
+## Release 1.3
+
+Release 1.3 adds `CTRL.range_irq_enable` (bit 3, reset 0, cleared by a fab
+reset and kept through a core reset). `irq_done` is high while
+`CTRL.irq_enable` is set together with `IRQ.done`, `IRQ.core_reset`, or
+`IRQ.range` with bit 3 set, and `IRQ.range` and `DROP_COUNT` behave as in
+1.1. A 1.0 driver writes 0 to bit 3 and gets the interrupt of 1.0, and a 1.1
+driver sets it. Drivers write `CTRL` whole from their own copy (*Integration
+notes of release 1.3*). The specification's section "Release 1.3" describes
+the fix, and run record [14](runs/14-metal-fix.rst) the metal stage.
+
+The fix is made the way a block on a mask set is fixed, in metal alone on
+the final 1.2 database with its fill. `eco/release-1.3/connect.tcl` finds the
+logic that it joins by query and takes the nearest free spares: the AHB
+group's fab spare flop, whose clock pin moves to the free-running `fab_clk`
+leaf of the `CTRL` flops, and seven gates beside it. Nets that only lost pins
+are trimmed, the nets that gained pins are routed again on M2 to M6 (the
+clock leaf on M5 and M6) with every other net held, and M7 with its vias is
+unchanged. Nothing is placed, removed, resized or legalized.
+
+| Metal fix figure | Value |
+|---|---|
+| Spares used | 8 of 494: `spare_0_0_flop1` (SDFHx1) and INVx1, INVx2, NAND2x2, NOR2x1, NOR2x2, AOI22x1, OAI22x1 of grid group 0 |
+| Spares left | 486, 31 of them flops, all on `core_clk` (`views/release-1.3/spares_left.tsv`) |
+| Cells added, removed, moved, resized (sign-off) | 0, 0, 0, 0, base layers unchanged |
+| Nets rerouted (sign-off) | 21: 17 routed again and 4 trimmed |
+| Layers that differ from 1.2 | M1 to M6 and V1 to V5 (new masks); V6 to M9 held by the frozen check |
+| Hold buffers added | none |
+
+| View | File | Make target |
+|---|---|---|
+| Layout | `build/metal/views/acamar_cse.gds` | `make metal-views` |
+| Abstract, timing models, lists of spares used and left | `views/release-1.3/`, committed | `make metal-views`, then `make metal-views-commit` |
+| Netlist and parasitics | `build/metal/views/acamar_cse.v`, `build/metal/views/acamar_cse.spef` | `make metal-views` |
+| Compatibility with 1.2, drivers, spares used, figures | `doc/integration_1.3.rst`, `doc/integration_figures_1.3.rst` | `make metal-compare-views`, `make metal-integration-figures` |
+| Picture of the spare groups with the used spares | `doc/spares-1.3.png` | `make metal-spares-picture` |
+
+The 1.3 abstract has the pins, outline and M7 obstructions of 1.2 (`make
+metal-compare-views`). Its timing models have the same arcs, and
+`ahb_hrdata[3]` is up to 125 ps later at the slow corner, since it passes
+two more gates.
+
+The whole run of the 1.3 configuration passed every check but one, the same
+as in 1.2: sign-off's register check leaves 27 of the 31 spare flops that 1.3
+keeps undecided, while it proves `spare_0_0_flop1` against the register
+that it holds. `tb/pending` holds it as a tool row keyed to 1.3, so the run
+ends in `SIGNOFF OPEN` and release 1.3 is not signed off with the release
+bars. Two own checks stand in: the equivalence checker of the placed netlist
+proves the 1.3 netlist equal to the 1.3 RTL with `scan_en` held at 0 (`make
+metal-equiv`, which fails on the 1.2 netlist), and `make metal-check-spares`
+shows that every spare left is tied and unloaded and every used spare has
+the connections of the fix's list. The figures, from the whole sign-off run
+with the record in run record [15](runs/15-release-1.3.rst):
+
+| Target | Limit | 1.3 result | From |
+|---|---|---|---|
+| Setup at SS, functional mode | 1.0 GHz on core_clk | +28.5 ps | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +3.3 ps, on a spare flop's scan link as in 1.2 | S |
+| Scan shift mode | 16 balanced chains | 16 chains of 614 and 615 flops shift in simulation | O |
+| Port budgets | as 1.0 | met, port registers within 18.1 ps of the mean arrival | S |
+| Sustained throughput | 18 cycles an atom | 18.000 | B, S |
+| Placed cells | as 1.2 | 46,348, none added | S |
+| Utilization | die as 1.0 | 66.0% routed | O |
+| SLVT share | at most 28% | 4.6% | O |
+| Clock-gated flops | at least 90% | 96.9% | O |
+| Idle standard-cell power | at most 15% | 3.4% (0.874 of 25.343 mW) | O |
+| Clock slew at registers, typical | 60 ps | 49.1 ps | S |
+| Static IR drop | at most 2% | 0.71% worst rail | S |
+| Equivalence | with the 1.3 resynthesized netlist and RTL | RTL check passed; register check open on 27 spare flops, stand-ins pass | S, O |
+| Coverage, mutants | 90% each; 85% and 70% | 100% and 97.9%; 29 of 30 and 18 of 20 | S |
+| Floorplan and scan targets | as 1.0 | met on the final 1.3 layout | O |
+
+Power under the workload is 83.2 mW at the typical corner.
+
 ## Targets and results
 
 Each figure comes from the layout of records 09 and 10, which the release
@@ -253,9 +334,9 @@ timing of the hand-off models.
 
 ## What the figures leave out
 
-One item is pending, in `tb/pending`: the register check of release 1.2's
-equivalence, a tool row that the section on release 1.2 explains. Nothing
-else is pending in any release. These limits of the figures and checks are
+Two items are pending, in `tb/pending`: the register checks of the
+equivalence of releases 1.2 and 1.3, tool rows that the sections on those
+releases explain. Nothing else is pending in any release. These limits of the figures and checks are
 known:
 
 - The SRAMs have typical-only timing and power views (derated by 10% in
@@ -286,13 +367,30 @@ known:
   change by one edge at random), and only at the timings that those runs
   meet. Scan capture is not tested. The verification plan lists these in its
   section "Not tested, or only in part".
-- Release 1.2 closes the lack of spare cells that 1.0 and 1.1 had: a later
-  fix can now be made in metal alone. No metal-only change has been made
-  with the spares yet, so the way that *Floorplan and power grid* gives for
-  it (spares found by query, a spare flop's clock pin moved to another leaf,
-  sign-off with `base_layers` kept against the 1.2 database) has not been
-  run. A spare flop keeps the leaf of its gate until a fix moves it, and a
-  gate's enable opens only in that unit's cycles.
+- Release 1.2 closes the lack of spare cells that 1.0 and 1.1 had, and
+  release 1.3 closes the lack of a metal-only change made with them: its fix
+  was found by query, moved a spare flop's clock pin to another leaf, and
+  was signed off with `base_layers` and V6 to M9 kept against the 1.2
+  database. After it, the 31 spare flops left are all on `core_clk`, so a
+  later fix in the fab domain needs a lockup latch in its chain or new base
+  layers. Seven gates of the AHB group hang from M7 through their tie net
+  and cannot be freed without changing M7.
+- Sign-off's register check leaves 27 of the 31 spare flops of 1.3
+  undecided, as it does for 1.2, so release 1.3 also ends in `SIGNOFF OPEN`
+  with a tool row of its own. Its equivalence stand-in reads a copy of the
+  netlist in which the fix's spare flop bears the name of the register that
+  it holds, because the checker pairs registers by name and found no proof
+  without it.
+- Case S of the review (a driver that sets bit 3 by read, modify and write
+  starts a second discard) has a worse variant: with other timing the stray
+  discard leaves a resent step's atoms in the banks, and the next brick
+  drains as if whole. Only the integration notes' rule guards against it,
+  and no bench run keeps that timing.
+- The fix puts two more gates on `ahb_hrdata[3]`, up to 125 ps at the slow
+  corner, within the AHB budget, and the 1.3 timing models show it.
+- A second mutant draw on the 1.3 copy (seed 13) left one survivor in
+  `cse_bank` (`request` stuck at 1 loading `stage1_address`), which no run
+  covers yet. Sign-off's own draw passes.
 - Sign-off's register check leaves 28 of the 32 spare flops of 1.2
   undecided, so release 1.2 ends in `SIGNOFF OPEN` with that one tool row
   and is not signed off with the release bars. Its stand-ins are an
@@ -300,8 +398,8 @@ known:
   equivalence checker that also runs on the placed netlist, and the spare
   check. Sign-off's own proof against the 1.1 netlist covers every output,
   clock, reset and macro input and every register but the spare flops.
-- The worst hold of 1.2 is +3.3 ps at the fast corner, on the scan link out
-  of a spare flop in bank channel 0, against +5.0 ps in 1.1. The spare
+- The worst hold of 1.2 and 1.3 is +3.3 ps at the fast corner, on the scan
+  link out of a spare flop in bank channel 0, against +5.0 ps in 1.1. The spare
   flops' scan links add 628 um of scan wire, up to 88 um for one spare whose
   chain's stripe has no group near it.
 - In release 1.1 the running drop count ignores atoms dropped under
@@ -331,13 +429,13 @@ inputs has changed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests, and for release 1.1 `make eco-function` and for release 1.2 `make spares-function`. It ends with a line `N passed, N failed`. |
+| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests, and for release 1.3 `make metal-function` (which takes the place of the 1.1 copy's function checks, since the 1.3 copy holds the 1.1 change) and for release 1.2 `make spares-function`. It ends with a line `N passed, N failed`. |
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, then each again at ten seeds with late-resolving synchronizers; and the runs at each of 6 to 11 lanes. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
 | `make reset-x`, `make reset-x-netlist` | The four-state reset run on the RTL, and on the final netlist. |
 | `make gds` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO round, final database and GDS. |
-| `make signoff` | The layouts of the three releases from a clean checkout, their hand-off views, the three whole sign-off runs side by side (1.0 and 1.1 with the release bars, 1.2 without them while its tool row stands), then for each release the own checks, both four-state reset runs and the integration figures, and for 1.2 the spare check and the equivalence stand-in. |
+| `make signoff` | The layouts of the four releases from a clean checkout, their hand-off views, the four whole sign-off runs side by side (1.0 and 1.1 with the release bars, 1.2 and 1.3 without them while their tool rows stand), then for each release the own checks, both four-state reset runs and the integration figures, the model and case checks of the 1.1 copy, and for 1.2 and 1.3 the spare check and the equivalence stand-in (for 1.3 with its self-test). |
 | `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the constraints of both modes. |
 | `make views-commit` | Copies the abstract LEF and both Liberty models into `views/`, where sign-off compares them with the built ones. Run it after every new layout. |
 | `make integration-figures` | Writes the tables of `doc/integration_figures.rst` from the views, the idle check and the whole run's report. |
@@ -348,7 +446,11 @@ inputs has changed.
 | `make spares-gds`, `make spares-views` | Release 1.2: the spare stage on the final 1.1 database, fill and final files, GDS, hand-off views and the list of spares. |
 | `make spares-signoff` | Release 1.2: the whole sign-off of `signoff/acamar_cse_spares.toml`, then the own checks and both four-state reset runs on the 1.2 layout in the 1.1 copy, the spare check, the equivalence stand-in and the 1.2 integration figures. |
 | `make spares-function` | Release 1.2: the configuration's lock and design checks, the view comparison with 1.1 and the self-tests of the comparison and the spare check (continuous integration runs this). |
-| `make eco-function`, `make eco-bench` | Release 1.1: the model and cases of the copy with the sign-off's function checks (continuous integration runs this), and the copy's project bench with its white-box checks, late synchronizers, other lane counts and long run. |
+| `make metal-src`, `make metal-synth` | Release 1.3: the copy of the 1.1 sources with the patches of `eco/release-1.3/` in `build/metal/src`, and its synthesis by the release's own script. |
+| `make metal-gds`, `make metal-views` | Release 1.3: the metal stage on the final 1.2 database, the final files, GDS, hand-off views and the lists of spares used and left. |
+| `make metal-signoff` | Release 1.3: the whole sign-off of `signoff/acamar_cse_metal.toml`, then the own checks and both four-state reset runs on the 1.3 layout in the 1.3 copy, the spare check and the equivalence stand-in with its self-test. |
+| `make metal-function` | Release 1.3: the model and cases of the copy, the sign-off's function checks of the 1.3 configuration, the view comparison with 1.2 and the self-tests of the comparison and the spare check (continuous integration runs this). |
+| `make eco-function`, `make eco-bench` | Release 1.1: the model and cases of the copy with the sign-off's function checks, and the copy's project bench with its white-box checks, late synchronizers, other lane counts and long run. |
 
 The build needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
