@@ -6,7 +6,7 @@ METAL_DIR = $(BUILD)/metal
 METAL_SRC = $(METAL_DIR)/src
 METAL_PATCHES = $(sort $(wildcard eco/release-1.3/*.patch))
 
-$(METAL_DIR)/src.sha256: content-check
+$(METAL_DIR)/src.sha256: content-check $(ECO_DIR)/src.sha256
 	$(call content_stamp,$(METAL_PATCHES) $(ECO_DIR)/src.sha256,)
 
 $(METAL_SRC)/.applied: $(METAL_DIR)/src.sha256 $(ECO_SRC)/.applied
