@@ -25,7 +25,12 @@ Spare cells
 -----------
 
 The floorplan document's section "Spare cells" describes the groups and how
-a metal-only fix uses them. The table below lists the groups as the spare
-stage placed them, and ``views/release-1.2/spares.tsv`` lists every spare.
+a metal-only fix uses them. The picture shows the groups over the 1.2 layout
+(``make spares-picture``, from the spare list), the table below lists them
+as the spare stage placed them, and ``views/release-1.2/spares.tsv`` lists
+every spare.
+
+.. image:: spares-1.2.png
+   :width: 100%
 
 .. include:: spares_1.2.rst

@@ -879,8 +879,8 @@ removes, resizes and legalizes nothing.
    GDS, SPEF and netlist, and ``wiring.py layers`` lists the layers that
    differ from 1.2, the masks that a 1.3 wafer needs.
 
-The stage needs no hold repair, since the moved flop's scan links keep 22.5
-ps and more of hold slack at the fast corner. Had it needed any, only the
+The stage needed no hold repair, since the moved flop's scan links kept 22.5
+ps and more of hold slack at the fast corner (run record 14). Had it needed any, only the
 spare hold buffers, the spare buffers and detours were allowed.
 
 Its sign-off configuration, ``signoff/acamar_cse_metal.toml``, includes the
