@@ -83,8 +83,9 @@ same arcs. ``ahb_hrdata[3]`` now passes two more gates, so its clock-to-output
 grew by up to 125 ps at the slow corner and 25 ps at the fast one. The other
 read data bits share the rerouted register read strobe and moved by up to
 21 ps, and the setup of ``ahb_hwdata[3]`` grew by up to 21 ps with its new
-load. Ten read data tables of the fast view were sampled at other input slews,
-and no other table moved by more than these figures. A design that has
+load. Eleven tables of the read data ports, one of the slow view and ten of
+the fast, have other index points than in 1.2, and no other table moved by
+more than these figures. A design that has
 integrated 1.2 takes 1.3 by exchanging the views and needs its own timing
 run for the AHB ports.
 

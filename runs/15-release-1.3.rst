@@ -88,4 +88,29 @@ On the same build, in the 1.3 copy:
 Clean-checkout run
 ------------------
 
-Not yet run at the time of this record.
+``make signoff THREADS=8`` ran in a clean clone of commit 6eddcf9, with
+``build/`` empty and the locked files beside it. It rebuilt the four
+releases' layouts and views in 27 minutes, ran the four whole sign-offs side
+by side at three jobs each in 76 minutes, and took 110 minutes in all, with
+at most 27 GB of memory in use on the machine::
+
+    SIGNOFF PASS acamar_cse: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS acamar_cse_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF OPEN acamar_cse_metal (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+    SIGNOFF OPEN acamar_cse_spares (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+
+1.0 and 1.1 ran with the release bars. The lock, the committed views
+(``[[rebuilt]]``) and the records (22 or 23 figures each) passed in all four,
+so 1.0 to 1.2 came out as recorded after 1.3 landed (row R), and 1.3 matched
+its record of this run record. The own checks, the floorplan and scan check
+and both four-state reset runs passed on all four layouts, the model and
+case checks of the 1.1 copy passed, the spare checks of 1.2 and 1.3 passed,
+``make spares-equiv`` and ``make metal-equiv`` ended EQUIVALENT, and ``make
+metal-equiv-selftest`` ended NOT-EQUIVALENT as it must. No committed file
+changed in the clone, so the integration figures of all four releases came
+out as committed. The open item of 1.2 and 1.3 is the tool row of each, tried
+again in this run.
+
+``bash .ci/run`` in a clean clone of the same commit with an empty ``HOME``
+ended ``14 passed, 0 failed`` in 20 minutes, with ``make metal-function``
+(344 s) in place of the 1.1 copy's function checks.

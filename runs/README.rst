@@ -49,6 +49,7 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 13   make signoff, three, at 9e7b6ac      SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 14   1.3 metal fix, logic checks          part, 1 fail                                           0         0
 15   1.3 metal fix, record                SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
+15   make signoff, four, at 6eddcf9       SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,

@@ -32,7 +32,7 @@ particle port west, the grid port east and the control port south. Drawn by
 | 1.0 | 9abaa37 | [10](runs/10-release-1.0.rst) | The block as chip integration takes it, signed off with the release bars. |
 | 1.1 | e6d329e | [11](runs/11-release-1.1.rst) | The range guard, as a functional ECO on the routed 1.0 database, with its own sign-off configuration. |
 | 1.2 | 9e7b6ac | [12](runs/12-spare-cells.rst), [13](runs/13-release-1.2.rst) | Spare cells in the base layers, as a stage on the final 1.1 database, with its own sign-off configuration. SIGNOFF OPEN, not signed off with the release bars: one item is open on the sign-off command's side (below). |
-| 1.3 | 525ed1b | [14](runs/14-metal-fix.rst), [15](runs/15-release-1.3.rst) | The range interrupt enable, made in metal alone on the final 1.2 database with its spare cells, with its own sign-off configuration. SIGNOFF OPEN, not signed off with the release bars: one item is open on the sign-off command's side, as for 1.2 (below). |
+| 1.3 | 6eddcf9 | [14](runs/14-metal-fix.rst), [15](runs/15-release-1.3.rst) | The range interrupt enable, made in metal alone on the final 1.2 database with its spare cells, with its own sign-off configuration. SIGNOFF OPEN, not signed off with the release bars: one item is open on the sign-off command's side, as for 1.2 (below). |
 
 The four releases are built by `make signoff` from one checkout: the 1.0
 layout from `rtl/`, which stays as released, release 1.1 from a copy with the
@@ -72,6 +72,19 @@ The own checks, the floorplan and scan check and both four-state runs passed
 on all three layouts, and the committed views and integration figures came
 out unchanged. The open item of 1.2 is a tool row, explained below, and a run
 of 1.2 with the release bars fails on it.
+
+Release 1.3 is described in the specification's section "Release 1.3" and
+recorded in run records [14](runs/14-metal-fix.rst) and
+[15](runs/15-release-1.3.rst). `make signoff THREADS=8` from a clean
+checkout of commit 6eddcf9 rebuilt all four releases in 110 minutes and ended
+in `SIGNOFF PASS acamar_cse: 30 passed`, `SIGNOFF PASS acamar_cse_eco: 31
+passed` (both with the release bars), `SIGNOFF OPEN acamar_cse_spares: 30
+passed; open: equiv` and `SIGNOFF OPEN acamar_cse_metal: 30 passed; open:
+equiv`, with the lock and the records compared for all four. The own checks,
+the floorplan and scan check, both four-state runs, the spare checks and the
+equivalence stand-ins passed, and the committed views and integration
+figures came out unchanged. The open item of 1.3 is a tool row of its own,
+like that of 1.2.
 
 ## Release 1.0
 
