@@ -91,8 +91,8 @@ Clean-checkout run
 ``make signoff THREADS=8`` ran in a clean clone of commit 6eddcf9, with
 ``build/`` empty and the locked files beside it. It rebuilt the four
 releases' layouts and views in 27 minutes, ran the four whole sign-offs side
-by side at three jobs each in 76 minutes, and took 110 minutes in all, with
-at most 27 GB of memory in use on the machine::
+by side at three jobs each in 76 minutes, and took 110 minutes in all. The
+machine's memory in use, read every ten minutes, was at most 27 GB::
 
     SIGNOFF PASS acamar_cse: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS acamar_cse_eco: 31 passed; not applicable: antenna, levels, faults
