@@ -4,6 +4,9 @@ EQUIV_DIR = $(BUILD)/equiv
 EQUIV_CLOCKS = core_clk fab_clk
 EQUIV_INPUTS = rtl/rtl.f $(RTL_FILES) tools/equiv_job.tcl $(LIBS)
 
+# lines of a run's log that give its outcome, for a self-test to show
+EQUIV_OUTCOME_PATTERN = Verdict|eqcheck exit
+
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs
 # in the resolved folder with everything it reads one level below.
 define equivalence
