@@ -225,7 +225,7 @@ metal-equiv-selftest: $(METAL_SRC)/.applied $(SPARES_LAYOUT)/6_final.v $(METAL_S
 	@if $(MAKE) -C $(METAL_SRC) equiv-placed NETLIST=$(abspath $(METAL_DIR)/selftest/netlist.v) BUILD=$(abspath $(METAL_DIR)) \
 		EQUIV_DIR=$(abspath $(METAL_DIR))/selftest/equiv > $(METAL_DIR)/selftest/equiv.log 2>&1; then \
 		echo "selftest: the 1.2 netlist passed equivalence with the 1.3 RTL"; exit 1; fi
-	@grep -E 'Verdict|eqcheck exit' $(METAL_DIR)/selftest/equiv.log
+	@grep -E '$(EQUIV_OUTCOME_PATTERN)' $(METAL_DIR)/selftest/equiv.log
 
 # whole sign-off of release 1.3, then its own checks
 # Like 1.2 it runs without the release bars while tb/pending holds its tool
