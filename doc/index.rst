@@ -24,6 +24,8 @@ Page                                   Content
                                        and the spare groups
 *Integration notes of release 1.3*     drivers on the range interrupt enable, the
                                        spares used, compatibility with 1.2 and figures
+*Release notes*                        each release by commit, with its views, figures
+                                       and sign-off runs, and what the figures leave out
 *Design review*                        faults found in the design and the runs that
                                        cover them
 *Verification plan*                    the reference model, the testbench runs, the

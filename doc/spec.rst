@@ -655,7 +655,8 @@ recovery rule after a core reset.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that declares it in the README. At the
+The RTL is frozen from the commit named in *Release notes*, section
+"Release 1.0". At the
 freeze the synthesized netlist had 36,754 cells with 6,008 um2 of standard
 cells, which with the nine macros filled 54.5% of the frozen core. After the
 changes of the second review it had 36,813 cells with 6,011 um2, which fill

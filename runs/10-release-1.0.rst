@@ -32,4 +32,5 @@ again unchanged.
 
 The surviving mutants, the typical-only SRAM views, the DRC deck's 36 of 176
 windows, the 919 compare points on random cycles and the other limits listed
-in the README stand as in record 09. Nothing is pending.
+in *Release notes*, section "What the figures leave out", stand as in
+record 09. Nothing is pending.
