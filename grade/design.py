@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Design description of the 1.2 GHz grade: the copy's own, with core_clk at
+833 ps, and one for sign-off with every path moved into the copy."""
+import json
+import sys
+
+copy, out = sys.argv[1:3]
+PERIOD_NS = 0.833
+
+with open("%s/design.json" % copy) as handle:
+    design = json.load(handle)
+for clock in design["clocks"]:
+    if clock["port"] == "core_clk":
+        clock["period_ns"] = PERIOD_NS
+        clock["target_ns"] = PERIOD_NS
+with open("%s/design.json" % copy, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+
+
+def moved(path):
+    return "%s/%s" % (copy, path)
+
+
+design["files"] = [moved(p) for p in design["files"]]
+design["inc"] = [moved(p) for p in design["inc"]]
+bench = design["bench"]
+for key in ("files", "inc", "data"):
+    bench[key] = [moved(p) for p in bench[key]]
+# Sign-off runs the bench from the project's root, so each run is told where
+# the copy's cases are.
+bench["plusargs"] = ["%s +cases=%s" % (p, moved("tests/cases")) for p in bench["plusargs"]]
+design["model"] = moved(design["model"])
+design["flow"]["sdc"] = ["grade/constraints/func.sdc"]
+with open(out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")

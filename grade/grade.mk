@@ -1,0 +1,141 @@
+# Release 2.0: the 1.3 function laid out anew at 1.2 GHz
+# The grade's sources are a copy of the 1.3 sources with the RTL patches of
+# grade/rtl applied in name order. The grade's constraints, synthesis script
+# and layout scripts then take the place of the released ones in the copy, so
+# the copy's own make rules build the grade, and 1.0 to 1.3 build as before.
+
+GRADE_DIR = $(BUILD)/grade
+GRADE_SRC = $(GRADE_DIR)/src
+GRADE_PATCHES = $(sort $(wildcard grade/rtl/*.patch))
+GRADE_FLOW = $(sort $(wildcard grade/flow/*.tcl))
+GRADE_SETTINGS = grade/constraints/func.sdc tools/synth_grade.tcl $(GRADE_FLOW) grade/design.py
+GRADE_TOML = signoff/acamar_cse_1200mhz.toml
+
+# the released pins, which the grade keeps
+GRADE_PINS_LEF = views/release-1.3/acamar_cse.lef
+
+$(GRADE_DIR)/src.sha256: content-check $(METAL_DIR)/src.sha256
+	$(call content_stamp,$(GRADE_PATCHES) $(GRADE_SETTINGS) $(METAL_DIR)/src.sha256,)
+
+$(GRADE_SRC)/.applied: $(GRADE_DIR)/src.sha256 $(METAL_SRC)/.applied
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cd $(METAL_SRC) && cp -r $(ECO_COPIED) $(abspath $(GRADE_SRC))/
+	@for patch in $(GRADE_PATCHES); do \
+		echo "apply $$patch"; \
+		patch -p1 --batch --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch > $(GRADE_DIR)/patch.log 2>&1 \
+			|| { cat $(GRADE_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@if find $(GRADE_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+		echo "rejected or fuzzy hunks in the grade's copy"; exit 1; fi
+	cp grade/constraints/func.sdc $(GRADE_SRC)/constraints/func.sdc
+	cp tools/synth_grade.tcl $(GRADE_SRC)/tools/synth.tcl
+	cp $(GRADE_FLOW) $(GRADE_SRC)/flow/
+	python3 grade/design.py $(GRADE_SRC) $(GRADE_DIR)/design.json
+	touch $@
+
+$(GRADE_DIR)/design.json: $(GRADE_SRC)/.applied
+
+.PHONY: grade-src grade-synth grade-place grade-cts grade-route grade-final grade-gds
+grade-src: $(GRADE_SRC)/.applied
+
+# $(call grade_make,TARGETS) builds targets of the copy into the grade's
+# folder.
+define grade_make
+	FLOW_PINS_LEF=$(abspath $(GRADE_PINS_LEF)) $(MAKE) --no-print-directory -C $(GRADE_SRC) \
+		BUILD=$(abspath $(GRADE_DIR)) THREADS=$(THREADS) $(1)
+endef
+
+grade-synth: $(GRADE_SRC)/.applied
+	$(call grade_make,synth)
+
+grade-place: $(GRADE_SRC)/.applied
+	$(call grade_make,place)
+
+grade-cts: $(GRADE_SRC)/.applied
+	$(call grade_make,cts)
+
+grade-route: $(GRADE_SRC)/.applied
+	$(call grade_make,route)
+
+grade-final: $(GRADE_SRC)/.applied
+	$(call grade_make,final)
+
+grade-gds: $(GRADE_SRC)/.applied
+	$(call grade_make,gds)
+
+# early sign-off on the placed DEF
+.PHONY: grade-early grade-check-floorplan
+grade-early: grade-place
+	signoff run $(GRADE_TOML) --early $(GRADE_DIR)/flow/4_place.def --out $(GRADE_DIR)/signoff-early
+
+grade-check-floorplan: grade-place
+	$(call grade_make,check-floorplan check-floorplan-selftest)
+
+# failing setup endpoints by unit and class, at placement (ideal clocks)
+.PHONY: grade-endpoints
+grade-endpoints: grade-place
+	@mkdir -p $(GRADE_DIR)/reports
+	PLATFORM_DIR=$(PLATFORM_DIR) ENDPOINTS_DEF=$(GRADE_DIR)/flow/4_place.def ENDPOINTS_SDC=grade/constraints/func.sdc \
+		ENDPOINTS_OUT=$(GRADE_DIR)/reports/place_endpoints.tsv openroad -no_splash -threads $(THREADS) -exit grade/endpoints.tcl \
+		> $(GRADE_DIR)/reports/place_endpoints.log 2>&1 || { tail -n 20 $(GRADE_DIR)/reports/place_endpoints.log; exit 1; }
+	@grep '^endpoints:' $(GRADE_DIR)/reports/place_endpoints.log
+
+# hand-off views
+# The copy's make writes them into the grade's folder. The committed ones in
+# views/release-2.0 are compared with these by sign-off.
+GRADE_VIEWS = $(GRADE_DIR)/views
+GRADE_VIEWS_COMMITTED = views/release-2.0
+
+.PHONY: grade-views grade-views-commit
+grade-views: $(GRADE_SRC)/.applied
+	$(call grade_make,views)
+	cp $(GRADE_DIR)/flow/via_windows.tsv $(GRADE_VIEWS)/via_windows.tsv
+
+grade-views-commit: grade-views
+	@mkdir -p $(GRADE_VIEWS_COMMITTED)
+	cp $(addprefix $(GRADE_VIEWS)/,acamar_cse.lef acamar_cse_slow.lib acamar_cse_fast.lib via_windows.tsv) \
+		$(GRADE_VIEWS_COMMITTED)/
+
+# via windows
+# The abstract's M7 obstructions must leave every window over the M6 straps
+# open. The check must fail on the abstract of release 1.3, which was routed
+# without windows, and on a copy of the grade's abstract with one M7
+# rectangle over a window.
+WINDOWS_CHECK = python3 grade/check_windows.py --windows $(GRADE_VIEWS_COMMITTED)/via_windows.tsv
+
+.PHONY: grade-check-windows grade-check-windows-selftest
+grade-check-windows:
+	$(WINDOWS_CHECK) --lef $(GRADE_VIEWS_COMMITTED)/acamar_cse.lef
+
+grade-check-windows-selftest:
+	@mkdir -p $(GRADE_DIR)/selftest
+	@if $(WINDOWS_CHECK) --lef views/release-1.3/acamar_cse.lef > $(GRADE_DIR)/selftest/windows_1.3.log 2>&1; then \
+		echo "selftest: the 1.3 abstract left every window open"; exit 1; fi
+	@tail -n 1 $(GRADE_DIR)/selftest/windows_1.3.log
+	python3 grade/check_windows.py --cover-first --windows $(GRADE_VIEWS_COMMITTED)/via_windows.tsv \
+		--lef $(GRADE_VIEWS_COMMITTED)/acamar_cse.lef --out $(GRADE_DIR)/selftest/covered.lef
+	@if $(WINDOWS_CHECK) --lef $(GRADE_DIR)/selftest/covered.lef > $(GRADE_DIR)/selftest/windows_covered.log 2>&1; then \
+		echo "selftest: an abstract with a covered window passed"; exit 1; fi
+	@grep -x 'FAIL  1 of [0-9]* via windows covered' $(GRADE_DIR)/selftest/windows_covered.log \
+		|| { echo "selftest: the covered abstract failed otherwise than expected"; exit 1; }
+
+# own checks, four-state runs and floorplan check on the grade's layout
+# Power is measured at the grade's clock, so the power runs take its period.
+GRADE_CHECK_INPUTS = CHECKS_POWER_BENCH='$$(CHECK_NETLIST) tb/acamar_cse_tb.sv +period_ns=0.833'
+
+.PHONY: grade-checks grade-reset-x grade-signoff-full grade-function
+grade-checks: $(GRADE_SRC)/.applied
+	$(call grade_make,checks check-floorplan-final-selftest $(GRADE_CHECK_INPUTS))
+
+grade-reset-x: $(GRADE_SRC)/.applied
+	$(call grade_make,reset-x reset-x-netlist)
+
+# whole sign-off with the release bars
+grade-signoff-full: grade-gds
+	signoff run $(GRADE_TOML) -j $(SIGNOFF_JOBS) --release --out $(GRADE_DIR)/signoff-full
+
+# function checks of the grade, as continuous integration runs them
+grade-function: $(GRADE_SRC)/.applied
+	$(call grade_make,check-model check-cases)
+	signoff run $(GRADE_TOML) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(GRADE_DIR)/signoff-function
