@@ -503,8 +503,15 @@ def check_layers(design, limits, flow_dir, final):
                + (f"{match.group(1)} to {match.group(2)}, limit {top}" if match else "not set"))
     floorplan = (Path(flow_dir) / "floorplan.tcl").read_text()
     match = re.search(r"place_pins\s+-hor_layers\s+(M\d)\s+-ver_layers\s+(M\d)", floorplan)
-    report(bool(match) and max(LAYERS.index(match.group(1)), LAYERS.index(match.group(2))) <= top_index,
-           "layers", "pin layers in the flow: " + (f"{match.group(1)} and {match.group(2)}" if match else "not set"))
+    if match or "FLOW_PINS_LEF" not in floorplan:
+        report(bool(match) and max(LAYERS.index(match.group(1)), LAYERS.index(match.group(2))) <= top_index,
+               "layers", "pin layers in the flow: " + (f"{match.group(1)} and {match.group(2)}" if match else "not set"))
+    else:
+        # A floorplan that copies its pins from a released abstract sets no
+        # pin layers of its own, so the layers of the copied pins count.
+        layers = sorted({pin["layer"] for pin in design["pins"].values() if pin["layer"]}, key=LAYERS.index)
+        report(bool(layers) and LAYERS.index(layers[-1]) <= top_index, "layers",
+               "pin layers copied from the released abstract: " + (", ".join(layers) if layers else "none"))
 
 
 def check_chains(design, chains_path):
