@@ -734,8 +734,11 @@ checks have these known limits:
 * The fix puts two more gates on ``ahb_hrdata[3]``, up to 125 ps at the slow
   corner, within the AHB budget, and the 1.3 timing models show it.
 * A second mutant draw on the 1.3 copy (seed 13) left one survivor in
-  ``cse_bank`` (``request`` stuck at 1 loading ``stage1_address``), which no
-  run covers yet. Sign-off's own draw passes.
+  ``cse_bank`` (``request`` stuck at 1 loading ``stage1_address``). No port
+  can tell it from the design, because the address it loads is read only
+  with ``stage1_valid``, and ``make bank-survivor`` shows this by a proof on
+  the bank and a side-by-side simulation (*Verification plan*, section
+  "Release 1.3"). Sign-off still counts it as a survivor, within the bars.
 * Sign-off's register check leaves 28 of the 32 spare flops of 1.2
   undecided, so release 1.2 ends in ``SIGNOFF OPEN`` with that one tool row
   and is not signed off with the release bars. Its stand-ins are an

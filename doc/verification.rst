@@ -608,9 +608,63 @@ branches and the mutants 29 of 30 and 18 of 20, with the survivors of 1.1.
 Sign-off's draw placed no mutant in the new logic, so the faulty copies above
 are what covers it. A second draw (seed 13) left a survivor in the
 ``DROP_COUNT`` decode, which the ``ahb`` run now catches by reading each
-register's offset with one more address bit set, and one in ``cse_bank``
-(``request`` stuck at 1 loading ``stage1_address``), which is not yet
-covered.
+register's offset with one more address bit set, and one in ``cse_bank``,
+which no port can see.
+
+That survivor (sign-off's mutant 90, in bank 7) holds ``request`` at 1 as
+the load condition of ``stage1_address``, so the register also loads on an
+edge that brings no request, and takes 0 there. It then differs from the
+design's register only while ``stage1_valid`` is low. In those cycles the
+macro read is not asserted, and neither the forwarding selects nor
+``stage2_address`` load, so nothing takes the value before the next request
+loads the register again. The grid macro ignores its read address while the
+read is low, and no port of ``cse_bank`` or ``acamar_cse`` shows the change.
+``make bank-survivor`` (``tests/bank_survivor``) shows this. It makes the
+mutant at run time from ``rtl/cse_bank.sv`` of the 1.3 copy, together with a
+mutant that must be caught (address bit 4 stuck at 0 in the same
+assignment), and runs the checks below in about 12 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Check
+     - What it does
+     - Result
+   * - Proof ``mutant``
+     - A miter holds the bank and the mutant on one clock and the same
+       inputs, with the grid macro cut out so that both read one free word.
+       It claims every output and macro pin equal in every cycle, the read
+       address only while the read is asserted, and every register equal,
+       ``stage1_address`` only while ``stage1_valid`` is high.
+     - Holds, by k-induction at depth 4
+   * - Proof ``whole``
+     - The same, with ``stage1_address`` also compared in every cycle.
+     - Fails as it must, at that claim alone, in step 3
+   * - Proof ``caught``
+     - The same as ``mutant``, on the caught mutant.
+     - Fails as it must, at the macro read address, in step 1
+   * - Side by side, seeds 1 and 2
+     - The bank and the mutant, each with the macro model, run 3,000 bursts
+       of random contributions, clears and drains with gaps and core resets
+       (about 33,000 cycles), once behind a gate each as in the top and once
+       on the free clock, as under ``test_mode``. Every output is compared
+       at every edge, and so is the read address.
+     - No output differs. The read address differs in 13,241 cycles (seed
+       1) and 13,471 (seed 2), never while a read is asserted.
+   * - Side by side, caught
+     - Seed 1 behind the gates, on the caught mutant.
+     - Fails as it must, with 16,408 output differences
+
+A side-by-side run passes only when the read address was seen to differ, so
+that the run has met the mutant. With
+``BANK_SURVIVOR_MUTANT=address_bit4_zero`` the caught mutant takes the
+survivor's place, and the target fails, the proof at the macro read address
+and every side-by-side run at the outputs. The proof is two-state and starts
+with both banks at zero and the reset free. The bank's own assertions on its
+inputs are removed, so it holds for any inputs. It stops at the macro's
+pins, and that the macro ignores its read address while the read is low
+rests on the macro's model, which only the side-by-side runs use.
 
 The layout of 1.3 is a metal fix, and these runs cover its rows of *Design
 review*:

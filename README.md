@@ -88,7 +88,7 @@ Power under the workload is 83.2 mW at the typical corner.
 |---|---|
 | 1.3 | Sign-off's register check leaves 27 of the 31 spare flops undecided, so the run ends in `SIGNOFF OPEN` on a tool row in `tb/pending`. Its stand-ins pass. `make metal-equiv` proves the 1.3 netlist equal to the 1.3 RTL on a copy in which the fix's spare flop bears the name of the register that it holds, because the checker pairs registers by name, and `make metal-check-spares` checks every spare. |
 | 1.3 | The 31 spare flops left are all on `core_clk`, so a later fix in the fab domain needs a lockup latch in its chain or new base layers. Seven gates of the AHB group hang from M7 through their tie net and cannot be freed without changing M7. |
-| 1.3 | A second mutant draw on the 1.3 copy (seed 13) left one survivor in `cse_bank` (`request` stuck at 1 loading `stage1_address`), which no run covers yet. Sign-off's own draw passes. |
+| 1.3 | A second mutant draw on the 1.3 copy (seed 13) left one survivor in `cse_bank` (`request` stuck at 1 loading `stage1_address`). No port can see it, which `make bank-survivor` shows by a proof on the bank and a side-by-side simulation; sign-off counts it as a survivor within the bars. |
 | 1.3 | Case S of *Design review* has a worse variant. With other timing, the stray discard of a driver that sets bit 3 by read, modify and write leaves a resent step's atoms in the banks, and the next brick drains as if whole. Only the rule of the integration notes guards against it, and no bench run keeps that timing. |
 | 1.2 | Sign-off's register check leaves 28 of the 32 spare flops undecided, so the run ends in `SIGNOFF OPEN` on a tool row in `tb/pending`, and a run with the release bars fails on it. Its stand-ins pass. `make spares-equiv` proves the 1.2 netlist equal to the 1.1 RTL, and `make spares-check-spares` checks every spare. |
 | 1.2, 1.3 | The worst hold is +3.3 ps at the fast corner, on the scan link out of a spare flop in bank channel 0, against +5.0 ps in 1.1. |
