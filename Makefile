@@ -16,7 +16,8 @@ include scripts/scripts.mk
 include $(wildcard eco/eco.mk)
 include $(wildcard spares/spares.mk)
 include $(wildcard eco/release-1.3/release.mk eco/release-1.3/checks.mk)
-include $(wildcard tests/bank_survivor/survivor.mk)
+# The survivor check reads the 1.3 copy, which the copies themselves lack.
+include $(if $(wildcard eco/release-1.3/release.mk),$(wildcard tests/bank_survivor/survivor.mk))
 include $(wildcard grade/grade.mk)
 
 # landing checks, as continuous integration runs them
