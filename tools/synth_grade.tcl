@@ -40,6 +40,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
+
+# spare cells
+# Nothing reads the spare groups and their inputs are tied, so synthesis
+# would remove them. Every cell of the spare wrapper stays as written, and
+# each group keeps its own tie nets.
+set_dont_touch [get_cells spare_*/*]
+set_dont_touch [get_nets {spare_*/low spare_*/high}]
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # Paths between registers are built 10% longer than the constraints say, to
