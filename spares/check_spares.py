@@ -126,8 +126,10 @@ def main():
         report(not differences, "used", f"{len(used)} used spares connected as {arguments.used} lists them"
                + "".join(f"; {text}" for text in differences[:5]))
 
+    # Release 1.2 names a spare spare_<column>_<row>_<kind><index>, and the
+    # wrapper of the 1.2 GHz grade spare_<group>.<kind><index>.
     def kind(name):
-        match = re.match(r"spare_\d+_\d+_([a-z]+)\d+$", name)
+        match = re.match(r"spare_\d+_\d+_([a-z]+)\d+$", name) or re.match(r"spare_\w+\.([a-z]+)\d+$", name)
         return match.group(1) if match else None
 
     ties = {}
@@ -148,7 +150,9 @@ def main():
             continue
         tie_net = group_ties[0]
         for name in members:
-            if name not in cells or kind(name) == "tie":
+            # The wrapper's tie-high cell and clock gate hold the group's
+            # flops' clock open, so their inputs are not tied low.
+            if name not in cells or kind(name) in ("tie", "high", "clockgate"):
                 continue
             master, connections = cells[name]
             inputs = {pin: net for pin, net in connections.items() if pin not in OUTPUTS}
