@@ -48,8 +48,13 @@ def read_obstructions(path, layer):
 
 
 def cover_first(arguments):
-    """A copy of the abstract with one more obstruction over the first window."""
+    """A copy of the abstract with one more obstruction in the first window."""
     _, x0, y0, x1, y1 = read_windows(arguments.windows)[0]
+    # A small square at the window's middle, since the windows of a strap
+    # pair overlap at their edges.
+    middle_x = (x0 + x1) / 2
+    middle_y = (y0 + y1) / 2
+    x0, y0, x1, y1 = middle_x - 0.05, middle_y - 0.05, middle_x + 0.05, middle_y + 0.05
     lines = open(arguments.lef).read().split("\n")
     in_obs = False
     for index, line in enumerate(lines):

@@ -1,18 +1,25 @@
 #!/usr/bin/env python3
 """Design description of the 1.2 GHz grade: the copy's own, with core_clk at
-833 ps, and one for sign-off with every path moved into the copy."""
+1.2 GHz, and one for sign-off with every path moved into the copy."""
 import json
 import sys
 
 copy, out = sys.argv[1:3]
-PERIOD_NS = 0.833
+
+# The bench runs core_clk at 1.2 GHz exactly, a third of the fab clock's
+# 2.5 ns, and in femtoseconds, so that the fab clock keeps its phase to the
+# core clock as the bench moves it. The constraints take the shorter 833 ps.
+PERIOD_NS = 0.8333333
+TARGET_NS = 0.833
+TIMESCALE = "1ns/1fs"
 
 with open("%s/design.json" % copy) as handle:
     design = json.load(handle)
 for clock in design["clocks"]:
     if clock["port"] == "core_clk":
         clock["period_ns"] = PERIOD_NS
-        clock["target_ns"] = PERIOD_NS
+        clock["target_ns"] = TARGET_NS
+design["bench"]["timescale"] = TIMESCALE
 with open("%s/design.json" % copy, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

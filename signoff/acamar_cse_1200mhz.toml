@@ -105,3 +105,21 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without bursts treats alike; the table is 28 bits wide; the range check of release 1.1 reads every integer bit of the positions"
 
+
+# committed hand-off views of release 2.0 and its via windows, against those
+# that make grade-views writes
+[[rebuilt]]
+committed = "views/release-2.0/acamar_cse.lef"
+built = "build/grade/views/acamar_cse.lef"
+
+[[rebuilt]]
+committed = "views/release-2.0/acamar_cse_slow.lib"
+built = "build/grade/views/acamar_cse_slow.lib"
+
+[[rebuilt]]
+committed = "views/release-2.0/acamar_cse_fast.lib"
+built = "build/grade/views/acamar_cse_fast.lib"
+
+[[rebuilt]]
+committed = "views/release-2.0/via_windows.tsv"
+built = "build/grade/views/via_windows.tsv"

@@ -11,7 +11,9 @@ source $flow_dir/spares.tcl
 keep_spare_groups
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.62
+# The grade's cells take 65% of the free area in the outline of the 1.0 GHz
+# part, above the 62% that the 1.0 placement spread to.
+global_placement -timing_driven -routability_driven -density 0.67
 place_spare_groups
 save_stage 4_1_global
 

@@ -47,7 +47,8 @@ if {$corner eq "slow"} {
   # Obstructions follow the routed metal rather than covering whole layers, so
   # the chip can reach the supply straps on M6 through the gaps in M7. The
   # abstract would also cover the via windows, whose M7 blockages only kept
-  # the router out, so they are taken off in this session first.
+  # the router out, so they are taken off in this session first, and the
+  # wires grow less than by default to merge.
   set block [ord::get_db_block]
   set windows 0
   foreach obstruction [$block getObstructions] {
@@ -57,7 +58,9 @@ if {$corner eq "slow"} {
     }
   }
   puts "views: $windows via windows left open in the abstract"
-  write_abstract_lef $model_out/acamar_cse.lef
+  # The default growth of 10 merges M7 wires across 208 of the 768 windows,
+  # and 8 is the largest that leaves all open, so 6 keeps a margin.
+  write_abstract_lef -bloat_factor 6 $model_out/acamar_cse.lef
 
   # mode constraints
   # Both modes are read again in a session of their own scenes, so that the
