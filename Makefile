@@ -25,24 +25,28 @@ include $(wildcard grade/grade.mk)
 ci:
 	bash scripts/ci.sh
 
-# whole sign-off from the committed files: the four releases' layouts and
+# whole sign-off from the committed files: the five releases' layouts and
 # hand-off views, their whole sign-off runs, the own checks (the four-state
 # reset runs among them) and the figures of the integration notes
 # Release 1.1 is a stage on the 1.0 layout, 1.2 one on the 1.1 layout and 1.3
-# one on the 1.2 layout. The views come first, because sign-off compares the
-# committed ones with them. The four sign-off runs then go side by side, three
-# jobs each, to stay within the cores and memory (three runs of four jobs
-# peaked at 28.8 GB). Continuous integration runs the function checks of the
-# 1.3 copy in place of those of 1.1, so the model and case checks of the 1.1
-# copy run here, and its bench, coverage and mutants in its whole sign-off.
+# one on the 1.2 layout. Release 2.0 is laid out anew from a copy of the 1.3
+# sources. The views come first, because sign-off compares the committed ones
+# with them. The five sign-off runs then go side by side, three jobs each, to
+# stay within the cores and memory (four runs of three jobs peaked at about
+# 27 GB). Continuous integration runs the grade's function checks in place of
+# those of 1.0, 1.1 and 1.3, so the model and case checks of the 1.1 copy,
+# the long bench run, the early sign-off of 1.0 and the view comparisons of
+# 1.3 run here, and the benches, coverage and mutants of 1.0 to 1.3 in their
+# whole sign-off runs.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SIDE_BY_SIDE_JOBS = 3
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds eco-gds spares-gds metal-gds
-	$(MAKE) views eco-views spares-views metal-views
-	$(MAKE) -j 4 signoff-full eco-signoff-full spares-signoff-full metal-signoff-full SIGNOFF_JOBS=$(SIGNOFF_SIDE_BY_SIDE_JOBS)
+	$(MAKE) gds eco-gds spares-gds metal-gds grade-gds
+	$(MAKE) views eco-views spares-views metal-views grade-views
+	$(MAKE) -j 5 signoff-full eco-signoff-full spares-signoff-full metal-signoff-full grade-signoff-full \
+		SIGNOFF_JOBS=$(SIGNOFF_SIDE_BY_SIDE_JOBS)
 	$(MAKE) checks reset-x reset-x-netlist check-floorplan-final-selftest
 	$(MAKE) integration-figures
 	$(MAKE) eco-checks eco-reset-x eco-model
@@ -51,3 +55,6 @@ signoff:
 	$(MAKE) spares-integration-figures
 	$(MAKE) metal-checks metal-reset-x metal-check-spares metal-equiv metal-equiv-selftest
 	$(MAKE) metal-integration-figures
+	$(MAKE) metal-compare-views metal-compare-views-selftest metal-check-spares-selftest
+	$(MAKE) grade-checks grade-reset-x grade-check-spares grade-check-windows grade-check-windows-selftest
+	$(MAKE) bench-long early bank-survivor

@@ -26,20 +26,25 @@ step() {
 }
 
 
+# The function checks of release 1.0 and 1.3, the long bench run and the
+# early sign-off of 1.0 run in make signoff: their sources are locked or
+# released, and the grade's function checks cover the RTL of 1.3 with its
+# own patches.
 step tools          make tools-present
 step model          make check-model check-cases
-step function       signoff run signoff/acamar_cse.toml -j "${THREADS:-8}" --only lock,design,bench,coverage,mutants --out "$build/ci/signoff-function"
-step release-1.3    make metal-function
+step release-2.0    make grade-function
 step release-1.2    make spares-function
 step bench          make bench
-step bench-long     make bench-long
 step unit           make unit
 step synthesis      make synth
 step placement      make place
 step equivalence    make equiv-placed
-step early          make early
 step floorplan      make check-floorplan check-floorplan-selftest
 step own-checks     make check-scripts-selftest
+step grade-synthesis make grade-synth
+step grade-placement make grade-place
+step grade-early    make grade-early
+step grade-floorplan make grade-check-floorplan
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
