@@ -3,12 +3,14 @@
 # grade/rtl applied in name order. The grade's constraints, synthesis script
 # and layout scripts then take the place of the released ones in the copy, so
 # the copy's own make rules build the grade, and 1.0 to 1.3 build as before.
+# The grid macro's model is the grade's own (see its header): the released one
+# takes two edges 833 ps apart within one nanosecond for one edge.
 
 GRADE_DIR = $(BUILD)/grade
 GRADE_SRC = $(GRADE_DIR)/src
 GRADE_PATCHES = $(sort $(wildcard grade/rtl/*.patch))
 GRADE_FLOW = $(sort $(wildcard grade/flow/*.tcl))
-GRADE_SETTINGS = grade/constraints/func.sdc tools/synth_grade.tcl $(GRADE_FLOW) grade/design.py
+GRADE_SETTINGS = grade/constraints/func.sdc tools/synth_grade.tcl $(GRADE_FLOW) grade/design.py grade/sim/fakeregfile_128x64.v
 GRADE_TOML = signoff/acamar_cse_1200mhz.toml
 
 # the released pins, which the grade keeps
@@ -31,6 +33,7 @@ $(GRADE_SRC)/.applied: $(GRADE_DIR)/src.sha256 $(METAL_SRC)/.applied
 	cp grade/constraints/func.sdc $(GRADE_SRC)/constraints/func.sdc
 	cp tools/synth_grade.tcl $(GRADE_SRC)/tools/synth.tcl
 	cp $(GRADE_FLOW) $(GRADE_SRC)/flow/
+	cp grade/sim/fakeregfile_128x64.v $(GRADE_SRC)/sim/fakeregfile_128x64.v
 	python3 grade/design.py $(GRADE_SRC) $(GRADE_DIR)/design.json
 	touch $@
 

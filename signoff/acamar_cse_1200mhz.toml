@@ -11,7 +11,7 @@ bench = "design"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
+model = ["grade/sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram7_64x28"
