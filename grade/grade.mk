@@ -132,8 +132,12 @@ GRADE_CHECK_INPUTS = CHECKS_POWER_BENCH='$$(CHECK_NETLIST) tb/acamar_cse_tb.sv +
 grade-checks: $(GRADE_SRC)/.applied
 	$(call grade_make,checks check-floorplan-final-selftest $(GRADE_CHECK_INPUTS))
 
+# The grade's RTL holds the spare wrapper's kit cells, so the RTL run reads
+# the models of every kit cell group and not only the sequential one.
+GRADE_KIT_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
 grade-reset-x: $(GRADE_SRC)/.applied
-	$(call grade_make,reset-x reset-x-netlist)
+	$(call grade_make,reset-x reset-x-netlist TB_KIT_CELLS='$(GRADE_KIT_CELLS)')
 
 # whole sign-off
 # It runs without the release bars while the bench's ahb run stands in
