@@ -22,6 +22,10 @@ source $platform/setRC.tcl
 if {[info exists ::env(ENDPOINTS_SPEF)]} {
   read_spef $::env(ENDPOINTS_SPEF)
   set_propagated_clock [all_clocks]
+  # the port delays count from the mean register arrival, so the
+  # constraints are read again once the clocks are propagated
+  read_sdc $::env(ENDPOINTS_SDC)
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
@@ -92,4 +96,39 @@ close $out
 puts [format "endpoints: %d failing" [llength $paths]]
 foreach key [lsort [dict keys $counts]] {
   puts [format "endpoints: %-16s %-20s %5d  worst %7.1f ps" {*}$key [dict get $counts $key] [dict get $worst $key]]
+}
+
+# port paths: the worst path from each handshake and data port of the core
+# to a register, as delay from the pin, and the bounded reset paths from
+# core_rst_n to the four forced outputs
+# delay from a path's start pin to its endpoint, in the libraries' unit of ps
+proc path_arrival {path} {
+  set points [get_property $path points]
+  return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+
+if {[info exists ::env(ENDPOINTS_PORTS_OUT)]} {
+  set ports_out [open $::env(ENDPOINTS_PORTS_OUT) w]
+  puts $ports_out "from\tto\tpin_to_end_ps\tslack_ps"
+  foreach pattern {grid_ready atom_valid atom_data[*] atom_step_end} {
+    set from [get_ports -quiet $pattern]
+    if {![llength $from]} {
+      error "port paths: no port $pattern"
+    }
+    set path [lindex [find_timing_paths -from $from -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq ""} {
+      error "port paths: no timed path from $pattern"
+    }
+    set arrival [path_arrival $path]
+    puts $ports_out [format "%s\t%s\t%.1f\t%.1f" [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] $arrival [get_property $path slack]]
+  }
+  foreach to {atom_ready grid_valid grid_first grid_last} {
+    set path [lindex [find_timing_paths -from [get_ports core_rst_n] -to [get_ports $to] -path_delay max] 0]
+    if {$path eq ""} {
+      error "port paths: no timed path from core_rst_n to $to"
+    }
+    puts $ports_out [format "core_rst_n\t%s\t%.1f\t%.1f" $to [path_arrival $path] [get_property $path slack]]
+  }
+  close $ports_out
 }

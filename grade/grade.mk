@@ -81,9 +81,24 @@ grade-check-floorplan: grade-place
 grade-endpoints: grade-place
 	@mkdir -p $(GRADE_DIR)/reports
 	PLATFORM_DIR=$(PLATFORM_DIR) ENDPOINTS_DEF=$(GRADE_DIR)/flow/4_place.def ENDPOINTS_SDC=grade/constraints/func.sdc \
-		ENDPOINTS_OUT=$(GRADE_DIR)/reports/place_endpoints.tsv openroad -no_splash -threads $(THREADS) -exit grade/endpoints.tcl \
+		ENDPOINTS_OUT=$(GRADE_DIR)/reports/place_endpoints.tsv ENDPOINTS_PORTS_OUT=$(GRADE_DIR)/reports/place_ports.tsv \
+		openroad -no_splash -threads $(THREADS) -exit grade/endpoints.tcl \
 		> $(GRADE_DIR)/reports/place_endpoints.log 2>&1 || { tail -n 20 $(GRADE_DIR)/reports/place_endpoints.log; exit 1; }
 	@grep '^endpoints:' $(GRADE_DIR)/reports/place_endpoints.log
+	@cat $(GRADE_DIR)/reports/place_ports.tsv
+
+# the same tables on the final layout, with its extracted parasitics and
+# propagated clocks
+.PHONY: grade-endpoints-final
+grade-endpoints-final: grade-final
+	@mkdir -p $(GRADE_DIR)/reports
+	PLATFORM_DIR=$(PLATFORM_DIR) ENDPOINTS_DEF=$(GRADE_DIR)/flow/6_final.def ENDPOINTS_SDC=grade/constraints/func.sdc \
+		ENDPOINTS_SPEF=$(GRADE_DIR)/flow/6_final.spef \
+		ENDPOINTS_OUT=$(GRADE_DIR)/reports/final_endpoints.tsv ENDPOINTS_PORTS_OUT=$(GRADE_DIR)/reports/final_ports.tsv \
+		openroad -no_splash -threads $(THREADS) -exit grade/endpoints.tcl \
+		> $(GRADE_DIR)/reports/final_endpoints.log 2>&1 || { tail -n 20 $(GRADE_DIR)/reports/final_endpoints.log; exit 1; }
+	@grep '^endpoints:' $(GRADE_DIR)/reports/final_endpoints.log
+	@cat $(GRADE_DIR)/reports/final_ports.tsv
 
 # hand-off views
 # The copy's make writes them into the grade's folder. The committed ones in
