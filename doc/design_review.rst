@@ -574,6 +574,85 @@ same way and adds rows here.
      - ``+test=range_irq`` (its ``rmw`` part, also ``+test=range_irq_rmw``),
        which runs that sequence and shows the second discard, cited by
        *Integration notes of release 1.3*.
+   * - T
+     - The port paths are logic-bound at 1.2 GHz. ``grid_ready`` to
+       ``drain.occupancy`` takes 343 ps of nine cells in 1.0 against about
+       270 ps at 833 ps, 35 endpoints fed by ``grid_ready`` fail, eleven of
+       them clock gate enables, and in 1.3 ``atom_valid`` to the skid buffer
+       and ``atom_data`` to the range flag fail as well. Threshold swaps
+       recover about 55 ps.
+     - high
+     - In ``cse_drain`` and ``cse_atom_in`` the next state is formed for both
+       values of the handshake input and selected by it last, neither input
+       feeds a clock gate enable or a wide register enable, and the 1.1 range
+       flag is decoded from the head, one stage after the port (the grade's
+       patches 10 and 20, *Acamar-CSE specification*, section "Release
+       2.0").
+     - ``make grade-endpoints`` on the placement before and after the
+       change, and ``make grade-endpoints-final`` on the final layout: the
+       worst path from ``atom_valid`` went from 282 to 108 ps at placement
+       and takes 221 ps on the final layout with its tree and parasitics,
+       ``grid_ready`` 189 ps, against budgets of 370 and 270 ps, with no
+       failing endpoint (run record 16). The locked bench passes on the
+       changed RTL in the whole run (run record 17), the ``ahb`` run apart,
+       which fails before and after the change for the reason of row W.
+   * - U
+     - The chip reaches the M6 straps through the gaps of the abstract's M7
+       obstructions, and the grade is routed anew, so its M7 wires fill some
+       of 1.3's gaps and a chip's vias placed from the 1.3 abstract would
+       short to them.
+     - high
+     - The claim is narrowed to the floorplan, the pin-to-pin routing and
+       the port budgets. Via windows over every M6 strap (768, at an 8.64 um
+       pitch) are kept free of M7 from the power grid on, listed with the
+       views, and the abstract is written with them open.
+     - ``make grade-check-windows``: 768 windows open among 1,955 M7
+       obstructions of the 2.0 abstract; its self-test fails on the 1.3
+       abstract (475 covered) and on a copy of the 2.0 abstract with one
+       window covered. *Integration notes of release 2.0* state the windows.
+   * - V
+     - The force of ``atom_ready`` and the grid outputs low in the cycle in
+       which ``core_rst_n`` falls was bounded at 1000 ps, and at 833 ps the
+       neighbour's budget leaves 433 and 333 ps, below the 1.0 arrivals
+       (448.6 ps for ``atom_ready``, up to 360.1 ps for ``grid_last``). Two
+       hold buffers of the reset synchronizer's removal check sit on the
+       shared trunk.
+     - medium
+     - The grade's constraints bound these paths at 433 and 333 ps with
+       their reason, and the removal-check buffers sit on the synchronizer's
+       own branch after the fork.
+     - The grade's whole sign-off timing with those bounds, and ``make
+       grade-endpoints-final``: ``atom_ready`` 334.3 ps (+98.7 ps),
+       ``grid_valid`` and ``grid_first`` 273.4 ps (+59.6 ps), ``grid_last``
+       299.7 ps (+33.3 ps). ``+test=reset_core`` of the locked bench and
+       ``make grade-reset-x`` on the grade's RTL and final netlist pass (run
+       record 17).
+   * - W
+     - A locked ``tb/`` without a locked pending list would refuse the first
+       listed miss of the grade, and an extra bench does not count at
+       release, so new RTL rests on the locked bench alone.
+     - medium
+     - ``tb/pending`` is locked as the one row ``*``, and new RTL is written
+       so that the locked bench covers it and catches its mutants.
+     - The lock check passes with the grade's rows in ``tb/pending``. The
+       locked bench cannot serve the grade's release bars: its ``ahb`` run
+       asks a ``fab_clk`` phase of 0.47 ns after a ``core_clk`` edge, which
+       it measures modulo half a core period (0.417 ns at 833 ps), so that
+       run, and coverage and mutants, which need every run to pass, stand as
+       listed misses. ``make grade-function`` judges coverage and mutants on
+       the other eleven runs (run record 17). The spare wrapper has no
+       procedure, and is named in no coverage or mutant setting (see run
+       record 17).
+   * - X
+     - Continuous integration already takes about 20 minutes, and the grade
+       adds its function checks, synthesis, placement, early sign-off and
+       floorplan check.
+     - low
+     - The grade's function checks run in place of 1.3's and of 1.0's, and
+       the long bench run, 1.0's early sign-off and 1.3's view comparisons
+       move into ``make signoff``.
+     - ``bash .ci/run`` in a clean clone with an empty ``HOME``, with its
+       time in run record 17 and the README.
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
 of five cycles, the port budgets, clock gating and idle power, static IR drop
@@ -648,3 +727,15 @@ needs, the free-running leaf of the ``CTRL`` flops, the setup budget of the
 AHB ports, the gated share, idle power, port-register skew and IR drop. The
 runs of rows O to S are on the 1.3 copy and layout, and run records 14 and 15
 give their results.
+
+A review of the plan for release 2.0, the 1.3 function laid out anew at 1.2
+GHz with the outline, pins and pin order of the 1.0 GHz part, gave rows T to
+X. It worked from the requirements, the grade's limits and the landed
+project with its 1.0 and 1.3 reports, across the budgets, limits, errors
+and mode changes. The cases worked without a fault were the throughput and
+port arithmetic (18 x 0.833 ns = 15 ns an atom, 433 and 333 ps inside), the
+grade's limits, IR drop, idle power with about 20% SLVT, the worst register
+path, the crossings at 833 ps, ``core_rst_n`` into registers, the shift mode,
+the outline and area, the spare flops with a counterpart in the RTL, and the
+bench and power at the new period. The runs of rows T to X are on the
+grade's copy and layout, and run records 16 and 17 give their results.

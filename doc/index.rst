@@ -2,7 +2,7 @@ Acamar-CSE
 ==========
 
 Acamar-CSE is the Gaussian charge-spreading engine of the molecular dynamics
-ASIC, one flat ASAP7 macro at 1.0 GHz. These pages describe it, starting with
+ASIC, one flat ASAP7 macro at 1.0 GHz, with a 1.2 GHz grade in release 2.0. These pages describe it, starting with
 the specification.
 
 =====================================  ==================================================
@@ -24,6 +24,9 @@ Page                                   Content
                                        and the spare groups
 *Integration notes of release 1.3*     drivers on the range interrupt enable, the
                                        spares used, compatibility with 1.2 and figures
+*Integration notes of release 2.0*     the 1.2 GHz grade: what carries over from the
+                                       1.0 GHz part, the via windows, timing models,
+                                       power and figures
 *Release notes*                        each release by commit, with its views, figures
                                        and sign-off runs, and what the figures leave out
 *Design review*                        faults found in the design and the runs that

@@ -896,6 +896,87 @@ as it met the 32 of 1.2 (row O), and *Verification plan*, section "Release
 1.3", gives the checks that stand in. ``make signoff`` builds the four
 releases and signs off all four configurations.
 
+Release 2.0
+-----------
+
+Release 2.0 is a 1.2 GHz grade of release 1.3 for chips whose import and
+mesh blocks run ``core_clk`` at 833 ps, so that an atom takes 15 ns instead
+of 18 ns. It has the function, registers and ports of 1.3 and the outline,
+pins and pin order of the 1.0 GHz part, and it is laid out anew from
+synthesis. Releases 1.0 to 1.3 stay as they are and build as before.
+
+* Clocks, modes and port prefixes are those of 1.0: ``core_clk`` at 833 ps
+  with 30 ps setup and 8 ps hold uncertainty, ``fab_clk`` at 2500 ps and
+  ``shift`` at 10 ns. The port budgets keep their absolute values, so 433 ps
+  of the particle port's period and 333 ps of the grid port's lie inside the
+  block. The paths that force ``atom_ready`` low, and ``grid_valid``,
+  ``grid_first`` and ``grid_last`` low, in the cycle in which ``core_rst_n``
+  falls are bounded at 433 and 333 ps accordingly, since the neighbour's
+  budget does not shrink with the period (row V of *Design review*).
+* Throughput stays 18 cycles an atom, and the die area, the pins and the
+  limits of the own checks stay those of 1.0.
+
+The grade's sources are a copy of the 1.3 sources with the patches of
+``grade/rtl/`` applied in name order, in ``build/grade/src``. Its
+constraints, synthesis script and layout scripts take the place of the
+released ones in the copy:
+
+#. ``10-drain-handshake.patch`` (row T). The drain shows ``grid_data`` from
+   one of two prepared output slots and refills the other from the FIFO
+   whenever it is free. ``grid_ready`` only selects between prepared next
+   states of one-bit registers (the slot select ``shown``, kept in eight
+   copies, one for each byte of ``grid_data``, and ``spare_valid``) and of
+   the credit count, and feeds no clock gate enable and no wide register
+   enable. The FIFO's read pointer and occupancy, and the count of words
+   fetched, follow the slots; the released output register ``grid_data``
+   is gone.
+#. ``20-atom-in-handshake.patch`` (row T). The skid buffer's two entries take
+   the port's data whenever they are free, so ``atom_valid`` only selects
+   between the two next values of the count. The 1.1 range flag is decoded
+   from the head entry, one stage after the port, in place of the flags that
+   1.1 formed as each entry was written.
+#. ``30-spares.patch``. A spare wrapper, ``cse_spares``, holds 33 groups of
+   18 kit cells (594 cells) with two flops each, among them the AHB group,
+   whose flops run on ``fab_clk`` behind a group clock gate whose enable is
+   tied high. Synthesis keeps every cell and tie net of the wrapper, and
+   placement puts each group into its place of the 1.2 grid after global
+   placement, so that a later metal fix of the grade has spares in both
+   clock domains, and sign-off's register check meets spare flops that the
+   RTL holds.
+
+Each change keeps every port's behaviour as the locked bench sees it, and
+the bench passes on each. The changes were made for the port paths, which are
+logic-bound: at placement before them, ``atom_valid`` reached the skid
+buffer in 282 ps and ``atom_data[23]`` the range flag in 270 ps, and after
+them the worst port paths take 108 and 58 ps (run record 16). The registers
+that the patches add or remove stand in the grade's RTL as written, so
+equivalence compares the netlist with that RTL register for register and no
+register is listed as retimed.
+
+Synthesis takes LVT as the base threshold, with SLVT where a path needs it
+and the RVT clock gate kept as the only one. The layout holds the outline,
+macro places, pins (copied, shape and layer, from the 1.3 abstract) and pin
+order of the 1.0 GHz part, places at a target density of 0.67 for the larger
+netlist, and keeps via windows free of M7 over every M6 supply strap: 0.864
+um wide at an 8.64 um pitch along each strap, 768 in all, so that a chip can
+place its supply vias whatever the grade's routing (row U). The abstract is
+written with those windows open.
+
+The grid macro's behavioural model in the grade is a copy of the released
+one that compares the times of a read and a write in real time. The released
+model compared them by ``$time``, in whole nanoseconds of its time unit, so
+at 833 ps two edges one period apart could round to the same nanosecond and
+read as one edge, which gave X for a read whose address the previous edge
+had written. At the 1 ns period of releases 1.0 to 1.3 two edges never round
+to one nanosecond, so their model and results stand.
+
+The grade is signed off by ``signoff/acamar_cse_1200mhz.toml``, which
+includes the locked limits of the grade and holds ``ports``, ``pins``,
+``pin_order`` and ``outline`` frozen against the final 1.3 layout. Its
+hand-off views are in ``views/release-2.0/`` with the list of via windows.
+*Integration notes of release 2.0* give what carries over from the 1.0 GHz
+part and what does not.
+
 Figures fixed by the RTL
 ------------------------
 

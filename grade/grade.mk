@@ -159,7 +159,7 @@ grade-reset-x: $(GRADE_SRC)/.applied
 # tb/pending, and the stand-in judges coverage and mutants on the other runs.
 grade-signoff-full: grade-gds grade-views
 	signoff run $(GRADE_TOML) -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff-full
-	signoff run $(GRADE_TOML) -D bench=without_ahb -j $(SIGNOFF_JOBS) --only design,coverage,mutants \
+	signoff run $(GRADE_TOML) -D bench=without_ahb -D level=_without_ahb -j $(SIGNOFF_JOBS) --only design,coverage,mutants \
 		--out $(GRADE_DIR)/signoff-without-ahb
 
 # function checks of the grade, as continuous integration runs them
@@ -168,7 +168,7 @@ grade-signoff-full: grade-gds grade-views
 grade-function: $(GRADE_SRC)/.applied
 	$(call grade_make,check-model check-cases)
 	signoff run $(GRADE_TOML) -j $(THREADS) --only lock,design,bench --out $(GRADE_DIR)/signoff-function
-	signoff run $(GRADE_TOML) -D bench=without_ahb -j $(THREADS) --only design,coverage,mutants \
+	signoff run $(GRADE_TOML) -D bench=without_ahb -D level=_without_ahb -j $(THREADS) --only design,coverage,mutants \
 		--out $(GRADE_DIR)/signoff-function-without-ahb
 
 # spare cells of the grade's final netlist, against the list that placement
@@ -183,3 +183,43 @@ grade-check-spares:
 		--chains 0 > $(GRADE_DIR)/selftest/spares_synth.log 2>&1; then \
 		echo "selftest: the spare check passed the synthesized netlist"; exit 1; fi
 	@grep '^FAIL spares open' $(GRADE_DIR)/selftest/spares_synth.log
+
+# picture of the grade's routed layout, and the figures of its integration
+# notes from its views, idle check and whole sign-off run
+GRADE_SIGNOFF_REPORT ?= $(GRADE_DIR)/signoff-full/report.json
+
+.PHONY: grade-layout-picture grade-integration-figures
+$(GRADE_DIR)/flow/final.png: $(GRADE_DIR)/flow/6_final.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(GRADE_DIR)/flow/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+		> $(GRADE_DIR)/flow/final_picture.log 2>&1 || { tail -n 20 $(GRADE_DIR)/flow/final_picture.log; exit 1; }
+	@test -s $@
+
+grade-layout-picture: $(GRADE_DIR)/flow/final.png
+	cp $< doc/layout-2.0.png
+
+grade-integration-figures:
+	python3 scripts/integration_figures.py --views $(GRADE_VIEWS) --layout $(GRADE_DIR)/flow/6_final.odb \
+		--layout-def $(GRADE_DIR)/flow/6_final.def --netlist $(abspath $(GRADE_DIR)/flow/6_final.v) \
+		--limits signoff/acamar_cse_1200mhz.limits.toml --config $(GRADE_TOML) \
+		--idle-log $(GRADE_DIR)/checks/idle_power.log --signoff-report $(GRADE_SIGNOFF_REPORT) \
+		--target grade-integration-figures --out doc/integration_figures_2.0.rst
+
+# the project bench on the grade's RTL
+# The locked bench script gives the simulator the kit's sequential cell models
+# alone, and the spare wrapper holds combinational kit cells, so it runs on a
+# second copy of the grade's sources with the RTL patches but the spare
+# wrapper. The wrapper has no function: no port or register of the design
+# reads it. Every run but ahb (which cannot pass below a 0.94 ns core period,
+# see the pending list) runs, then each again with late synchronizers at ten
+# seeds, with the bench's white-box checks, at the grade's period.
+GRADE_BENCH_DIR = $(GRADE_DIR)/bench
+GRADE_BENCH_PATCHES = $(filter-out %-spares.patch,$(GRADE_PATCHES))
+
+.PHONY: grade-bench
+grade-bench:
+	$(MAKE) --no-print-directory GRADE_DIR=$(GRADE_BENCH_DIR) GRADE_PATCHES='$(GRADE_BENCH_PATCHES)' grade-src
+	cd $(GRADE_BENCH_DIR)/src && tests=$$(python3 -c 'import json; print(" ".join("{%s}" % p for p in json.load(open("design.json"))["bench"]["plusargs"] if not p.startswith("+test=ahb")))') \
+		&& test -n "$$tests" \
+		&& tclsh tb/run_bench.tcl --out $(abspath $(GRADE_BENCH_DIR))/tb/bench --threads $(THREADS) --tests "$$tests" \
+			--late-seeds "$(BENCH_LATE_SEEDS)" --late-out $(abspath $(GRADE_BENCH_DIR))/tb/late
