@@ -27,7 +27,8 @@ ci:
 
 # whole sign-off from the committed files: the five releases' layouts and
 # hand-off views, their whole sign-off runs, the own checks (the four-state
-# reset runs among them) and the figures of the integration notes
+# reset runs among them) and the figures of the integration notes, and for
+# release 2.0 its port path tables and the project bench on its RTL
 # Release 1.1 is a stage on the 1.0 layout, 1.2 one on the 1.1 layout and 1.3
 # one on the 1.2 layout. Release 2.0 is laid out anew from a copy of the 1.3
 # sources. The views come first, because sign-off compares the committed ones
@@ -57,4 +58,5 @@ signoff:
 	$(MAKE) metal-integration-figures
 	$(MAKE) metal-compare-views metal-compare-views-selftest metal-check-spares-selftest
 	$(MAKE) grade-checks grade-reset-x grade-check-spares grade-check-windows grade-check-windows-selftest
+	$(MAKE) grade-endpoints-final grade-bench grade-integration-figures
 	$(MAKE) bench-long early bank-survivor

@@ -101,6 +101,26 @@ foreach key [lsort [dict keys $counts]] {
 # port paths: the worst path from each handshake and data port of the core
 # to a register, as delay from the pin, and the bounded reset paths from
 # core_rst_n to the four forced outputs
+# worst setup slack of each unit among the endpoints within 100 ps of
+# failing, so that a unit that passes shows its margin (the bank loop among
+# them)
+set near [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100.0] {
+  set unit [unit_of [get_property $path endpoint]]
+  if {$unit eq "port"} {
+    set unit [unit_of [get_property $path startpoint]]
+  }
+  regsub {\[\d+\]$} $unit {[*]} unit
+  set slack [get_property $path slack]
+  if {![dict exists $near $unit] || $slack < [lindex [dict get $near $unit] 0]} {
+    dict set near $unit [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+foreach unit [lsort [dict keys $near]] {
+  lassign [dict get $near $unit] slack start end
+  puts [format "units: %-16s worst %7.1f ps  %s to %s" $unit $slack $start $end]
+}
+
 # delay from a path's start pin to its endpoint, in the libraries' unit of ps
 proc path_arrival {path} {
   set points [get_property $path points]

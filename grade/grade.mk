@@ -12,6 +12,8 @@ GRADE_PATCHES = $(sort $(wildcard grade/rtl/*.patch))
 GRADE_FLOW = $(sort $(wildcard grade/flow/*.tcl))
 GRADE_SETTINGS = grade/constraints/func.sdc tools/synth_grade.tcl $(GRADE_FLOW) grade/design.py grade/sim/fakeregfile_128x64.v
 GRADE_TOML = signoff/acamar_cse_1200mhz.toml
+# coverage and mutants on the locked bench without its ahb run
+GRADE_WITHOUT_AHB_TOML = signoff/acamar_cse_1200mhz_without_ahb.toml
 
 # the released pins, which the grade keeps
 GRADE_PINS_LEF = views/release-1.3/acamar_cse.lef
@@ -84,7 +86,7 @@ grade-endpoints: grade-place
 		ENDPOINTS_OUT=$(GRADE_DIR)/reports/place_endpoints.tsv ENDPOINTS_PORTS_OUT=$(GRADE_DIR)/reports/place_ports.tsv \
 		openroad -no_splash -threads $(THREADS) -exit grade/endpoints.tcl \
 		> $(GRADE_DIR)/reports/place_endpoints.log 2>&1 || { tail -n 20 $(GRADE_DIR)/reports/place_endpoints.log; exit 1; }
-	@grep '^endpoints:' $(GRADE_DIR)/reports/place_endpoints.log
+	@grep '^endpoints:\|^units:' $(GRADE_DIR)/reports/place_endpoints.log
 	@cat $(GRADE_DIR)/reports/place_ports.tsv
 
 # the same tables on the final layout, with its extracted parasitics and
@@ -97,7 +99,7 @@ grade-endpoints-final: grade-final
 		ENDPOINTS_OUT=$(GRADE_DIR)/reports/final_endpoints.tsv ENDPOINTS_PORTS_OUT=$(GRADE_DIR)/reports/final_ports.tsv \
 		openroad -no_splash -threads $(THREADS) -exit grade/endpoints.tcl \
 		> $(GRADE_DIR)/reports/final_endpoints.log 2>&1 || { tail -n 20 $(GRADE_DIR)/reports/final_endpoints.log; exit 1; }
-	@grep '^endpoints:' $(GRADE_DIR)/reports/final_endpoints.log
+	@grep '^endpoints:\|^units:' $(GRADE_DIR)/reports/final_endpoints.log
 	@cat $(GRADE_DIR)/reports/final_ports.tsv
 
 # hand-off views
@@ -159,7 +161,7 @@ grade-reset-x: $(GRADE_SRC)/.applied
 # tb/pending, and the stand-in judges coverage and mutants on the other runs.
 grade-signoff-full: grade-gds grade-views
 	signoff run $(GRADE_TOML) -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff-full
-	signoff run $(GRADE_TOML) -D bench=without_ahb -D level=_without_ahb -j $(SIGNOFF_JOBS) --only design,coverage,mutants \
+	signoff run $(GRADE_WITHOUT_AHB_TOML) -j $(SIGNOFF_JOBS) --only design,coverage,mutants \
 		--out $(GRADE_DIR)/signoff-without-ahb
 
 # function checks of the grade, as continuous integration runs them
@@ -168,7 +170,7 @@ grade-signoff-full: grade-gds grade-views
 grade-function: $(GRADE_SRC)/.applied
 	$(call grade_make,check-model check-cases)
 	signoff run $(GRADE_TOML) -j $(THREADS) --only lock,design,bench --out $(GRADE_DIR)/signoff-function
-	signoff run $(GRADE_TOML) -D bench=without_ahb -D level=_without_ahb -j $(THREADS) --only design,coverage,mutants \
+	signoff run $(GRADE_WITHOUT_AHB_TOML) -j $(THREADS) --only design,coverage,mutants \
 		--out $(GRADE_DIR)/signoff-function-without-ahb
 
 # spare cells of the grade's final netlist, against the list that placement

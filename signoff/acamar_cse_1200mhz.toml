@@ -1,16 +1,13 @@
 # Release 2.0: the 1.3 function laid out anew at 1.2 GHz
 include = ["signoff/acamar_cse_1200mhz.limits.toml"]
-name = "acamar_cse_1200mhz$level"
+name = "acamar_cse_1200mhz"
 design = "build/grade/$bench.json"
 
 # The locked bench's ahb run cannot set its last fab clock phase at 1.2 GHz,
-# and coverage and mutants need every run to pass, so -D bench=without_ahb
-# judges both on the other eleven runs. That run takes the level's name with
-# -D level=_without_ahb, since the pending list's rows for the ahb run belong
-# to the level itself and would find nothing failing in it.
+# and coverage and mutants need every run to pass, so the configuration
+# acamar_cse_1200mhz_without_ahb judges both on the other eleven runs.
 [vars]
 bench = "design"
-level = ""
 
 [[macro]]
 name = "fakeregfile_128x64"
