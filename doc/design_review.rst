@@ -653,6 +653,24 @@ same way and adds rows here.
        move into ``make signoff``.
      - ``bash .ci/run`` in a clean clone with an empty ``HOME``, with its
        time in run record 17 and the README.
+   * - Y
+     - Found on the grade's RTL by ``make grade-bench``, not by the review.
+       With the synchronizers resolving a cycle late, a core reset that falls
+       just before the fab side takes a TABLE access lets the core, out of
+       reset 5 ns later at 833 ps, arm its host port with the request still
+       low in its synchronizer and serve it during the clear of the banks.
+       The bench's table master check failed in 8 of the 10 late
+       ``reset_core`` runs, and the 1.3 RTL at 833 ps failed it in the 4 late
+       runs tried.
+     - medium
+     - The core serves a TABLE access only while it reports itself idle (the
+       grade's patch 40, *Acamar-CSE specification*, section "Release 2.0").
+     - ``make grade-bench``: the table master check passes in every late
+       run. The late ``reset_core`` runs still fail the bench's window for
+       a done event that a core reset after the last grid word may lose,
+       which it counts in core cycles at 1 ns (*Integration notes of
+       release 2.0*, section "Windows in core cycles").
+
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
 of five cycles, the port budgets, clock gating and idle power, static IR drop
@@ -739,3 +757,5 @@ path, the crossings at 833 ps, ``core_rst_n`` into registers, the shift mode,
 the outline and area, the spare flops with a counterpart in the RTL, and the
 bench and power at the new period. The runs of rows T to X are on the
 grade's copy and layout, and run records 16 and 17 give their results.
+Row Y was found afterwards by the project bench's late synchronizers on the
+grade's RTL.

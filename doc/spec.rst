@@ -944,6 +944,19 @@ released ones in the copy:
    clock domains, and sign-off's register check meets spare flops that the
    RTL holds.
 
+#. ``40-table-host-idle.patch`` (row Y). The core serves a TABLE access
+   only while it reports itself idle. A core reset that falls just before
+   the fab side takes a TABLE access leaves the fab side's view of the
+   core's idle state stale for up to three ``fab_clk`` edges, so the fab
+   side takes the access and raises its request on the edge at which it
+   first sees the reset. At 833 ps a core reset of four cycles has ended
+   and been released about 5 ns after it fell, so the core could arm its
+   host port in its first cycle out of reset, with the request still low in
+   its synchronizer, and serve the request in the next, during the clear of
+   the banks that follows the reset. The request now waits for the core to
+   be idle, which it is not before the clear ends about 107 ns later, and by
+   then the fab side has answered the access with ERROR and dropped it.
+
 Each change keeps every port's behaviour as the locked bench sees it, and
 the bench passes on each. The changes were made for the port paths, which are
 logic-bound: at placement before them, ``atom_valid`` reached the skid

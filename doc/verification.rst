@@ -698,6 +698,57 @@ first word. Only the integration notes' rule (write ``CTRL`` whole, never by
 read, modify and write) guards against it, and no bench run keeps that
 timing.
 
+Release 2.0
+-----------
+
+Release 2.0 is verified on the copy that make builds in ``build/grade/src``:
+the 1.3 sources with the grade's patches, the grade's constraints and the
+grade's model of the grid macro. The testbench, its cases, the unit benches,
+the model and the design description are those of 1.3 and are locked, and
+the grade's design description runs ``core_clk`` at 1.2 GHz exactly
+(0.8333333 ns, in femtoseconds, so that ``fab_clk`` keeps its phase to it).
+
+* Sign-off's bench runs the twelve runs of 1.3 at that period. Eleven pass.
+  The ``ahb`` run cannot: its enable pulse sweep asks for ``fab_clk`` edges
+  0.05 to 0.47 ns after a ``core_clk`` edge, and the bench measures that
+  phase modulo half a core period, 0.417 ns at 833 ps, so its last step
+  fails at any core period below 0.94 ns. The bench is locked, so the run,
+  and coverage, mutants and the netlist runs of sign-off, which need every
+  run to pass, stand in ``tb/pending`` as the grade's listed misses.
+* ``make grade-function`` runs the model and case checks of the copy, the
+  lock, design and bench checks of the grade's configuration, and coverage
+  and mutants on the other eleven runs through the configuration
+  ``acamar_cse_1200mhz_without_ahb``, which has its own name so that the
+  grade's pending rows stay its own. On the grade as committed, coverage is
+  100% of lines and 98.0% of branches, and 29 of 30 mutants and 18 of 20 in
+  control logic are caught (run record 17). The survivors are the two event
+  guards and the weight unit's ``p_base`` load of section "Surviving
+  mutants".
+* The backpressure run failed at 833 ps on the released model of the grid
+  macro, which took two edges 833 ps apart within one nanosecond for one
+  edge and gave X for a read of an address that the edge before had
+  written. The grade's copy of the model compares the edges in real time,
+  and the run passes (*Acamar-CSE specification*, section "Release 2.0").
+* ``make grade-bench`` runs the project bench, with its white-box checks,
+  on a second copy of the grade's sources without the spare wrapper, since
+  the locked bench script gives the simulator the kit's sequential cell
+  models alone. The wrapper has no function: nothing of the design reads
+  it. Every run but ``ahb`` runs, then each again with late synchronizers at
+  seeds 1 to 10. The late runs found row Y of *Design review* (the table
+  master check), which the grade's patch 40 mends. The late ``reset_core``
+  runs still fail the bench's window for a done event that a core reset
+  after the last grid word may lose: the bench requires the event kept for
+  a reset 7 or more core cycles after the last word with late
+  synchronizers, a figure of the 1 GHz part, while the fab side's
+  synchronizers take the same time at either grade. These runs stay failing
+  and are listed; *Integration notes of release 2.0* give the grade's window.
+* ``make grade-reset-x`` runs the four-state reset run on the grade's RTL,
+  with the models of every kit cell group for the spare wrapper, and on the
+  final netlist. The locked bench's make rules give both runs a core period
+  of 1 ns, which a zero-delay four-state run does not depend on.
+* ``make bank-survivor`` runs on the 1.3 copy, whose ``cse_bank`` the grade
+  keeps unchanged.
+
 Not tested, or only in part
 ---------------------------
 
