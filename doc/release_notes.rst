@@ -1,11 +1,13 @@
 Release notes
 =============
 
-Acamar-CSE has four releases, each a routed layout of the flat macro
+Acamar-CSE has five releases, each a routed layout of the flat macro
 ``acamar_cse`` with its own hand-off views and its own sign-off
 configuration. Release 1.0 is built from ``rtl/``, which stays as released.
-Every later release is a stage on the final database of the release before
-it, built from a patched copy of the sources, and is signed off with the same
+Releases 1.1 to 1.3 are each a stage on the final database of the release
+before it, built from a patched copy of the sources, and are signed off with
+the same locked limits. Release 2.0 is a 1.2 GHz grade of 1.3, laid out anew
+from a patched copy of the 1.3 sources and signed off with the grade's own
 locked limits. Each release is named by its commit, because only the branch
 lands and not its tags.
 
@@ -14,6 +16,148 @@ In the tables of results, the column "From" gives the source of each figure.
 (``make checks`` and its counterparts), ``B`` the testbench runs inside the
 whole run and ``F`` the floorplan. Figures that touch the SRAMs rest on their
 typical-only timing and power views and are estimates.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of release 1.3: the same function,
+registers and drivers, with ``core_clk`` at 833 ps, so that an atom takes
+15 ns, and the outline, pins and pin order of the 1.0 GHz part. It is laid
+out anew from synthesis with LVT as the base threshold, from a copy of the
+1.3 sources with four patches: the handshake paths of the drain and the
+particle input (row T of *Design review*), a spare wrapper of 594 cells in 33
+groups with two fab spare flops in the AHB group, and a TABLE access served
+only while the core is idle (row Y). Via windows over every M6 strap stay
+free of M7 (row U), and the reset paths that force the port outputs low are
+bounded at 433 and 333 ps (row V). The specification's section "Release 2.0"
+describes the grade, *Integration notes of release 2.0* what carries over,
+run record 16 the trial netlist and first pass and run record 17 the
+sign-off runs.
+
+Views
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - View
+     - File
+     - Make target
+   * - Layout
+     - ``build/grade/views/acamar_cse.gds``
+     - ``make grade-views``
+   * - Abstract, timing models and via windows
+     - ``views/release-2.0/``, committed
+     - ``make grade-views``, then ``make grade-views-commit``
+   * - Netlist and parasitics
+     - ``build/grade/views/acamar_cse.v``, ``build/grade/views/acamar_cse.spef``
+     - ``make grade-views``
+   * - What carries over, windows, power, figures
+     - *Integration notes of release 2.0*
+     - ``make grade-check-windows``, ``make grade-integration-figures``
+   * - Picture of the routed layout
+     - ``doc/layout-2.0.png``
+     - ``make grade-layout-picture``
+
+Sign-off
+~~~~~~~~
+
+The whole run of ``signoff/acamar_cse_1200mhz.toml`` passed 26 checks and is
+open on four: the bench, coverage, mutants and the netlist runs, each on the
+locked bench's ``ahb`` run alone, whose enable pulse sweep asks a
+``fab_clk`` phase that the bench cannot set below a 0.94 ns core period.
+``tb/pending`` lists them as misses of the grade, so the run ends in
+``SIGNOFF OPEN`` and release 2.0 is not signed off with the release bars.
+Coverage and mutants pass on the other eleven runs
+(``signoff/acamar_cse_1200mhz_without_ahb.toml``), and every spare flop is
+judged by the equivalence check. The figures below come from the whole run
+with the record (run record 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 38 10
+
+   * - Target
+     - Limit
+     - 2.0 result
+     - From
+   * - Setup at SS, functional mode
+     - 1.2 GHz on ``core_clk``
+     - +30.3 ps
+     - S
+   * - Hold at the fast corner, both modes
+     - 8 ps uncertainty
+     - +4.8 ps, on a scan link in bank 1
+     - S
+   * - Reset force to the port outputs
+     - 433 ps (``atom_ready``), 333 ps (grid)
+     - 284.6 ps and at most 226.7 ps, +93.3 ps worst in sign-off
+     - O, S
+   * - Port paths from the pin
+     - about 270 ps (grid), 370 ps (particle)
+     - 181.0 ps and 273.9 ps
+     - O
+   * - Scan shift mode
+     - 16 balanced chains
+     - 16 chains of 623 and 624 flops shift in simulation
+     - O
+   * - Port budgets
+     - as 1.0
+     - met, port registers within 13.6 ps of the mean arrival
+     - S
+   * - Sustained throughput
+     - 18 cycles an atom
+     - 18.000, 15 ns an atom
+     - B, S
+   * - Cells
+     - about 45,000 placed
+     - 37,892 synthesized, 49,301 placed with buffers and the tree
+     - O
+   * - Utilization
+     - die as 1.0
+     - 68.4% routed
+     - O
+   * - SLVT share
+     - at most 28% (plan about 20%)
+     - 8.0%
+     - O
+   * - Clock-gated flops
+     - at least 90%
+     - 98.0%
+     - O
+   * - Idle standard-cell power
+     - at most 15%
+     - 3.0% (0.968 of 31.975 mW)
+     - O
+   * - Clock slew at registers, typical
+     - 60 ps
+     - 41.9 ps
+     - S
+   * - Static IR drop
+     - at most 2%
+     - 0.74% worst rail
+     - S
+   * - Via windows
+     - every M6 strap
+     - 768 open in the abstract
+     - O
+   * - Equivalence
+     - with the synthesized netlist and the RTL
+     - passed, all 9,984 registers of the netlist check
+     - S
+   * - Coverage, mutants
+     - 90% each, 85% and 70%
+     - 100% and 98.0%, 29 of 30 and 18 of 20, without the ``ahb`` run
+     - O
+   * - Floorplan and scan targets
+     - as 1.0, outline, pins and pin order of 1.3
+     - met on the final 2.0 layout, frozen check passed
+     - O, S
+
+Power under the workload is 101.3 mW at the typical corner and 1.2 GHz, 31.5
+mW of it in the standard cells and 69.8 mW in the macros, whose power is
+the limits' assumed figure.
 
 Release 1.3
 -----------

@@ -43,13 +43,18 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 11   1.1 gate names, sinks listed         sign-off, 1 fail                                           0         0
 11   1.1 gate copies, one size up         SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
 11   make signoff, both, at b6de6b4       SIGNOFF PASS       +28.4  0       +5.0 (FF)         0         0    10043
-12   1.2 spares, first frozen check       part, 1 fail                                           0         0
+12   1.2 spares, first frozen check       part, 1 fail                                        0         0
 12   1.2 spares, record                   SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 13   1.2 with the release bars            sign-off, 1 fail   +28.5  0       +3.3 (FF)         0         0    10105
 13   make signoff, three, at 9e7b6ac      SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
-14   1.3 metal fix, logic checks          part, 1 fail                                           0         0
+14   1.3 metal fix, logic checks          part, 1 fail                                        0         0
 15   1.3 metal fix, record                SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
 15   make signoff, four, at 6eddcf9       SIGNOFF OPEN       +28.5  0       +3.3 (FF)         0         0    10105
+16   2.0, spares alone, placement         placement          -30.8  -1600                                    9640
+16   2.0, row T and spares, placement     placement          -24.4  -346                                     9676
+16   2.0 first pass, record               SIGNOFF OPEN       +26.4  0       +5.0 (FF)                   0    10472
+17   2.0 with patch 40, placement         placement          -40.5  -745                                     9633
+17   2.0 release build, record            SIGNOFF OPEN       +30.3  0       +4.8 (FF)         2         0    10476
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,
@@ -67,6 +72,16 @@ equivalence and RTL checks alone before its tool row was written, and record
 15's rows are the whole run of 1.3 with the record and the clean-checkout run
 of all four releases. Both whole runs of 1.3 are open on one item that
 ``tb/pending`` holds as a tool row.
+Record 16's rows are release 2.0, the 1.2 GHz grade laid out anew: its
+placements before and after the changes of row T, with the spare wrapper in
+both, at the layout flow's placement timing, and its first whole run with
+the record, whose global-route overflow was not kept. Record 17's rows are
+the grade with patch 40 of row Y, its whole run with the record, whose
+global route left two gcell edges over by one track that the detailed route
+cleared, and the clean-checkout run of all five releases. The grade's whole
+runs are open on the locked bench's ``ahb`` run, which ``tb/pending`` lists
+as an ordinary miss of the grade, not a tool row. Slack in the rows of
+records 16 and 17 is against 833 ps.
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first three rows of record 09 were scratch
 layouts checked only by sign-off's timing and electrical checks, with the

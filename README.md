@@ -17,6 +17,10 @@ Release 1.3 adds `CTRL.range_irq_enable` (bit 3), which lets `IRQ.range`
 drive `irq_done` only while it is set, so a driver written for 1.0 gets the
 interrupt behaviour of 1.0 again. It is made in metal alone on the 1.2
 layout, with eight of its spare cells.
+Release 2.0 is a 1.2 GHz grade of 1.3 for chips that run `core_clk` at 833
+ps, so that an atom takes 15 ns: the same function and pins, laid out anew
+from synthesis with the outline, pins and pin order of the 1.0 GHz part, and
+spare cells of its own in both clock domains.
 
 <img src="doc/layout.png" width="480" alt="routed layout of acamar_cse">
 
@@ -33,16 +37,20 @@ south. Drawn by `make layout-picture` from the final DEF of that release.
 | 1.1 | e6d329e | [11](runs/11-release-1.1.rst) | SIGNOFF PASS, 31 passed, signed off with the release bars |
 | 1.2 | 9e7b6ac | [12](runs/12-spare-cells.rst), [13](runs/13-release-1.2.rst) | SIGNOFF OPEN, 30 passed, open on a tool row (equiv), not signed off with the release bars |
 | 1.3 | 6eddcf9 | [14](runs/14-metal-fix.rst), [15](runs/15-release-1.3.rst) | SIGNOFF OPEN, 30 passed, open on a tool row of its own (equiv), not signed off with the release bars |
-| 2.0 | in progress | | not yet signed off |
+| 2.0 | 206630c | [16](runs/16-grade-first-pass.rst), [17](runs/17-release-2.0.rst) | SIGNOFF OPEN, 26 passed, open on the locked bench's `ahb` run (bench, coverage, mutants, gatesim), not signed off with the release bars |
 
-The four releases are built by `make signoff` from one checkout: the 1.0
+The five releases are built by `make signoff` from one checkout: the 1.0
 layout from `rtl/`, which stays as released, release 1.1 from a copy with the
 four patches of `eco/`, release 1.2 by the spare stage of `spares/` on the
-final 1.1 database, and release 1.3 by the metal stage of `eco/release-1.3/`
+final 1.1 database, release 1.3 by the metal stage of `eco/release-1.3/`
 on the final 1.2 database, from a copy of the 1.1 sources with the patches of
-that folder. Each is signed off by its own configuration with the same
-locked limits (`signoff/acamar_cse.toml`, `signoff/acamar_cse_eco.toml`,
-`signoff/acamar_cse_spares.toml` and `signoff/acamar_cse_metal.toml`). A
+that folder, and release 2.0 from synthesis, from a copy of the 1.3 sources
+with the patches of `grade/rtl/`, with the constraints, synthesis script and
+layout scripts of `grade/`. Releases 1.0 to 1.3 are signed off by their own
+configurations with the same locked limits (`signoff/acamar_cse.toml`,
+`signoff/acamar_cse_eco.toml`, `signoff/acamar_cse_spares.toml` and
+`signoff/acamar_cse_metal.toml`), and 2.0 by
+`signoff/acamar_cse_1200mhz.toml` with the grade's locked limits. A
 release is named by its commit, because only the branch lands, not its tags.
 The verdicts above are those of `make signoff` from a clean checkout of
 6eddcf9, which rebuilt all four releases in 110 minutes (run record 15).
@@ -51,41 +59,51 @@ each release with its views, figures and runs.
 
 ## Targets and results
 
-The current release is 1.3. `S` marks a figure from its whole sign-off run
-with the record, `O` one from the own checks and stand-ins on the same build,
-and `B` one from the testbench runs inside the whole run (run record
-[15](runs/15-release-1.3.rst)). Figures that touch the SRAMs rest on their
-typical-only timing and power views and are estimates.
+The current releases are 1.3 (1.0 GHz) and 2.0 (1.2 GHz). `S` marks a figure
+from the release's whole sign-off run with the record, `O` one from the own
+checks and stand-ins on the same build, and `B` one from the testbench runs
+inside the whole run (run records [15](runs/15-release-1.3.rst) and
+[17](runs/17-release-2.0.rst)). Figures that touch the SRAMs rest on their
+typical-only timing and power views and are estimates. The limits of 2.0 are
+those of 1.0 with `core_clk` at 833 ps and the macros' power scaled by 1.2.
 
-| Target | Limit | 1.3 result | From | 2.0 |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz on core_clk, 30 ps uncertainty, 5% OCV | +28.5 ps | S | open |
-| Hold at the fast corner, both modes | 8 ps uncertainty | +3.3 ps, on a spare flop's scan link | S | open |
-| fab_clk, asynchronous | 400 MHz, 75 ps | met | S | open |
-| Scan shift mode | 100 MHz, 16 balanced chains | 16 chains of 614 and 615 flops shift in simulation | O | open |
-| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns, port registers within 50 ps | met, port registers within 18.1 ps of the mean arrival | S | open |
-| Sustained throughput, 12 lanes | 18 cycles an atom (goal) | 18.000 | B, S | open |
-| Overlapping-atom run | bit-exact, 18 cycles an atom | 4,977 cycles for 216 atoms in 72 chains, as in 1.0 | B | open |
-| Placed cells | about 45,000 | 46,348, none added in 1.3 | S | open |
-| Outline | 1.4:1, 54% at start, die at most 16,430 um2 (goal) | 151.686 x 108.270 um and 16,423 um2 as in 1.0, 66.0% routed | O, S | open |
-| Pin edges, floorplan and scan targets | particle west, grid east, AHB and interrupt south | pins and outline of 1.2 (view comparison), floorplan and scan check met on the final 1.3 layout | O | open |
-| Signal routing | M1 to M7 | the fix on M2 to M6, with V6 to M9 held from 1.2 by the frozen check | S | open |
-| SLVT share | at most 28% of cells | 4.6% | O | open |
-| Clock-gated flops | at least 90% | 96.9% | O | open |
-| Idle standard-cell power, typical | at most 15% of sustained | 3.4% (0.874 of 25.343 mW) | O | open |
-| Static IR drop | at most 2% per rail | 0.71% worst rail | S | open |
-| Clock slew at registers, typical | 60 ps | 49.1 ps | S | open |
-| DRC, LVS, router | no marker | passed, 0 router markers | S | open |
-| Equivalence | with the 1.3 resynthesized netlist and RTL | RTL check passed, register check open on 27 spare flops, stand-ins pass | S, O | open |
-| Line and branch coverage | 90% each | 100% and 97.9% | S | open |
-| Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 | S | open |
+| Target | Limit | 1.3 result | From | 2.0 result | From |
+|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, functional mode | 1.0 GHz (2.0: 1.2 GHz) on core_clk, 30 ps uncertainty, 5% OCV | +28.5 ps | S | +30.3 ps | S |
+| Hold at the fast corner, both modes | 8 ps uncertainty | +3.3 ps, on a spare flop's scan link | S | +4.8 ps, on a scan link in bank 1 | S |
+| fab_clk, asynchronous | 400 MHz, 75 ps | met | S | met | S |
+| Scan shift mode | 100 MHz, 16 balanced chains | 16 chains of 614 and 615 flops shift in simulation | O | 16 chains of 623 and 624 flops shift in simulation | O |
+| Port budgets | particle 400 ps, grid 500 ps, AHB 1.1 ns outside the block, port registers within 50 ps | met, port registers within 18.1 ps of the mean arrival | S | met, within 13.6 ps; from the pin 181.0 ps (grid) and 273.9 ps (particle) against about 270 and 370 ps | S, O |
+| Reset force of atom_ready and the grid outputs | 2.0: 433 ps and 333 ps | (1 ns bound) met | S | 284.6 ps and at most 226.7 ps | O, S |
+| Sustained throughput, 12 lanes | 18 cycles an atom (goal) | 18.000 | B, S | 18.000, 15 ns an atom | B, S |
+| Overlapping-atom run | bit-exact, 18 cycles an atom | 4,977 cycles for 216 atoms in 72 chains, as in 1.0 | B | 4,977 cycles | B |
+| Cells | about 45,000 placed | 46,348, none added in 1.3 | S | 37,892 synthesized, 49,301 placed with buffers and the tree | O |
+| Outline | 1.4:1, 54% at start, die at most 16,430 um2 (goal) | 151.686 x 108.270 um and 16,423 um2 as in 1.0, 66.0% routed | O, S | the same outline (frozen against 1.3), 68.4% routed | O, S |
+| Pin edges, floorplan and scan targets | particle west, grid east, AHB and interrupt south | pins and outline of 1.2 (view comparison), floorplan and scan check met on the final 1.3 layout | O | pins, pin order and outline of 1.3 (frozen check), floorplan and scan check met | O, S |
+| Via windows for the chain's supply vias | every M6 strap (2.0) | none: the 1.3 abstract covers 475 of the 768 windows of 2.0 | O | 768 windows open in the abstract, check and self-test pass | O |
+| Signal routing | M1 to M7 | the fix on M2 to M6, with V6 to M9 held from 1.2 by the frozen check | S | M2 to M7, 0 router markers | S |
+| SLVT share | at most 28% of cells | 4.6% | O | 8.0% | O |
+| Clock-gated flops | at least 90% | 96.9% | O | 98.0% | O |
+| Idle standard-cell power, typical | at most 15% of sustained | 3.4% (0.874 of 25.343 mW) | O | 3.0% (0.968 of 31.975 mW) | O |
+| Static IR drop | at most 2% per rail | 0.71% worst rail | S | 0.74% worst rail | S |
+| Clock slew at registers, typical | 60 ps | 49.1 ps | S | 41.9 ps | S |
+| DRC, LVS, router | no marker | passed, 0 router markers | S | passed, 0 router markers | S |
+| Equivalence | with the synthesized netlist and RTL | RTL check passed, register check open on 27 spare flops, stand-ins pass | S, O | passed, all 9,984 registers with the 66 spare flops | S |
+| Line and branch coverage | 90% each | 100% and 97.9% | S | 100% and 98.0%, without the `ahb` run | O |
+| Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 | S | 29 of 30 and 18 of 20, without the `ahb` run | O |
+| Testbench runs | every run passes | 12 of 12 | B, S | 11 of 12, the `ahb` run fails at any core period below 0.94 ns | B, S |
 
-Power under the workload is 83.2 mW at the typical corner.
+Power under the workload is 83.2 mW for 1.3 (1.0 GHz) and 101.3 mW for 2.0
+(1.2 GHz) at the typical corner.
 
 ## What is open
 
 | Release | Open item |
 |---|---|
+| 2.0 | The locked bench's `ahb` run cannot pass at 1.2 GHz: its enable pulse sweep asks for `fab_clk` edges up to 0.47 ns after a `core_clk` edge, and it measures that phase modulo half a core period (0.417 ns at 833 ps). `tb/pending` lists the run, and coverage, mutants and the netlist runs that need every run to pass, as misses of the grade, so its whole run ends in `SIGNOFF OPEN` and the grade is not signed off with the release bars. `signoff/acamar_cse_1200mhz_without_ahb.toml` judges coverage and mutants on the other eleven runs. |
+| 2.0 | Six of the project bench's ten late-synchronizer `reset_core` runs on the grade's RTL (`make grade-bench`) fail: the locked bench asks the done event kept for a core reset from 7 core cycles after the last grid word, the window of the 1 GHz part, and at 833 ps a reset in cycle 7 lost it in 8 of 50 resets. *Integration notes of release 2.0* give the grade's window (cycle 9 or later never loses it, by the 1 GHz window taken in time; the runs stop at cycle 8). |
+| 2.0 | The project bench runs on a copy of the grade's sources without the spare wrapper, because the locked bench script gives the simulator the kit's sequential cell models alone; the wrapper has no function. The four-state reset runs of the grade run at the locked make rules' 1 ns period. |
+| 2.0 | The grid macro's released behavioural model takes two edges 833 ps apart within one nanosecond for one edge and gives a false X; the grade uses its own copy of the model. Releases 1.0 to 1.3, at 1 ns, keep theirs. |
 | 1.3 | Sign-off's register check leaves 27 of the 31 spare flops undecided, so the run ends in `SIGNOFF OPEN` on a tool row in `tb/pending`. Its stand-ins pass. `make metal-equiv` proves the 1.3 netlist equal to the 1.3 RTL on a copy in which the fix's spare flop bears the name of the register that it holds, because the checker pairs registers by name, and `make metal-check-spares` checks every spare. |
 | 1.3 | The 31 spare flops left are all on `core_clk`, so a later fix in the fab domain needs a lockup latch in its chain or new base layers. Seven gates of the AHB group hang from M7 through their tie net and cannot be freed without changing M7. |
 | 1.3 | A second mutant draw on the 1.3 copy (seed 13) left one survivor in `cse_bank` (`request` stuck at 1 loading `stage1_address`). No port can see it, which `make bank-survivor` shows by a proof on the bank and a side-by-side simulation; sign-off counts it as a survivor within the bars. |
@@ -106,8 +124,8 @@ inputs has changed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): model self-test and cases, the function checks of the sign-off (lock, design, bench, coverage, mutants), the project bench, the long bench run, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan check, and the own checks' self-tests, and for release 1.3 `make metal-function` (which takes the place of the 1.1 copy's function checks, since the 1.3 copy holds the 1.1 change) and for release 1.2 `make spares-function`. It ends with a line `N passed, N failed`. |
-| `make signoff` | The layouts of the four releases from a clean checkout, their hand-off views, the four whole sign-off runs side by side (1.0 and 1.1 with the release bars, 1.2 and 1.3 without them while their tool rows stand), then for each release the own checks, both four-state reset runs and the integration figures, the model and case checks of the 1.1 copy, and for 1.2 and 1.3 the spare check and the equivalence stand-in (for 1.3 with its self-test). |
+| `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): the model self-test and cases, the function checks of release 2.0 (`make grade-function`: the copy's model and cases, the lock, design and bench checks of the grade's configuration, and coverage and mutants on the bench without its `ahb` run), the spare release's function checks (`make spares-function`), the project bench at 1.0 GHz with late synchronizers, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check and the own checks' self-tests of 1.0, and the grade's synthesis, placement, early sign-off and floorplan and scan check with the window check. It ends with a line `N passed, N failed`. |
+| `make signoff` | The layouts of the five releases from a clean checkout, their hand-off views, the five whole sign-off runs side by side (1.0 and 1.1 with the release bars, 1.2, 1.3 and 2.0 without them while their open rows stand) and the grade's coverage and mutants on the bench without its `ahb` run, then for each release the own checks, both four-state reset runs and the integration figures, the model and case checks of the 1.1 copy, for 1.2 and 1.3 the spare check and the equivalence stand-in, for 2.0 the spare and window checks, the port path tables and the project bench on its RTL, and the long bench run, the early sign-off of 1.0 and the `cse_bank` survivor check. |
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, then each again at ten seeds with late-resolving synchronizers; and the runs at each of 6 to 11 lanes. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
@@ -127,6 +145,13 @@ inputs has changed.
 | `make metal-gds`, `make metal-views` | Release 1.3: the metal stage on the final 1.2 database, the final files, GDS, hand-off views and the lists of spares used and left. |
 | `make metal-signoff` | Release 1.3: the whole sign-off of `signoff/acamar_cse_metal.toml`, then the own checks and both four-state reset runs on the 1.3 layout in the 1.3 copy, the spare check and the equivalence stand-in with its self-test. |
 | `make metal-function` | Release 1.3: the model and cases of the copy, the sign-off's function checks of the 1.3 configuration, the view comparison with 1.2 and the self-tests of the comparison and the spare check (continuous integration runs this). |
+| `make grade-src`, `make grade-synth` | Release 2.0: the copy of the 1.3 sources with the patches of `grade/rtl/` and the grade's constraints, scripts and grid macro model in `build/grade/src`, and its synthesis at 833 ps. |
+| `make grade-gds`, `make grade-views`, `make grade-views-commit` | Release 2.0: floorplan with the 1.0 outline and the 1.3 pins, power grid with via windows, placement with the spare groups, clock tree, routing, final files and GDS; the hand-off views and the list of via windows, and their copy into `views/release-2.0/`. |
+| `make grade-endpoints`, `make grade-endpoints-final` | Release 2.0: failing endpoints by unit and class, each unit's worst slack and the port path tables, on the placement and on the final layout. |
+| `make grade-function` | Release 2.0: the copy's model and cases, the lock, design and bench checks, and coverage and mutants on the bench without its `ahb` run (continuous integration runs this). |
+| `make grade-signoff-full` | Release 2.0: the whole sign-off of `signoff/acamar_cse_1200mhz.toml`, and coverage and mutants of `signoff/acamar_cse_1200mhz_without_ahb.toml`. |
+| `make grade-checks`, `make grade-reset-x`, `make grade-check-spares`, `make grade-check-windows` | Release 2.0: the own checks and the floorplan and scan check on the final layout, both four-state reset runs, the spare check, and the via window check of the committed abstract (with `-selftest`: on the 1.3 abstract and on a copy with one window covered). |
+| `make grade-bench` | Release 2.0: the project bench, with its white-box checks and late synchronizers, on the grade's RTL without the spare wrapper. |
 
 The build needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
