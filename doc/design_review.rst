@@ -606,7 +606,7 @@ same way and adds rows here.
        the port budgets. Via windows over every M6 strap (768, at an 8.64 um
        pitch) are kept free of M7 from the power grid on, listed with the
        views, and the abstract is written with them open.
-     - ``make grade-check-windows``: 768 windows open among 1,955 M7
+     - ``make grade-check-windows``: 768 windows open among 2,168 M7
        obstructions of the 2.0 abstract; its self-test fails on the 1.3
        abstract (475 covered) and on a copy of the 2.0 abstract with one
        window covered. *Integration notes of release 2.0* state the windows.

@@ -97,6 +97,14 @@ in control logic caught. The survivors are the done event's guard (mutant
 ``p_base`` load (105), those of *Verification plan*, section "Surviving
 mutants".
 
+The spare wrapper is named in no coverage or mutant setting. A probe run of
+the same configuration with a ``[[coverage.exclude]]`` entry for
+``cse_spares`` failed coverage with ``fail exclude/cse_spares: this
+exclusion matches 0 points`` (``0 of 524 points left out``): the wrapper is
+kit cells alone, with no line, branch or named bit for coverage to count,
+and the mutant draw placed none of its 52 mutants in it, so there is
+nothing for a setting to name.
+
 Own checks
 ----------
 
@@ -117,7 +125,7 @@ On the same build, in the grade's copy:
   gates and 66 flops tied, no spare gate driving a net, each spare flop on a
   gated leaf with its output on one scan input; the self-test fails on the
   synthesized netlist, whose spare gates still drive their own nets.
-* ``make grade-check-windows``: ``PASS  768 via windows open among 1955 M7
+* ``make grade-check-windows``: ``PASS  768 via windows open among 2168 M7
   obstructions``; its self-test fails on the 1.3 abstract (``FAIL  475 of
   768 via windows covered``) and on the 2.0 abstract with its first window
   covered (``FAIL  1 of 768 via windows covered``).

@@ -842,7 +842,8 @@ def cut(arguments):
     if arguments.move_pin:
         text = Path(arguments.out).read_text()
         die_top = design["die"][3]
-        pattern = re.compile(rf"(- {re.escape(arguments.move_pin)} .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", re.S)
+        # a pin copied from a released abstract is FIXED, one placed by the flow PLACED
+        pattern = re.compile(rf"(- {re.escape(arguments.move_pin)} [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)")
         text, count = pattern.subn(lambda m: f"{m.group(1)}50000 {die_top}{m.group(4)}S", text, count=1)
         if count != 1:
             sys.exit(f"pin {arguments.move_pin} not found in {arguments.def_path}")
