@@ -145,3 +145,14 @@ figure of the 1 GHz part; *Integration notes of release 2.0*, section
 the ten late ``reset_core`` runs failed the table master check instead (row
 Y), and the 1.3 RTL at 833 ps failed it in the four late runs tried.
 These six runs stay failing in ``make grade-bench`` and are listed.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` in a clean clone of 78f1985 with an empty ``HOME`` ended
+``15 passed, 0 failed`` in 617 s. The grade's function checks took 272 s,
+the 1.0 project bench with its late runs 99 s, the grade's early sign-off
+131 s, and its synthesis and placement 9 and 17 s. The first clean-clone run,
+of f4feb7c, failed the grade's floorplan self-test, whose moved-pin case did
+not find a pin that the floorplan had copied from the 1.3 abstract (the DEF
+writes such a pin ``FIXED``); commit 78f1985 mends the self-test.
