@@ -28,6 +28,9 @@ The routed layout of release 1.0 (151.7 x 108.3 um): the table SRAM at the
 west edge, the eight grid banks in four facing pairs around their pipeline
 channels, the particle port west, the grid port east and the control port
 south. Drawn by `make layout-picture` from the final DEF of that release.
+The routed layout of release 2.0, with the same outline, pins and macro
+places, is [doc/layout-2.0.png](doc/layout-2.0.png), drawn by `make
+grade-layout-picture`.
 
 ## Releases
 
