@@ -153,3 +153,21 @@ Clock gates that synthesis infers have their test enable tied low. The scan
 stage of the layout flow connects it to ``scan_en``, which ``shift`` holds at 1
 by case analysis, so the flops behind those gates are clocked and timed in
 ``shift``.
+
+Release 2.0
+-----------
+
+The 1.2 GHz grade has its own ``func`` constraints, ``grade/constraints/
+func.sdc``, which follow its 833 ps period everywhere and are otherwise
+those of 1.0. ``core_clk`` has a period of 833 ps with the same 30 ps setup
+and 8 ps hold uncertainty, and ``fab_clk`` and the OCV, drivers and loads are
+unchanged. The port budgets keep their absolute values (400 ps outside the
+block on the particle port, 500 ps on the grid port, 1.1 ns on the AHB
+port), because the neighbours' delays do not shrink with the period. The
+bounds that scale with the period are the core reset's paths through the
+synchronizer's clear (833 ps), the crossings between the clocks (833 ps),
+and the paths that force ``atom_ready`` and the grid outputs low in the
+cycle in which ``core_rst_n`` falls: each is bounded at 833 ps from the pin
+to the port, which with the port's output delay leaves 433 ps inside the
+block for ``atom_ready`` and 333 ps for ``grid_valid``, ``grid_first`` and
+``grid_last`` (row V of *Design review*). ``shift`` is that of 1.0 at 10 ns.
