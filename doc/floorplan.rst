@@ -126,6 +126,16 @@ every cell within the kit's distance of a tap. The 20 um rows in the bank
 channels and the rows between the two rows of banks get their own taps at
 their ends.
 
+Release 2.0 keeps this grid and adds via windows for the chip's supply vias
+down to the M6 straps. Since its M7 routing is new, each M6 strap gets
+windows that M7 keeps out of: 0.864 um wide along the strap at a pitch of
+8.64 um from the die origin, at least 2.16 um inside the strap's ends, and as tall as the strap with
+0.144 um on either side, 768 in all. The power grid stage places them as M7
+routing obstructions and lists them (``via_windows.tsv``, committed with the
+2.0 views), and the abstract is written with them open. The grade's pins
+are copied, shape and layer, from the 1.3 abstract, so its floorplan and
+scan check judges the pin layers by the copied pins (M4 to M6).
+
 Routing layers
 --------------
 
@@ -257,7 +267,8 @@ as its banks' cells.
 
 ``make check-floorplan-selftest`` cuts the macros and pins out of the placed
 DEF, once as they are and once with a bank turned or a grid pin moved to the
-north edge, and the check must pass the first and fail the others. It then
+north edge (a pin placed by the flow or one copied from an abstract, which
+the DEF writes fixed), and the check must pass the first and fail the others. It then
 cuts the chains and fences, and the check must fail on a fab flop moved
 behind its lockup latch, on a foreign cell in a channel and on a spare cell
 outside the fence's group. ``make check-floorplan-final-selftest`` repeats
