@@ -57,6 +57,7 @@ signoff:
 	$(MAKE) metal-checks metal-reset-x metal-check-spares metal-equiv metal-equiv-selftest
 	$(MAKE) metal-integration-figures
 	$(MAKE) metal-compare-views metal-compare-views-selftest metal-check-spares-selftest
-	$(MAKE) grade-checks grade-reset-x grade-check-spares grade-check-windows grade-check-windows-selftest
+	$(MAKE) grade-checks grade-reset-x grade-check-spares grade-check-windows grade-check-windows-selftest \
+		grade-check-abstract grade-check-abstract-selftest
 	$(MAKE) grade-endpoints-final grade-bench grade-integration-figures
 	$(MAKE) bench-long early bank-survivor

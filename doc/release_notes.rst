@@ -55,7 +55,8 @@ Views
      - ``make grade-views``
    * - What carries over, windows, power, figures
      - *Integration notes of release 2.0*
-     - ``make grade-check-windows``, ``make grade-integration-figures``
+     - ``make grade-check-abstract``, ``make grade-check-windows``,
+       ``make grade-integration-figures``
    * - Picture of the routed layout
      - ``doc/layout-2.0.png``
      - ``make grade-layout-picture``
@@ -141,6 +142,11 @@ with the record (run record 17).
    * - Via windows
      - every M6 strap
      - 768 open in the abstract
+     - O
+   * - Abstract against 1.3
+     - same outline and pins
+     - same size, 294 pins of the same shapes, timing models of the same
+       arcs
      - O
    * - Equivalence
      - with the synthesized netlist and the RTL

@@ -76,7 +76,7 @@ grade-early: grade-place
 
 grade-check-floorplan: grade-place
 	$(call grade_make,check-floorplan check-floorplan-selftest)
-	$(MAKE) --no-print-directory grade-check-windows grade-check-windows-selftest
+	$(MAKE) --no-print-directory grade-check-windows grade-check-windows-selftest grade-check-abstract grade-check-abstract-selftest
 
 # failing setup endpoints by unit and class, at placement (ideal clocks)
 .PHONY: grade-endpoints
@@ -140,6 +140,27 @@ grade-check-windows-selftest:
 		echo "selftest: an abstract with a covered window passed"; exit 1; fi
 	@grep -x 'FAIL  1 of [0-9]* via windows covered' $(GRADE_DIR)/selftest/windows_covered.log \
 		|| { echo "selftest: the covered abstract failed otherwise than expected"; exit 1; }
+
+# the 2.0 abstract against that of 1.3: the same size and the same 294 pins
+# in the same shapes, and timing models of the same arcs, whose tables may
+# have other index points since the layout is new. The self-test moves one
+# pin of a copy of the 2.0 abstract by 0.144 um, and the check must fail.
+ABSTRACT_CHECK = python3 spares/compare_views.py --old views/release-1.3 --resampled '*'
+
+.PHONY: grade-check-abstract grade-check-abstract-selftest
+grade-check-abstract:
+	$(ABSTRACT_CHECK) --new $(GRADE_VIEWS_COMMITTED)
+
+grade-check-abstract-selftest:
+	@rm -rf $(GRADE_DIR)/selftest/moved_pin && mkdir -p $(GRADE_DIR)/selftest/moved_pin
+	cp $(GRADE_VIEWS_COMMITTED)/acamar_cse_slow.lib $(GRADE_VIEWS_COMMITTED)/acamar_cse_fast.lib $(GRADE_DIR)/selftest/moved_pin/
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		moved, count = re.subn(r"(\n  PIN grid_data\[5\]\n.*?RECT\s+)([-\d.]+) ", lambda m: "%s%.3f " % (m.group(1), float(m.group(2)) - 0.144), text, count=1, flags=re.S); \
+		count == 1 or sys.exit("selftest: no pin grid_data[5] to move"); open(sys.argv[2], "w").write(moved)' \
+		$(GRADE_VIEWS_COMMITTED)/acamar_cse.lef $(GRADE_DIR)/selftest/moved_pin/acamar_cse.lef
+	@if $(ABSTRACT_CHECK) --new $(GRADE_DIR)/selftest/moved_pin > $(GRADE_DIR)/selftest/moved_pin.log 2>&1; then \
+		echo "selftest: an abstract with a moved pin passed"; exit 1; fi
+	@grep '^FAIL abstract: .* 1 with other shapes' $(GRADE_DIR)/selftest/moved_pin.log
 
 # own checks, four-state runs and floorplan check on the grade's layout
 # Power is measured at the grade's clock, so the power runs take its period.

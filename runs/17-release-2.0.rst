@@ -129,6 +129,12 @@ On the same build, in the grade's copy:
   obstructions``; its self-test fails on the 1.3 abstract (``FAIL  475 of
   768 via windows covered``) and on the 2.0 abstract with its first window
   covered (``FAIL  1 of 768 via windows covered``).
+* ``make grade-check-abstract``: ``PASS abstract: size 151.686 x 108.27 um
+  (same), 294 pins, 0 with other shapes, 0 in one release only`` against the
+  1.3 abstract, and both timing models of the same 1,624 arcs, with other
+  index points in 217 (slow) and 352 (fast) tables, since the layout is new.
+  Its self-test moves ``grid_data[5]`` of a copy of the 2.0 abstract by 0.144
+  um, and the check fails with ``1 with other shapes``.
 
 Project bench on the grade's RTL
 --------------------------------
