@@ -609,7 +609,10 @@ same way and adds rows here.
      - ``make grade-check-windows``: 768 windows open among 2,168 M7
        obstructions of the 2.0 abstract; its self-test fails on the 1.3
        abstract (475 covered) and on a copy of the 2.0 abstract with one
-       window covered. *Integration notes of release 2.0* state the windows.
+       window covered. ``make grade-check-abstract``: the 2.0 abstract has
+       the size and the 294 pins of 1.3, and its self-test fails on a copy
+       with one pin moved. *Integration notes of release 2.0* state the
+       windows.
    * - V
      - The force of ``atom_ready`` and the grid outputs low in the cycle in
        which ``core_rst_n`` falls was bounded at 1000 ps, and at 833 ps the

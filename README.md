@@ -82,7 +82,7 @@ those of 1.0 with `core_clk` at 833 ps and the macros' power scaled by 1.2.
 | Overlapping-atom run | bit-exact, 18 cycles an atom | 4,977 cycles for 216 atoms in 72 chains, as in 1.0 | B | 4,977 cycles | B |
 | Cells | about 45,000 placed | 46,348, none added in 1.3 | S | 37,892 synthesized, 49,301 placed with buffers and the tree | O |
 | Outline | 1.4:1, 54% at start, die at most 16,430 um2 (goal) | 151.686 x 108.270 um and 16,423 um2 as in 1.0, 66.0% routed | O, S | the same outline (frozen against 1.3), 68.4% routed | O, S |
-| Pin edges, floorplan and scan targets | particle west, grid east, AHB and interrupt south | pins and outline of 1.2 (view comparison), floorplan and scan check met on the final 1.3 layout | O | pins, pin order and outline of 1.3 (frozen check), floorplan and scan check met | O, S |
+| Pin edges, floorplan and scan targets | particle west, grid east, AHB and interrupt south | pins and outline of 1.2 (view comparison), floorplan and scan check met on the final 1.3 layout | O | pins, pin order and outline of 1.3 (frozen check and abstract check), floorplan and scan check met | O, S |
 | Via windows for the chain's supply vias | every M6 strap (2.0) | none: the 1.3 abstract covers 475 of the 768 windows of 2.0 | O | 768 windows open in the abstract, check and self-test pass | O |
 | Signal routing | M1 to M7 | the fix on M2 to M6, with V6 to M9 held from 1.2 by the frozen check | S | M2 to M7, 0 router markers | S |
 | SLVT share | at most 28% of cells | 4.6% | O | 8.0% | O |
