@@ -128,7 +128,7 @@ inputs has changed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The landing checks, as continuous integration runs them (`make ci`): the model self-test and cases, the function checks of release 2.0 (`make grade-function`: the copy's model and cases, the lock, design and bench checks of the grade's configuration, and coverage and mutants on the bench without its `ahb` run), the spare release's function checks (`make spares-function`), the project bench at 1.0 GHz with late synchronizers, the unit benches, synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the floorplan and scan check and the own checks' self-tests of 1.0, and the grade's synthesis, placement, early sign-off and floorplan and scan check with the window check. It ends with a line `N passed, N failed`. |
-| `make signoff` | The layouts of the five releases from a clean checkout, their hand-off views, the five whole sign-off runs side by side (1.0 and 1.1 with the release bars, 1.2, 1.3 and 2.0 without them while their open rows stand) and the grade's coverage and mutants on the bench without its `ahb` run, then for each release the own checks, both four-state reset runs and the integration figures, the model and case checks of the 1.1 copy, for 1.2 and 1.3 the spare check and the equivalence stand-in, for 2.0 the spare and window checks, the port path tables and the project bench on its RTL, and the long bench run, the early sign-off of 1.0 and the `cse_bank` survivor check. |
+| `make signoff` | The layouts of the five releases from a clean checkout, their hand-off views, the five whole sign-off runs side by side (1.0 and 1.1 with the release bars, 1.2, 1.3 and 2.0 without them while their open rows stand) and the grade's coverage and mutants on the bench without its `ahb` run, then for each release the own checks, both four-state reset runs and the integration figures, the model and case checks of the 1.1 copy, for 1.2 and 1.3 the spare check and the equivalence stand-in, for 2.0 the spare, abstract and window checks and the port path tables, and the long bench run, the early sign-off of 1.0 and the `cse_bank` survivor check. |
 | `make bench`, `make bench-lanes` | The testbench's runs at 12 lanes, then each again at ten seeds with late-resolving synchronizers; and the runs at each of 6 to 11 lanes. |
 | `make bench-long` | The long run of 65,537 atoms in one step, for `ATOM_COUNT` saturation. |
 | `make unit` | The unit testbenches of the datapath and a top-level smoke run. |
