@@ -180,7 +180,10 @@ grade-reset-x: $(GRADE_SRC)/.applied
 # whole sign-off
 # It runs without the release bars while the bench's ahb run stands in
 # tb/pending, and the stand-in judges coverage and mutants on the other runs.
-grade-signoff-full: grade-gds grade-views
+# It depends on the views alone, whose make in the copy builds the layout
+# first: a second make of the copy beside it, under make -j, would race on the
+# copy's stage stamps.
+grade-signoff-full: grade-views
 	signoff run $(GRADE_TOML) -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff-full
 	signoff run $(GRADE_WITHOUT_AHB_TOML) -j $(SIGNOFF_JOBS) --only design,coverage,mutants \
 		--out $(GRADE_DIR)/signoff-without-ahb
