@@ -165,6 +165,18 @@ Power under the workload is 101.3 mW at the typical corner and 1.2 GHz, 31.5
 mW of it in the standard cells and 69.8 mW in the macros, whose power is
 the limits' assumed figure.
 
+Clean-checkout run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` from a clean checkout of commit ab3b9ec rebuilt
+all five releases in 91 minutes. It ended in ``SIGNOFF PASS`` for 1.0 (30
+passed) and 1.1 (31 passed) with the release bars, ``SIGNOFF OPEN`` for 1.2
+and 1.3 (30 passed, open on their tool rows) and ``SIGNOFF OPEN`` for 2.0
+(27 passed, open on the ``ahb`` run of the locked bench), with the lock and
+the records compared for all five. The own checks, both four-state runs,
+the spare, window and abstract checks and the stand-ins passed on every
+layout, and no committed file changed (run record 17).
+
 Release 1.3
 -----------
 

@@ -162,3 +162,31 @@ the 1.0 project bench with its late runs 99 s, the grade's early sign-off
 of f4feb7c, failed the grade's floorplan self-test, whose moved-pin case did
 not find a pin that the floorplan had copied from the 1.3 abstract (the DEF
 writes such a pin ``FIXED``); commit 78f1985 mends the self-test.
+
+Clean-checkout run
+------------------
+
+``make signoff THREADS=8`` from a clean clone of ab3b9ec, with an empty
+``HOME`` and ``build`` a link to an empty cache folder, ended with exit
+status 0 in 5,441 s (91 minutes) and left every committed file as it was,
+the views of all five releases and the integration figures among them. Its
+whole runs ended::
+
+    SIGNOFF PASS acamar_cse: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS acamar_cse_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF OPEN acamar_cse_spares (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+    SIGNOFF OPEN acamar_cse_metal (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+    SIGNOFF OPEN acamar_cse_1200mhz (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+
+with the record compared for all five (the grade's 27 are the 26 of the
+recording run and the record). 1.0 and 1.1 ran with the release bars. The
+grade's figures equal those of the recording run above. The stand-in for
+coverage and mutants passed 3 checks, and the own checks, both four-state
+runs, the spare checks, the floorplan and scan checks, the equivalence
+stand-ins of 1.2 and 1.3 with the self-test, the view comparisons, the
+grade's spare, window and abstract checks with their self-tests, its port
+tables, the long bench run, the early sign-off of 1.0 and the ``cse_bank``
+survivor check all passed. An earlier clean run, of 78f1985, stopped after
+the views, where the grade's whole sign-off target ran two makes of the
+grade's copy side by side under ``make -j 5``; ab3b9ec mends that. ``make
+grade-bench`` is not part of ``make signoff``.

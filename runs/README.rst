@@ -55,6 +55,7 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 16   2.0 first pass, record               SIGNOFF OPEN       +26.4  0       +5.0 (FF)                   0    10472
 17   2.0 with patch 40, placement         placement          -40.5  -745                                     9633
 17   2.0 release build, record            SIGNOFF OPEN       +30.3  0       +4.8 (FF)         2         0    10476
+17   make signoff, five, at ab3b9ec       SIGNOFF OPEN       +30.3  0       +4.8 (FF)         2         0    10476
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,

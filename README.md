@@ -55,8 +55,10 @@ configurations with the same locked limits (`signoff/acamar_cse.toml`,
 `signoff/acamar_cse_metal.toml`), and 2.0 by
 `signoff/acamar_cse_1200mhz.toml` with the grade's locked limits. A
 release is named by its commit, because only the branch lands, not its tags.
-The verdicts above are those of `make signoff` from a clean checkout of
-6eddcf9, which rebuilt all four releases in 110 minutes (run record 15).
+The verdicts above are those of `make signoff THREADS=8` from a clean
+checkout of ab3b9ec, which rebuilt all five releases in 91 minutes with no
+committed file changed (run record 17); 1.0 to 1.3 came out as in run record
+15, with their committed views unchanged.
 *Release notes* ([doc/release_notes.rst](doc/release_notes.rst)) describe
 each release with its views, figures and runs.
 
