@@ -20,7 +20,7 @@ typical-only timing and power views and are estimates.
 Release 2.0
 -----------
 
-Release 2.0 is the 1.2 GHz grade of release 1.3: the same function,
+Release 2.0, at commit ab3b9ec, is the 1.2 GHz grade of release 1.3: the same function,
 registers and drivers, with ``core_clk`` at 833 ps, so that an atom takes
 15 ns, and the outline, pins and pin order of the 1.0 GHz part. It is laid
 out anew from synthesis with LVT as the base threshold, from a copy of the

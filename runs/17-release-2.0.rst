@@ -3,7 +3,9 @@ Release 2.0, sign-off runs
 
 Release 2.0 is the grade of run record 16 with patch 40 of row Y (*Design
 review*), built by ``make grade-gds grade-views THREADS=8`` at commit
-206630c and signed off by ``signoff/acamar_cse_1200mhz.toml``. This record
+206630c and signed off by ``signoff/acamar_cse_1200mhz.toml``; the release
+is named by commit ab3b9ec, whose clean-checkout run below rebuilt the same
+layout, views and figures. This record
 gives that build, its whole sign-off run with the record, the stand-in for
 coverage and mutants, the own checks, the four-state runs, the spare and
 window checks, the project bench on the grade's RTL and the continuous

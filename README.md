@@ -40,7 +40,7 @@ grade-layout-picture`.
 | 1.1 | e6d329e | [11](runs/11-release-1.1.rst) | SIGNOFF PASS, 31 passed, signed off with the release bars |
 | 1.2 | 9e7b6ac | [12](runs/12-spare-cells.rst), [13](runs/13-release-1.2.rst) | SIGNOFF OPEN, 30 passed, open on a tool row (equiv), not signed off with the release bars |
 | 1.3 | 6eddcf9 | [14](runs/14-metal-fix.rst), [15](runs/15-release-1.3.rst) | SIGNOFF OPEN, 30 passed, open on a tool row of its own (equiv), not signed off with the release bars |
-| 2.0 | 206630c | [16](runs/16-grade-first-pass.rst), [17](runs/17-release-2.0.rst) | SIGNOFF OPEN, 26 passed, open on the locked bench's `ahb` run (bench, coverage, mutants, gatesim), not signed off with the release bars |
+| 2.0 | ab3b9ec | [16](runs/16-grade-first-pass.rst), [17](runs/17-release-2.0.rst) | SIGNOFF OPEN, 26 passed, open on the locked bench's `ahb` run (bench, coverage, mutants, gatesim), not signed off with the release bars |
 
 The five releases are built by `make signoff` from one checkout: the 1.0
 layout from `rtl/`, which stays as released, release 1.1 from a copy with the
