@@ -163,7 +163,9 @@ the 1.0 project bench with its late runs 99 s, the grade's early sign-off
 131 s, and its synthesis and placement 9 and 17 s. The first clean-clone run,
 of f4feb7c, failed the grade's floorplan self-test, whose moved-pin case did
 not find a pin that the floorplan had copied from the 1.3 abstract (the DEF
-writes such a pin ``FIXED``); commit 78f1985 mends the self-test.
+writes such a pin ``FIXED``); commit 78f1985 mends the self-test. A last
+clean-clone run, of 2fbe4f7, which adds the abstract check to the grade's
+floorplan step, ended ``15 passed, 0 failed`` in 655 s.
 
 Clean-checkout run
 ------------------

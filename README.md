@@ -167,9 +167,9 @@ Verilator, gcc, Python 3, Tcl and GNU make do the rest. The ASAP7 kit is read
 where the installed flow keeps it (`$FLOW_HOME/platforms/asap7`).
 `bash .ci/run` installs make, gcc, Python 3, git and Tcl from the
 distribution when they are missing, and fails at once when `signoff`,
-Verilator, OpenROAD or Yosys is missing. In a clean clone of 78f1985, with
-an empty `HOME`, it ended `15 passed, 0 failed` in 10.3 minutes (617 s, run
-record 17), 272 s of them the grade's function checks.
+Verilator, OpenROAD or Yosys is missing. In a clean clone of 2fbe4f7, with
+an empty `HOME`, it ended `15 passed, 0 failed` in 11 minutes (655 s, run
+record 17), about 270 s of them the grade's function checks.
 
 ## Documents
 
