@@ -42,10 +42,3 @@ design["flow"]["sdc"] = ["grade/constraints/func.sdc"]
 with open(out, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
-
-# The same without the ahb run, whose enable pulse sweep asks for fab clock
-# phases up to 0.47 ns, more than half of the grade's core period.
-bench["plusargs"] = [p for p in bench["plusargs"] if not p.startswith("+test=ahb ")]
-with open(out.replace("design.json", "without_ahb.json"), "w") as handle:
-    json.dump(design, handle, indent=2)
-    handle.write("\n")

@@ -1,6 +1,6 @@
 # Release 2.0: the 1.3 function laid out anew at 1.2 GHz
 # The grade's sources are a copy of the 1.3 sources with the RTL patches of
-# grade/rtl applied in name order. The grade's constraints, synthesis script
+# grade/rtl and then the bench patches of grade/tb applied in name order. The grade's constraints, synthesis script
 # and layout scripts then take the place of the released ones in the copy, so
 # the copy's own make rules build the grade, and 1.0 to 1.3 build as before.
 # The grid macro's model is the grade's own (see its header): the released one
@@ -8,12 +8,11 @@
 
 GRADE_DIR = $(BUILD)/grade
 GRADE_SRC = $(GRADE_DIR)/src
-GRADE_PATCHES = $(sort $(wildcard grade/rtl/*.patch))
+GRADE_PATCHES = $(sort $(wildcard grade/rtl/*.patch)) $(GRADE_TB_PATCHES)
+GRADE_TB_PATCHES = $(sort $(wildcard grade/tb/*.patch))
 GRADE_FLOW = $(sort $(wildcard grade/flow/*.tcl))
 GRADE_SETTINGS = grade/constraints/func.sdc tools/synth_grade.tcl $(GRADE_FLOW) grade/design.py grade/sim/fakeregfile_128x64.v
 GRADE_TOML = signoff/acamar_cse_1200mhz.toml
-# coverage and mutants on the locked bench without its ahb run
-GRADE_WITHOUT_AHB_TOML = signoff/acamar_cse_1200mhz_without_ahb.toml
 
 # the released pins, which the grade keeps
 GRADE_PINS_LEF = views/release-1.3/acamar_cse.lef
@@ -39,7 +38,7 @@ $(GRADE_SRC)/.applied: $(GRADE_DIR)/src.sha256 $(METAL_SRC)/.applied
 	python3 grade/design.py $(GRADE_SRC) $(GRADE_DIR)/design.json
 	touch $@
 
-$(GRADE_DIR)/design.json $(GRADE_DIR)/without_ahb.json: $(GRADE_SRC)/.applied
+$(GRADE_DIR)/design.json: $(GRADE_SRC)/.applied
 
 .PHONY: grade-src grade-synth grade-place grade-cts grade-route grade-final grade-gds
 grade-src: $(GRADE_SRC)/.applied
@@ -170,32 +169,22 @@ GRADE_CHECK_INPUTS = CHECKS_POWER_BENCH='$$(CHECK_NETLIST) tb/acamar_cse_tb.sv +
 grade-checks: $(GRADE_SRC)/.applied
 	$(call grade_make,checks check-floorplan-final-selftest $(GRADE_CHECK_INPUTS))
 
-# The grade's RTL holds the spare wrapper's kit cells, so the RTL run reads
-# the models of every kit cell group and not only the sequential one.
-GRADE_KIT_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-
+# The copy's bench rules, patched by grade/tb, run both at the period of the
+# grade's design.json and read every kit cell group.
 grade-reset-x: $(GRADE_SRC)/.applied
-	$(call grade_make,reset-x reset-x-netlist TB_KIT_CELLS='$(GRADE_KIT_CELLS)')
+	$(call grade_make,reset-x reset-x-netlist)
 
-# whole sign-off
-# It runs without the release bars while the bench's ahb run stands in
-# tb/pending, and the stand-in judges coverage and mutants on the other runs.
+# whole sign-off, with the release bars
 # It depends on the views alone, whose make in the copy builds the layout
 # first: a second make of the copy beside it, under make -j, would race on the
 # copy's stage stamps.
 grade-signoff-full: grade-views
-	signoff run $(GRADE_TOML) -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff-full
-	signoff run $(GRADE_WITHOUT_AHB_TOML) -j $(SIGNOFF_JOBS) --only design,coverage,mutants \
-		--out $(GRADE_DIR)/signoff-without-ahb
+	signoff run $(GRADE_TOML) -j $(SIGNOFF_JOBS) --release --out $(GRADE_DIR)/signoff-full
 
 # function checks of the grade, as continuous integration runs them
-# Coverage and mutants need every run to pass, so they are judged on the
-# bench without its ahb run, which cannot pass at 1.2 GHz.
 grade-function: $(GRADE_SRC)/.applied
 	$(call grade_make,check-model check-cases)
-	signoff run $(GRADE_TOML) -j $(THREADS) --only lock,design,bench --out $(GRADE_DIR)/signoff-function
-	signoff run $(GRADE_WITHOUT_AHB_TOML) -j $(THREADS) --only design,coverage,mutants \
-		--out $(GRADE_DIR)/signoff-function-without-ahb
+	signoff run $(GRADE_TOML) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(GRADE_DIR)/signoff-function
 
 # spare cells of the grade's final netlist, against the list that placement
 # wrote; the synthesized netlist, whose spare gates still drive their own
@@ -232,20 +221,32 @@ grade-integration-figures:
 		--target grade-integration-figures --out doc/integration_figures_2.0.rst
 
 # the project bench on the grade's RTL
-# The locked bench script gives the simulator the kit's sequential cell models
-# alone, and the spare wrapper holds combinational kit cells, so it runs on a
-# second copy of the grade's sources with the RTL patches but the spare
-# wrapper. The wrapper has no function: no port or register of the design
-# reads it. Every run but ahb (which cannot pass below a 0.94 ns core period,
-# see the pending list) runs, then each again with late synchronizers at ten
-# seeds, with the bench's white-box checks, at the grade's period.
-GRADE_BENCH_DIR = $(GRADE_DIR)/bench
-GRADE_BENCH_PATCHES = $(filter-out %-spares.patch,$(GRADE_PATCHES))
-
+# Every run of the grade's design.json, then each again with late
+# synchronizers at ten seeds, with the bench's white-box checks, at the
+# grade's period, on the grade's own copy with its spare wrapper.
 .PHONY: grade-bench
-grade-bench:
-	$(MAKE) --no-print-directory GRADE_DIR=$(GRADE_BENCH_DIR) GRADE_PATCHES='$(GRADE_BENCH_PATCHES)' grade-src
-	cd $(GRADE_BENCH_DIR)/src && tests=$$(python3 -c 'import json; print(" ".join("{%s}" % p for p in json.load(open("design.json"))["bench"]["plusargs"] if not p.startswith("+test=ahb")))') \
-		&& test -n "$$tests" \
-		&& tclsh tb/run_bench.tcl --out $(abspath $(GRADE_BENCH_DIR))/tb/bench --threads $(THREADS) --tests "$$tests" \
-			--late-seeds "$(BENCH_LATE_SEEDS)" --late-out $(abspath $(GRADE_BENCH_DIR))/tb/late
+grade-bench: $(GRADE_SRC)/.applied
+	$(call grade_make,bench)
+
+# the grade's bench at 1 ns against the 1.3 bench
+# Two copies of the 1.3 sources, one with the bench patches of grade/tb, run
+# every run of 1.3 at 1 ns and again at the ten late seeds. Their logs must
+# give the same outcome lines and sweep summaries.
+GRADE_COMPARE_DIR = $(GRADE_DIR)/compare
+
+.PHONY: grade-bench-compare
+grade-bench-compare: $(METAL_SRC)/.applied
+	rm -rf $(GRADE_COMPARE_DIR)
+	mkdir -p $(GRADE_COMPARE_DIR)/released $(GRADE_COMPARE_DIR)/patched
+	cd $(METAL_SRC) && cp -r $(ECO_COPIED) $(abspath $(GRADE_COMPARE_DIR))/released/
+	cd $(METAL_SRC) && cp -r $(ECO_COPIED) $(abspath $(GRADE_COMPARE_DIR))/patched/
+	@for patch in $(GRADE_TB_PATCHES); do \
+		patch -p1 --batch --no-backup-if-mismatch -d $(GRADE_COMPARE_DIR)/patched < $$patch > $(GRADE_COMPARE_DIR)/patch.log 2>&1 \
+			|| { cat $(GRADE_COMPARE_DIR)/patch.log; echo "$$patch does not apply to the 1.3 copy"; exit 1; }; \
+	done
+	$(foreach side,released patched,cd $(GRADE_COMPARE_DIR)/$(side) && tclsh tb/run_bench.tcl \
+		--out $(abspath $(GRADE_COMPARE_DIR))/$(side)-runs/bench --threads $(THREADS) \
+		--late-seeds "$(BENCH_LATE_SEEDS)" --late-out $(abspath $(GRADE_COMPARE_DIR))/$(side)-runs/late \
+		> $(abspath $(GRADE_COMPARE_DIR))/$(side)-runs.log 2>&1 \
+		|| { tail -n 20 $(abspath $(GRADE_COMPARE_DIR))/$(side)-runs.log; exit 1; }; cd $(CURDIR) &&) true
+	python3 grade/compare_bench.py $(GRADE_COMPARE_DIR)/released-runs $(GRADE_COMPARE_DIR)/patched-runs
