@@ -28,9 +28,8 @@ ci:
 # whole sign-off from the committed files: the five releases' layouts and
 # hand-off views, their whole sign-off runs, the own checks (the four-state
 # reset runs among them) and the figures of the integration notes, and for
-# release 2.0 its port path tables. The project bench on the grade's RTL (make
-# grade-bench) is not part of it: six of its late runs fail on the locked
-# bench's window of the 1 GHz part, a listed miss, as the README says.
+# release 2.0 its port path tables, its project bench and the comparison of
+# its bench at 1 ns with the 1.3 bench.
 # Release 1.1 is a stage on the 1.0 layout, 1.2 one on the 1.1 layout and 1.3
 # one on the 1.2 layout. Release 2.0 is laid out anew from a copy of the 1.3
 # sources. The views come first, because sign-off compares the committed ones
@@ -62,4 +61,5 @@ signoff:
 	$(MAKE) grade-checks grade-reset-x grade-check-spares grade-check-windows grade-check-windows-selftest \
 		grade-check-abstract grade-check-abstract-selftest
 	$(MAKE) grade-endpoints-final grade-integration-figures
+	$(MAKE) grade-bench grade-bench-compare grade-bench-compare-selftest
 	$(MAKE) bench-long early bank-survivor

@@ -249,4 +249,17 @@ grade-bench-compare: $(METAL_SRC)/.applied
 		--late-seeds "$(BENCH_LATE_SEEDS)" --late-out $(abspath $(GRADE_COMPARE_DIR))/$(side)-runs/late \
 		> $(abspath $(GRADE_COMPARE_DIR))/$(side)-runs.log 2>&1 \
 		|| { tail -n 20 $(abspath $(GRADE_COMPARE_DIR))/$(side)-runs.log; exit 1; }; cd $(CURDIR) &&) true
-	python3 grade/compare_bench.py $(GRADE_COMPARE_DIR)/released-runs $(GRADE_COMPARE_DIR)/patched-runs
+	python3 grade/compare_bench.py $(addprefix $(GRADE_COMPARE_DIR)/released-runs/,bench late) \
+		--against $(addprefix $(GRADE_COMPARE_DIR)/patched-runs/,bench late)
+
+# The comparison must fail on a copy of the patched logs in which the first
+# outcome of the reset sweep reads the other way.
+.PHONY: grade-bench-compare-selftest
+grade-bench-compare-selftest:
+	rm -rf $(GRADE_COMPARE_DIR)/selftest
+	cp -r $(GRADE_COMPARE_DIR)/patched-runs $(GRADE_COMPARE_DIR)/selftest
+	sed -i '0,/done event kept/s//done event lost/' $(GRADE_COMPARE_DIR)/selftest/bench/runs/test_reset_core.log
+	@if python3 grade/compare_bench.py $(addprefix $(GRADE_COMPARE_DIR)/released-runs/,bench late) \
+		--against $(addprefix $(GRADE_COMPARE_DIR)/selftest/,bench late) > $(GRADE_COMPARE_DIR)/selftest.log 2>&1; then \
+		echo "selftest: the comparison passed a changed outcome"; exit 1; fi
+	@grep -x 'FAIL bench compare: [0-9]* logs compared, 1 differ or are missing' $(GRADE_COMPARE_DIR)/selftest.log

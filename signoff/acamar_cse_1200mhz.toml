@@ -3,9 +3,6 @@ include = ["signoff/acamar_cse_1200mhz.limits.toml"]
 name = "acamar_cse_1200mhz"
 design = "build/grade/$bench.json"
 
-# The locked bench's ahb run cannot set its last fab clock phase at 1.2 GHz,
-# and coverage and mutants need every run to pass, so the configuration
-# acamar_cse_1200mhz_without_ahb judges both on the other eleven runs.
 [vars]
 bench = "design"
 
