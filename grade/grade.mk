@@ -221,12 +221,18 @@ grade-integration-figures:
 		--target grade-integration-figures --out doc/integration_figures_2.0.rst
 
 # the project bench on the grade's RTL
-# Every run of the grade's design.json, then each again with late
-# synchronizers at ten seeds, with the bench's white-box checks, at the
-# grade's period, on the grade's own copy with its spare wrapper.
+# Every run of the grade's design.json and the reset_table run, then each
+# again with late synchronizers at ten seeds, with the bench's white-box
+# checks, at the grade's period, on the grade's own copy with its spare
+# wrapper. reset_table needs the white-box table master check, which sign-off's
+# bench does not build, so it runs here alone.
+GRADE_BENCH_MORE = +test=reset_table
+
 .PHONY: grade-bench
 grade-bench: $(GRADE_SRC)/.applied
-	$(call grade_make,bench)
+	cd $(GRADE_SRC) && tests=$$(python3 -c 'import json, sys; print(" ".join("{%s}" % p for p in json.load(open("design.json"))["bench"]["plusargs"] + sys.argv[1:]))' $(GRADE_BENCH_MORE)) \
+		&& tclsh tb/run_bench.tcl --out $(abspath $(GRADE_DIR))/tb/bench --threads $(THREADS) --tests "$$tests" \
+			--late-seeds "$(BENCH_LATE_SEEDS)" --late-out $(abspath $(GRADE_DIR))/tb/late
 
 # the grade's bench at 1 ns against the 1.3 bench
 # Two copies of the 1.3 sources, one with the bench patches of grade/tb, run

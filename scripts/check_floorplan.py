@@ -538,7 +538,7 @@ def check_chains(design, chains_path):
     plain_flops = {name for name, entry in design["components"].items() if entry["master"].startswith("DFF")}
     report(len(listed) == len(set(listed)) and set(listed) == scan_flops, "chains",
            f"{len(scan_flops)} scan flops, {len(listed)} listed on chains")
-    report({name for name, _ in unscanned} == plain_flops and len(plain_flops) == 2
+    report({name for name, _ in unscanned} == plain_flops and len(plain_flops) >= 2
            and all("reset_sync" in name for name in plain_flops), "chains",
            f"left off the chains: {', '.join(unescape(name) for name in sorted(plain_flops)) or 'none'}")
 

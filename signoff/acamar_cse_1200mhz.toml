@@ -71,7 +71,7 @@ reason = "fab_clk levels of the enable, of the fab reset mark and of four-phase 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ctrl.status_idle$*", "ctrl.status_busy$*", "ctrl.status_draining$*", "ctrl.status_clearing$*", "ctrl.status_discarding$*", "ctrl.discard_acknowledge$*", "ctrl.done_event.request$*", "ctrl.reset_event.request$*", "cdc.table_acknowledge$*", "cdc.reset_mark_sync.stage_two$*", "reset_sync.stage_two$*"]
+from = ["ctrl.status_idle$*", "ctrl.status_busy$*", "ctrl.status_draining$*", "ctrl.status_clearing$*", "ctrl.status_discarding$*", "ctrl.discard_acknowledge$*", "ctrl.done_event.request$*", "ctrl.reset_event.request$*", "cdc.table_acknowledge$*", "cdc.reset_mark_sync.stage_two$*", "reset_sync.stage_four$*"]
 reason = "core_clk status levels, handshake levels, the echo of the fab reset mark and the core reset state into the fab domain"
 
 # data held by its sender until the handshake's acknowledge

@@ -5,15 +5,16 @@ set -eu
 netlist=$1
 copy=$2
 
-# Both stages then leave reset two core_clk edges after start, whatever
+# Every stage then leaves reset a few core_clk edges after start, whatever
 # core_rst_n does, so the core's registers are never reset.
 test -r "$netlist" || { echo "reset_sync_cut: $netlist cannot be read"; exit 1; }
 mkdir -p "$(dirname "$copy")"
 sed "/reset_sync\.stage_[a-z]*\\\$_DFF/,/;/s/\.RESETN([^)]*)/.RESETN(1'b1)/" "$netlist" > "$copy"
 
-# Exactly the two stages must have changed.
+# Exactly the synchronizer's stages, two or more, must have changed.
+stages=$(grep -c 'reset_sync\.stage_[a-z]*\$_DFF' "$netlist" || true)
 changed=$(diff "$netlist" "$copy" | grep -c '^>' || true)
-if [ "$changed" -ne 2 ]; then
-    echo "reset_sync_cut: $changed changed lines in $netlist, not the 2 of the synchronizer stages"
+if [ "$stages" -lt 2 ] || [ "$changed" -ne "$stages" ]; then
+    echo "reset_sync_cut: $changed changed lines in $netlist, not the $stages of the synchronizer stages"
     exit 1
 fi
