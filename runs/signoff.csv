@@ -27,19 +27,19 @@ acamar_cse_1200mhz,bench_overlap_cycles,4977
 acamar_cse_1200mhz,bench_range_mixed_cycles,5284
 acamar_cse_1200mhz,bench_workload_from_ns,1800
 acamar_cse_1200mhz,bench_workload_to_ns,6547.5
-acamar_cse_1200mhz,cell_area_um2,8057.08
+acamar_cse_1200mhz,cell_area_um2,8092.34
 acamar_cse_1200mhz,core_area_um2,15318.7
 acamar_cse_1200mhz,die_area_um2,16423
-acamar_cse_1200mhz,excepted_endpoints,1981
+acamar_cse_1200mhz,excepted_endpoints,1992
 acamar_cse_1200mhz,exceptions,13
-acamar_cse_1200mhz,hold_slack_ns,0.004772
+acamar_cse_1200mhz,hold_slack_ns,0.006616
 acamar_cse_1200mhz,max_delays_ns,2.833
 acamar_cse_1200mhz,period_ns,0.833
-acamar_cse_1200mhz,power_mw,101.289
-acamar_cse_1200mhz,setup_slack_ns,0.030277
-acamar_cse_1200mhz,synth_cells,37883
-acamar_cse_1200mhz,timed_endpoints,45419
-acamar_cse_1200mhz,wire_length_um,300569
+acamar_cse_1200mhz,power_mw,101.69
+acamar_cse_1200mhz,setup_slack_ns,0.025947
+acamar_cse_1200mhz,synth_cells,38455
+acamar_cse_1200mhz,timed_endpoints,45430
+acamar_cse_1200mhz,wire_length_um,306847
 acamar_cse_eco,bench_cycles,5697
 acamar_cse_eco,bench_cycles_per_atom,18
 acamar_cse_eco,bench_idle_from_ns,2024.5
