@@ -593,9 +593,9 @@ same way and adds rows here.
        worst path from ``atom_valid`` went from 282 to 108 ps at placement
        and takes 221 ps on the final layout with its tree and parasitics,
        ``grid_ready`` 189 ps, against budgets of 370 and 270 ps, with no
-       failing endpoint (run record 16). The locked bench passes on the
-       changed RTL in the whole run (run record 17), the ``ahb`` run apart,
-       which fails before and after the change for the reason of row W.
+       failing endpoint (run record 16). The grade's bench passes every run
+       on the changed RTL, in sign-off and with late synchronizers in ``make
+       grade-bench`` (run record 18).
    * - U
      - The chip reaches the M6 straps through the gaps of the abstract's M7
        obstructions, and the grade is routed anew, so its M7 wires fill some
@@ -637,15 +637,13 @@ same way and adds rows here.
      - medium
      - ``tb/pending`` is locked as the one row ``*``, and new RTL is written
        so that the locked bench covers it and catches its mutants.
-     - The lock check passes with the grade's rows in ``tb/pending``. The
-       locked bench cannot serve the grade's release bars: its ``ahb`` run
-       asks a ``fab_clk`` phase of 0.47 ns after a ``core_clk`` edge, which
-       it measures modulo half a core period (0.417 ns at 833 ps), so that
-       run, and coverage and mutants, which need every run to pass, stand as
-       listed misses. ``make grade-function`` judges coverage and mutants on
-       the other eleven runs (run record 17). The spare wrapper has no
-       procedure, and is named in no coverage or mutant setting (see run
-       record 17).
+     - The lock check passes, and ``tb/pending`` holds no row of the grade.
+       The locked bench held figures of the 1 ns period (row Z), so the
+       grade's bench is the 1.3 bench with the patches of ``grade/tb/``,
+       which the lock does not cover, and coverage and mutants are judged
+       on that whole bench with the release bars (run record 18). The spare
+       wrapper has no procedure, and is named in no coverage or mutant
+       setting (see run record 17).
    * - X
      - Continuous integration already takes about 20 minutes, and the grade
        adds its function checks, synthesis, placement, early sign-off and
@@ -655,7 +653,9 @@ same way and adds rows here.
        the long bench run, 1.0's early sign-off and 1.3's view comparisons
        move into ``make signoff``.
      - ``bash .ci/run`` in a clean clone with an empty ``HOME``, with its
-       time in run record 17 and the README.
+       time in run records 17 and 18 and the README. The grade's function
+       checks run coverage and mutants on the whole bench since run record
+       18.
    * - Y
      - Found on the grade's RTL by ``make grade-bench``, not by the review.
        With the synchronizers resolving a cycle late, a core reset that falls
@@ -669,10 +669,33 @@ same way and adds rows here.
      - The core serves a TABLE access only while it reports itself idle (the
        grade's patch 40, *Acamar-CSE specification*, section "Release 2.0").
      - ``make grade-bench``: the table master check passes in every late
-       run. The late ``reset_core`` runs still fail the bench's window for
-       a done event that a core reset after the last grid word may lose,
-       which it counts in core cycles at 1 ns (*Integration notes of
-       release 2.0*, section "Windows in core cycles").
+       run, and the ``reset_table`` run of the grade's bench, which places a
+       four-cycle core reset's fall in every gap between the edges of both
+       clocks around a TABLE access, passes plain and at ten late seeds. The
+       same run fails on the grade without patch 40, and on the 1.3 RTL at
+       1 ns, plain and at every late seed, an open item of releases 1.0 to
+       1.3 (run record 18, *Acamar-CSE interface*, section "Windows between
+       the clocks").
+   * - Z
+     - Found by reading the whole grade's bench after release 2.0 landed,
+       not by the review. The locked bench holds figures of the 1 ns period
+       beyond the ``ahb`` sweep: stretches at another period return to 1 ns,
+       so parts of a grade run ran at 1 GHz, and the done-event windows of
+       the core reset sweep are 1 GHz core-cycle counts, with the sweep
+       ending before the grade's late bound. A four-cycle core reset keeps
+       the core's reset state low for only 4.2 to 5.0 ns at 833 ps, less
+       than the two fab cycles that a late synchronizer needs, so the fab
+       side can miss it, and a waiting TABLE access then took 9 wait states.
+     - medium
+     - The grade's bench patches of ``grade/tb/`` make every such figure
+       follow the run's period, from the rules of *Acamar-CSE interface*,
+       section "Windows between the clocks", and the grade's patch 50 holds
+       the fab side's copy of the core reset two core cycles longer
+       (*Acamar-CSE specification*, section "Release 2.0").
+     - ``make grade-bench-compare``: the patched bench at 1 ns on the 1.3
+       copy prints the same 132 logs as the 1.3 bench. ``make
+       grade-bench``: every run of the grade, ``reset_table`` included,
+       passes at 833 ps, plain and at ten late seeds (run record 18).
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
@@ -761,4 +784,5 @@ the outline and area, the spare flops with a counterpart in the RTL, and the
 bench and power at the new period. The runs of rows T to X are on the
 grade's copy and layout, and run records 16 and 17 give their results.
 Row Y was found afterwards by the project bench's late synchronizers on the
-grade's RTL.
+grade's RTL, and row Z by reading the grade's bench and by its new
+``reset_table`` run.

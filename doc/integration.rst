@@ -51,6 +51,14 @@ A core reset drops the step in progress, and software recovers as section
 that is waiting for the core with ERROR. Software then reloads that entry,
 because a write that took ERROR may already have reached the table.
 
+A core reset that falls just as a TABLE access starts can let the core of
+releases 1.0 to 1.3 serve the access during the clear that follows the
+reset, after the fab side has answered it with ERROR. To avoid it, the chip
+holds ``core_rst_n`` low for at least nine ``core_clk`` cycles whenever a
+TABLE access may be under way, or keeps software from TABLE accesses while a
+core reset may come. *Acamar-CSE interface*, section "Windows between the
+clocks", gives the rule, and release 2.0 needs neither.
+
 Ports and neighbours
 --------------------
 

@@ -60,34 +60,27 @@ compares a read's and a write's edge in real time. The model of 1.0 to 1.3
 compares them in whole nanoseconds and gives X on a read at 833 ps that the
 macro does not give.
 
-Windows in core cycles
-----------------------
+Windows between the clocks
+--------------------------
 
-*Acamar-CSE interface* gives some windows of the crossings between the two
-clocks in core cycles, counted at 1 ns. The part of such a window that the
-fab side's synchronizers take lasts as long at either grade, so at 833 ps it
-spans more core cycles. The window for a core reset after the last grid word
-that loses the step's done event becomes, counted in core cycles after the
-edge that takes the last word:
+The windows of the crossings between ``core_clk`` and ``fab_clk`` are given
+once, as counts of cycles of each clock with their values at 1 ns and at
+833 ps, in *Acamar-CSE interface*, section "Windows between the clocks". The
+``fab_clk`` part of a window lasts as long at either grade, so a window
+counted in core cycles spans more of them at 833 ps. A driver or a chip-level
+bench written with core-cycle figures of the 1.0 GHz part must take them
+from that table for the grade.
 
-* a ``core_rst_n`` that falls in cycle 1 or 2 always loses the event;
-* one that falls in cycle 3 to 5 loses it at some phases of ``fab_clk``,
-  and one in cycle 6 or later never does, which is the 1 GHz window taken
-  in time;
-* with the done request's synchronizer resolving a cycle late, cycles 6 to
-  8 can lose it too, and cycle 9 or later never does, again by the 1 GHz
-  window taken in time.
+Core reset
+----------
 
-``make grade-bench`` ran the locked bench's sweep of these resets (cycles 1
-to 8, five passes each) at 833 ps: the ordinary run kept the event in all
-resets from cycle 5, and the ten late runs lost it in 8 of their 50 resets in
-cycle 7 and in none of the 50 in cycle 8. The sweep stops at cycle 8, so
-cycle 9 rests on the time argument alone. The locked bench asks the event
-kept from cycle 7 in its late runs, the 1 GHz figure, so six of its ten late
-``reset_core`` runs fail at 833 ps; they stay in ``make grade-bench`` as
-listed misses. The other windows of *Acamar-CSE interface* scale the same
-way: their core-cycle part takes 833 ps a cycle and their ``fab_clk`` part
-is unchanged.
+A core reset of four ``core_clk`` cycles, the shortest that the
+specification allows, serves at 833 ps as at 1 ns. The grade serves a TABLE
+access only while the core reports itself idle (row Y of *Design review*),
+so the nine-cycle reset that *Acamar-CSE integration notes* ask of releases
+1.0 to 1.3 around a TABLE access is not needed, and the fab side reads a
+copy of the core's reset that is held two core cycles longer (row Z), so
+it sees every reset of four cycles.
 
 Power
 -----

@@ -12,7 +12,10 @@ fields are those of *Arithmetic and unit boundaries*.
 The page covers release 1.0 and release 1.1, which adds a range guard at the
 particle input with one register and one interrupt bit. Ports and timing are
 the same in both. Wherever the two releases differ, the text names the
-release and says what release 1.0 does.
+release and says what release 1.0 does. Release 1.3 adds one control bit,
+and release 2.0 has the ports and behaviour of 1.3 with ``core_clk`` at
+833 ps, for which section "Windows between the clocks" gives every window
+between the two clocks.
 
 Ports
 -----
@@ -431,7 +434,8 @@ edge at which the reset input is sampled high.
        clear brick.
    * - ``core_rst_n`` falls just after the last word of a step
      - If the fab domain has not yet seen the done request, that done event
-       is lost. The window is given below. An event that the fab domain has
+       is lost. Section "Windows between the clocks" gives the window. An
+       event that the fab domain has
        seen is reported with its step's ``ATOM_COUNT`` and ``LAST_TAG``, and
        in release 1.1 its ``DROP_COUNT``, because the core reset does not
        clear the figures held for it. ``IRQ.core_reset`` is set in any case.
@@ -481,13 +485,123 @@ edge at which the reset input is sampled high.
        core had not taken is lost. In release 1.1 ``DROP_COUNT`` and
        ``IRQ.range`` read 0 until the next done event.
 
+Windows between the clocks
+--------------------------
+
+Every window that the testbench checks at a crossing between the two clocks
+is given here once, as a count of ``core_clk`` cycles (period P) and
+``fab_clk`` cycles (period F, 2.5 ns), so that it holds at either grade. The
+last two columns give its value at 1 ns, the period of releases 1.0 to 1.3,
+and at 833 ps, that of release 2.0. A flop samples the level that its input
+had just before its edge, so a ``fab_clk`` edge that falls on the
+``core_clk`` edge where a level rises still sees it low. A synchronizer that
+resolves late holds a change off for one cycle of its receiving clock, which
+silicon can do and the bench's late runs model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 13 13
+
+   * - Window
+     - Rule
+     - 1 ns
+     - 833 ps
+   * - Core reset after the last grid word, done event lost
+     - The done request rises on the second core edge after the edge that
+       takes word 1023, and a core reset clears it on the first core edge
+       after ``core_rst_n`` falls. A reset that falls in cycle k after the
+       last word (between edges k - 1 and k) leaves it high for k - 2 core
+       cycles, so the event is always lost for k of 2 or less.
+     - 1, 2
+     - 1, 2
+   * - Same, done event kept
+     - The fab side keeps the event once one ``fab_clk`` edge has taken the
+       request, so always when (k - 2)P is at least F. Between the two
+       bounds the outcome depends on the phase of ``fab_clk``.
+     - 5 on
+     - 6 on
+   * - Same, with the done request's synchronizer late
+     - Two ``fab_clk`` edges must meet the request, so always when (k - 2)P
+       is at least 2F.
+     - 7 on
+     - 9 on
+   * - Wait states of a TABLE read or write
+     - The request rises on the second fab edge of the data phase and the
+       core acknowledges less than 4P after it (5P late). The fab side takes
+       the acknowledge one or two edges later and ends the data phase two
+       edges after that. A lone access waits 4 + ceil(4P/F) cycles (late
+       5 + ceil(5P/F), one more where a fab edge falls on a core edge). An
+       access behind another, with one register transfer between them, first
+       waits for the previous acknowledge to fall, and no data phase waits
+       more than 4 + ceil(4P/F) + ceil(5P/F) cycles.
+     - 6, late up to 8, at most 8
+     - 6, late up to 7, at most 8
+   * - Core reset during a TABLE access
+     - A ``core_rst_n`` that falls before the second fab edge of the data
+       phase ends the access with ERROR and without effect. Any core reset
+       ends a waiting access by the 4th ``fab_clk`` edge after it falls, or
+       the 5th with the core reset's synchronizer into the fab domain late.
+     - 4th, 5th
+     - 4th, 5th
+   * - Core reset seen by the fab side
+     - The fab side reads the core's reset state through a synchronizer, so
+       it sees a reset for certain only if the state stays low across two fab
+       edges, 2F. Releases 1.0 to 1.3 release that state with the core's own
+       reset, on the second core edge at which ``core_rst_n`` is high, and
+       release 2.0 two core edges later, so a ``core_rst_n`` low for N core
+       cycles keeps it low for at least (N + 1)P, or (N + 3)P in 2.0.
+     - N of 4 or more
+     - N of 4 or more
+   * - Core reset against a TABLE access that starts as it falls (releases
+       1.0 to 1.3)
+     - The fab side can take the access on its stale view of the core and
+       raise the request after the fall, and the request then reaches the
+       core after m fab cycles and k core edges (m and k both 2, or both 3
+       with late synchronizers). The core serves it during the clear that
+       follows the reset unless the reset lasts at least ceil(mF/P) + k - 2
+       core cycles. Release 2.0 serves a TABLE access only while the core is
+       idle, so no reset length is needed there.
+     - 5, late 9
+     - none
+   * - ``core_rst_n`` release to ``IRQ.core_reset``
+     - The core leaves reset on the second core edge at which ``core_rst_n``
+       is high and raises its request on the next, and ``IRQ.core_reset`` is
+       set on the third fab edge after that, so more than 2P + 2F and at
+       most 3P + 3F after ``core_rst_n`` rises.
+     - 7 to 10.5 ns (7.2 to 9.7 ns measured)
+     - 6.7 to 10.0 ns
+   * - Fab reset across an event handshake, event reported again
+     - The fab side sets the ``IRQ`` bit and raises its acknowledge on one
+       edge X, and the acknowledge falls on X + 3 at the earliest, so a fab
+       reset on an edge up to X + 3 always meets the event in flight.
+     - 3 edges
+     - 3 edges
+   * - Same, event never reported again
+     - The event retires ``GUARD_CYCLES`` (3) core cycles after the core sees
+       the acknowledge fall, before the fab reset's mark reaches it once the
+       reset starts ceil(4P/F) + 3 + ceil(6P/F) fab edges or more after X.
+       The bench allows either outcome up to 5 + ceil(16P/F) edges.
+     - 8 edges (bench 12)
+     - 7 edges (bench 11)
+   * - Atoms taken after the write that clears ``CTRL.enable``
+     - The fab side changes its enable level on the edge after the write
+       completes, and the core stops taking atoms less than 4P later. The
+       bench counts from half a fab cycle after the write completes and
+       allows 12 core cycles.
+     - under 5.25 cycles
+     - under 5.5 cycles
+
+The bench derives each of its bounds from these rules and the period that a
+run is given. Its sweep of core resets after the last grid word reaches one
+cycle past the late bound, so cycles 1 to 8 at 1 ns and 1 to 10 at 833 ps.
+
 Figures fixed by the RTL
 ------------------------
 
-These figures follow from the RTL at the nominal periods (1.0 ns and 2.5 ns).
-They were counted from the code and measured in a throwaway simulation
-(not kept in the repository) at 25 phases of ``fab_clk`` against
-``core_clk``. A range covers those phases. Each
+These figures follow from the RTL, in cycles of the clocks named, so they
+hold at either grade. They were counted from the code and measured in a
+throwaway simulation (not kept in the repository) at the 1 ns period and 25
+phases of ``fab_clk`` against ``core_clk``. A range covers those phases. Each
 synchronizer that resolves one cycle late in silicon can add one cycle of its
 receiving clock.
 
@@ -497,9 +611,6 @@ receiving clock.
 
    * - Figure
      - Value
-   * - Wait states of a TABLE read or write
-     - 6 fab cycles, so the data phase lasts 7 cycles. With late
-       synchronizers, up to 8.
    * - Retirement of an event
      - 3 core cycles (``GUARD_CYCLES`` in ``cse_event``) after the core sees
        the acknowledge fall. The acknowledge and the reset mark leave the fab
@@ -514,22 +625,6 @@ receiving clock.
        cycle later. In release 1.1 the done event also loads ``DROP_COUNT``
        and sets ``IRQ.range``, so both change on the edge that sets
        ``IRQ.done``.
-   * - ``core_rst_n`` release to ``IRQ.core_reset``
-     - The core leaves reset on the second ``core_clk`` edge at which
-       ``core_rst_n`` is high and raises the request on the next edge.
-       ``IRQ.core_reset`` is set on the third ``fab_clk`` edge after that,
-       7.2 to 9.7 ns after ``core_rst_n`` rises.
    * - Fab reset to ``atom_ready`` low
      - 2 to 3 core cycles after the first ``fab_clk`` edge at which
        ``fab_rst_n`` is low (on the third ``core_clk`` edge after it).
-   * - Core reset after the last grid word that loses the done event
-     - Counted in core cycles after the edge that takes the last word, a
-       ``core_rst_n`` that falls in cycle 1 or 2 always loses the event, one
-       that falls in cycle 3 or 4 loses it at some phases of ``fab_clk``, and
-       one that falls in cycle 5 or later never does. With the done
-       request's synchronizer resolving a cycle late, cycles 5 and 6 can
-       lose it too, and cycle 7 or later never does.
-   * - Core reset to ERROR of a TABLE access that waits for the core
-     - The access ends on the 4th ``fab_clk`` edge after ``core_rst_n``
-       falls at the latest, or the 5th with the core reset's synchronizer
-       into the fab domain resolving a cycle late.

@@ -846,6 +846,25 @@ the equivalence of releases 1.2 and 1.3, tool rows that the sections on those
 releases explain. Nothing else is pending in any release. The figures and
 checks have these known limits:
 
+* Releases 1.0 to 1.3 have an open fault, found by the grade's bench run
+  ``reset_table`` on the 1.3 RTL at 1 ns (run record 18). A core reset of
+  four core cycles, the shortest that the specification allows, that falls
+  just as a TABLE access starts lets the fab side take the access on its
+  stale view of the core, and the core, out of reset, serves the request
+  during the clear that follows the reset while the fab side answers it
+  with ERROR. A write can then land in the table after ERROR. The run failed
+  with synchronizers on time and at all ten late seeds. Integration avoids
+  the fault by holding ``core_rst_n`` low for at least nine core cycles
+  whenever a TABLE access may be under way (five would do with
+  synchronizers that never resolve late, with no margin), as *Acamar-CSE
+  integration notes* say, or by keeping TABLE accesses away from core
+  resets. Release 2.0 has the fix (row Y). For the 1.0 GHz part it would
+  be a release of its own, since the fix changes the RTL.
+* The released scan script finds a synchronizer's first stages only among
+  flops fed by scan flops of the other clock, so it never counts the fab
+  flop fed by the reset synchronizer, which stays off the chains. The
+  layouts of 1.0 to 1.3 pass sign-off's crossing check, so no chain's fab
+  segment ends on that flop there. The grade's own script counts it.
 * The SRAMs have typical-only timing and power views (derated by 10% in
   timing), so every path through them and the power and IR-drop figures are
   estimates.

@@ -956,6 +956,16 @@ released ones in the copy:
    the banks that follows the reset. The request now waits for the core to
    be idle, which it is not before the clear ends about 107 ns later, and by
    then the fab side has answered the access with ERROR and dropped it.
+#. ``50-held-core-reset.patch``. The fab side reads the core's reset state
+   from a copy that the reset synchronizer releases two core edges after
+   the core's own reset, through two more stages with the same asynchronous
+   clear. The state crosses through a synchronizer that can resolve a cycle
+   late, so the fab side sees a reset for certain only if the state stays
+   low across two fab edges, 5 ns. A reset of four core cycles keeps the
+   core's own reset low for 4.2 to 5.0 ns at 833 ps, and the bench's
+   ``reset_table`` run with late synchronizers found accesses that the fab
+   side, having missed the reset, ended only by the core reset event after
+   9 wait states. The held copy stays low for 5.8 ns or more.
 
 Each change keeps every port's behaviour as the locked bench sees it, and
 the bench passes on each. The changes were made for the port paths, which are
@@ -973,7 +983,10 @@ order of the 1.0 GHz part, places at a target density of 0.67 for the larger
 netlist, and keeps via windows free of M7 over every M6 supply strap: 0.864
 um wide at an 8.64 um pitch along each strap, 768 in all, so that a chip can
 place its supply vias whatever the grade's routing (row U). The abstract is
-written with those windows open.
+written with those windows open. The grade's scan script gives the reset
+synchronizer's flops, which stay off the chains, a clock domain, so the fab
+flop that takes the held core reset counts as a synchronizer's first stage
+and never ends a chain's fab segment, where it would feed the lockup latch.
 
 The grid macro's behavioural model in the grade is a copy of the released
 one that compares the times of a read and a write in real time. The released
@@ -982,6 +995,39 @@ at 833 ps two edges one period apart could round to the same nanosecond and
 read as one edge, which gave X for a read whose address the previous edge
 had written. At the 1 ns period of releases 1.0 to 1.3 two edges never round
 to one nanosecond, so their model and results stand.
+
+The grade's testbench is the 1.3 bench with the patches of ``grade/tb/``,
+applied to the copy after those of ``grade/rtl/``. They make every figure
+that the bench held for a 1 ns core period follow the period that a run is
+given, and change nothing else, so the patched bench at 1 ns prints the same
+logs as the 1.3 bench (``make grade-bench-compare``):
+
+#. ``10-nominal-period.patch``. A stretch at another period (the enable
+   pulses at two periods, the fab resets and discards at 10 ns, the
+   restored table entry) returns to the run's own period, not to 1 ns.
+#. ``20-enable-pulse-phases.patch``. The enable pulse sweep of the ``ahb``
+   run asks for ``fab_clk`` phases of 0.1 to 0.94 of half a core period,
+   which is 0.05 to 0.47 ns at 1 ns. The bench measures a phase modulo half
+   a period, so the released phases up to 0.47 ns could not be met below a
+   0.94 ns period.
+#. ``30-done-window.patch``. The windows for a done event that a core reset
+   after the last grid word loses or keeps are computed from the rule of
+   *Acamar-CSE interface*, section "Windows between the clocks", and the
+   sweep reaches one cycle past the late bound, cycle 10 at 833 ps.
+#. ``40-table-timing.patch``. The bound on a data phase's wait states and
+   the steps of the core reset sweep against a TABLE access follow the
+   same section's rules.
+#. ``50-reset-table.patch``. A new run, ``reset_table``, places the fall of
+   a four-cycle core reset in every gap between the rising edges of both
+   clocks, from three fab cycles before a TABLE write and a TABLE read to
+   four after, and judges each access's response and effect and the table
+   master check. It needs the bench's white-box checks, so ``make
+   grade-bench`` runs it and sign-off's bench does not.
+#. ``60-kit-cells.patch`` and ``70-reset-x-period.patch``. The bench script
+   gives the simulator every kit model file that defines a cell of the
+   RTL, so the project bench runs on the grade's RTL with its spare
+   wrapper, and both four-state reset runs take the period of the grade's
+   design description.
 
 The grade is signed off by ``signoff/acamar_cse_1200mhz.toml``, which
 includes the locked limits of the grade and holds ``ports``, ``pins``,

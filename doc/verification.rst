@@ -702,50 +702,51 @@ Release 2.0
 -----------
 
 Release 2.0 is verified on the copy that make builds in ``build/grade/src``:
-the 1.3 sources with the grade's patches, the grade's constraints and the
-grade's model of the grid macro. The testbench, its cases, the unit benches,
-the model and the design description are those of 1.3 and are locked, and
-the grade's design description runs ``core_clk`` at 1.2 GHz exactly
+the 1.3 sources with the grade's RTL patches of ``grade/rtl/`` and bench
+patches of ``grade/tb/``, the grade's constraints and the grade's model of
+the grid macro. The cases, the unit benches and the model are those of 1.3,
+and the grade's design description runs ``core_clk`` at 1.2 GHz exactly
 (0.8333333 ns, in femtoseconds, so that ``fab_clk`` keeps its phase to it).
 
-* Sign-off's bench runs the twelve runs of 1.3 at that period. Eleven pass.
-  The ``ahb`` run cannot: its enable pulse sweep asks for ``fab_clk`` edges
-  0.05 to 0.47 ns after a ``core_clk`` edge, and the bench measures that
-  phase modulo half a core period, 0.417 ns at 833 ps, so its last step
-  fails at any core period below 0.94 ns. The bench is locked, so the run,
-  and coverage, mutants and the netlist runs of sign-off, which need every
-  run to pass, stand in ``tb/pending`` as the grade's listed misses.
-* ``make grade-function`` runs the model and case checks of the copy, the
-  lock, design and bench checks of the grade's configuration, and coverage
-  and mutants on the other eleven runs through the configuration
-  ``acamar_cse_1200mhz_without_ahb``, which has its own name so that the
-  grade's pending rows stay its own. On the grade as committed, coverage is
-  100% of lines and 98.0% of branches, and 29 of 30 mutants and 18 of 20 in
-  control logic are caught (run record 17). The survivors are the two event
-  guards and the weight unit's ``p_base`` load of section "Surviving
-  mutants".
+* The bench patches make every figure that the 1.3 bench held for a 1 ns
+  core period follow the period that a run is given: the stretches at
+  another period return to the run's own period, the ``ahb`` sweep's
+  ``fab_clk`` phases are fractions of half a core period, and the bounds of
+  the core reset sweep after the last grid word and of a data phase's wait
+  states come from the rules of *Acamar-CSE interface*, section "Windows
+  between the clocks". No check is removed. ``make grade-bench-compare``
+  runs the 1.3 bench and the patched bench on two copies of the 1.3 sources
+  at 1 ns, every run and each again at late seeds 1 to 10, and the 132 logs
+  must be the same line for line, the simulator's report lines apart. Its
+  self-test changes one outcome of the reset sweep in a copy of the logs
+  and must fail. Run record 18 lists every figure found, with its value at
+  1 ns and at 833 ps.
+* Sign-off's bench runs the twelve runs at the grade's period, and coverage
+  and mutants are judged on them with the release bars (run record 18).
+* ``make grade-bench`` runs the project bench on the grade's own copy, spare
+  wrapper included, with its white-box checks: the twelve runs and
+  ``reset_table``, then each again at late seeds 1 to 10. The bench script
+  gives the simulator every kit model file that defines a cell of the RTL.
+  ``reset_table`` places the fall of a four-cycle core reset in the middle
+  of every gap between the rising edges of both clocks, from three fab
+  cycles before a TABLE write and a TABLE read to four after, and judges each
+  access's response and effect, the table after the reset and the table
+  master check. It needs the white-box checks, so sign-off's bench, which
+  builds without them, does not run it.
+* The late runs found row Y of *Design review* (the table master check),
+  which the grade's patch 40 mends, and ``reset_table`` found that a
+  four-cycle core reset can escape the fab side at 833 ps (row Z), which
+  patch 50 mends. ``reset_table`` fails on the grade without patch 40, and
+  on the 1.3 RTL at 1 ns, which is an open item of releases 1.0 to 1.3.
 * The backpressure run failed at 833 ps on the released model of the grid
   macro, which took two edges 833 ps apart within one nanosecond for one
   edge and gave X for a read of an address that the edge before had
   written. The grade's copy of the model compares the edges in real time,
   and the run passes (*Acamar-CSE specification*, section "Release 2.0").
-* ``make grade-bench`` runs the project bench, with its white-box checks,
-  on a second copy of the grade's sources without the spare wrapper, since
-  the locked bench script gives the simulator the kit's sequential cell
-  models alone. The wrapper has no function: nothing of the design reads
-  it. Every run but ``ahb`` runs, then each again with late synchronizers at
-  seeds 1 to 10. The late runs found row Y of *Design review* (the table
-  master check), which the grade's patch 40 mends. The late ``reset_core``
-  runs still fail the bench's window for a done event that a core reset
-  after the last grid word may lose: the bench requires the event kept for
-  a reset 7 or more core cycles after the last word with late
-  synchronizers, a figure of the 1 GHz part, while the fab side's
-  synchronizers take the same time at either grade. These runs stay failing
-  and are listed; *Integration notes of release 2.0* give the grade's window.
-* ``make grade-reset-x`` runs the four-state reset run on the grade's RTL,
-  with the models of every kit cell group for the spare wrapper, and on the
-  final netlist. The locked bench's make rules give both runs a core period
-  of 1 ns, which a zero-delay four-state run does not depend on.
+* ``make grade-reset-x`` runs the four-state reset run on the grade's RTL
+  and on its final netlist at the period of the grade's design description.
+  The four-state simulator keeps picoseconds, so its core clock runs at
+  0.834 ns.
 * ``make bank-survivor`` runs on the 1.3 copy, whose ``cse_bank`` the grade
   keeps unchanged.
 
@@ -768,8 +769,20 @@ Not tested, or only in part
   that fail stay in ``make bench`` and are listed in ``tb/pending``. The
   sign-off bench, the netlists and synthesis keep the two flops, and the
   random draws reach only the timing that the runs happen to meet.
-* The reset sweep after the last grid word stops at 8 core cycles and five
-  phases of ``fab_clk``. Later resets meet a settled handshake.
+* The reset sweep after the last grid word stops one core cycle past the
+  late bound (cycle 8 at 1 ns, 10 at 833 ps) and takes five phases of
+  ``fab_clk``. Later resets meet a settled handshake.
+* At 833 ps three core periods make one fab period, so consecutive fab
+  edges meet one phase of ``core_clk``. The grade's runs therefore meet
+  fewer phases than those at 1 ns: the ``ahb`` run's pulses at the nominal
+  period meet 4 phases instead of 8, and ``reset_table`` sweeps one pass
+  instead of two. The simulated core clock runs at 833.334 ps, since the
+  half period is rounded to whole femtoseconds, so the phase drifts by
+  2 fs a fab cycle.
+* The bound on a data phase's wait states holds for a TABLE access behind
+  another one with a register transfer between them. A TABLE access
+  directly behind another could take one more wait state (9 at 1 ns with
+  late synchronizers), and no run issues one.
 * The overlap case meets forwarding distances one and two only at 12 lanes.
   At 6 to 11 lanes it still checks the brick, at other distances.
 * No case wraps a grid point past 2^31, which the model's self-test alone
