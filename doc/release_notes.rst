@@ -20,19 +20,23 @@ typical-only timing and power views and are estimates.
 Release 2.0
 -----------
 
-Release 2.0, at commit ab3b9ec, is the 1.2 GHz grade of release 1.3: the same function,
-registers and drivers, with ``core_clk`` at 833 ps, so that an atom takes
-15 ns, and the outline, pins and pin order of the 1.0 GHz part. It is laid
-out anew from synthesis with LVT as the base threshold, from a copy of the
-1.3 sources with four patches: the handshake paths of the drain and the
-particle input (row T of *Design review*), a spare wrapper of 594 cells in 33
-groups with two fab spare flops in the AHB group, and a TABLE access served
-only while the core is idle (row Y). Via windows over every M6 strap stay
-free of M7 (row U), and the reset paths that force the port outputs low are
-bounded at 433 and 333 ps (row V). The specification's section "Release 2.0"
-describes the grade, *Integration notes of release 2.0* what carries over,
-run record 16 the trial netlist and first pass and run record 17 the
-sign-off runs.
+Release 2.0, at commit 70ed478, is the 1.2 GHz grade of release 1.3: the
+same function, registers and drivers, with ``core_clk`` at 833 ps, so that
+an atom takes 15 ns, and the outline, pins and pin order of the 1.0 GHz
+part. It is laid out anew from synthesis with LVT as the base threshold,
+from a copy of the 1.3 sources with five RTL patches: the handshake paths of
+the drain and the particle input (row T of *Design review*), a spare wrapper
+of 594 cells in 33 groups with two fab spare flops in the AHB group, a TABLE
+access served only while the core is idle (row Y), and a copy of the core
+reset for the fab side held two core cycles longer (row Z). Via windows over
+every M6 strap stay free of M7 (row U), and the reset paths that force the
+port outputs low are bounded at 433 and 333 ps (row V). Its bench is the 1.3
+bench with the grade's patches, which make every figure of the 1 ns period
+follow the run's period and add the ``reset_table`` run (row Z). The
+specification's section "Release 2.0" describes the grade, *Integration
+notes of release 2.0* what carries over, run record 16 the trial netlist and
+first pass, run record 17 the first sign-off runs and run record 18 the
+grade's bench, patch 50 and the sign-off with the release bars.
 
 Views
 ~~~~~
@@ -64,16 +68,12 @@ Views
 Sign-off
 ~~~~~~~~
 
-The whole run of ``signoff/acamar_cse_1200mhz.toml`` passed 26 checks and is
-open on four: the bench, coverage, mutants and the netlist runs, each on the
-locked bench's ``ahb`` run alone, whose enable pulse sweep asks a
-``fab_clk`` phase that the bench cannot set below a 0.94 ns core period.
-``tb/pending`` lists them as misses of the grade, so the run ends in
-``SIGNOFF OPEN`` and release 2.0 is not signed off with the release bars.
-Coverage and mutants pass on the other eleven runs
-(``signoff/acamar_cse_1200mhz_without_ahb.toml``), and every spare flop is
-judged by the equivalence check. The figures below come from the whole run
-with the record (run record 17).
+The whole run of ``signoff/acamar_cse_1200mhz.toml`` with the record, and
+the run with the release bars in ``make signoff``, ended ``SIGNOFF PASS``
+with 30 checks passed, and ``tb/pending`` holds no row of the grade. Coverage
+and mutants are judged on the grade's whole bench, and every spare flop by
+the equivalence check. The figures below come from the whole run with the
+record (run record 18).
 
 .. list-table::
    :header-rows: 1
@@ -85,19 +85,19 @@ with the record (run record 17).
      - From
    * - Setup at SS, functional mode
      - 1.2 GHz on ``core_clk``
-     - +30.3 ps
+     - +25.9 ps
      - S
    * - Hold at the fast corner, both modes
      - 8 ps uncertainty
-     - +4.8 ps, on a scan link in bank 1
+     - +6.6 ps, on a scan link in the particle input
      - S
    * - Reset force to the port outputs
      - 433 ps (``atom_ready``), 333 ps (grid)
-     - 284.6 ps and at most 226.7 ps, +93.3 ps worst in sign-off
+     - 306.8 ps and at most 229.3 ps
      - O, S
    * - Port paths from the pin
      - about 270 ps (grid), 370 ps (particle)
-     - 181.0 ps and 273.9 ps
+     - 201.2 ps and 235.5 ps
      - O
    * - Scan shift mode
      - 16 balanced chains
@@ -105,23 +105,28 @@ with the record (run record 17).
      - O
    * - Port budgets
      - as 1.0
-     - met, port registers within 13.6 ps of the mean arrival
+     - met, port registers within 13.9 ps of the mean arrival
      - S
    * - Sustained throughput
      - 18 cycles an atom
      - 18.000, 15 ns an atom
      - B, S
+   * - Testbench runs
+     - every run passes
+     - 12 of 12 at 833 ps, and in ``make grade-bench`` 13 of 13 with
+       ``reset_table`` and all 130 late runs
+     - B, S
    * - Cells
      - about 45,000 placed
-     - 37,892 synthesized, 49,301 placed with buffers and the tree
+     - 38,464 synthesized, 49,737 placed with buffers and the tree
      - O
    * - Utilization
      - die as 1.0
-     - 68.4% routed
+     - 68.6% routed
      - O
    * - SLVT share
      - at most 28% (plan about 20%)
-     - 8.0%
+     - 9.4%
      - O
    * - Clock-gated flops
      - at least 90%
@@ -129,15 +134,15 @@ with the record (run record 17).
      - O
    * - Idle standard-cell power
      - at most 15%
-     - 3.0% (0.968 of 31.975 mW)
+     - 3.5% (1.120 of 32.376 mW)
      - O
    * - Clock slew at registers, typical
      - 60 ps
-     - 41.9 ps
+     - 40.5 ps
      - S
    * - Static IR drop
      - at most 2%
-     - 0.74% worst rail
+     - 0.79% worst rail
      - S
    * - Via windows
      - every M6 strap
@@ -150,32 +155,33 @@ with the record (run record 17).
      - O
    * - Equivalence
      - with the synthesized netlist and the RTL
-     - passed, all 9,984 registers of the netlist check
+     - passed, all 9,986 registers of the netlist check
      - S
    * - Coverage, mutants
      - 90% each, 85% and 70%
-     - 100% and 98.0%, 29 of 30 and 18 of 20, without the ``ahb`` run
-     - O
+     - 100% and 98.0%, 29 of 30 and 18 of 20
+     - S
    * - Floorplan and scan targets
      - as 1.0, outline, pins and pin order of 1.3
      - met on the final 2.0 layout, frozen check passed
      - O, S
 
-Power under the workload is 101.3 mW at the typical corner and 1.2 GHz, 31.5
+Power under the workload is 101.7 mW at the typical corner and 1.2 GHz, 31.9
 mW of it in the standard cells and 69.8 mW in the macros, whose power is
 the limits' assumed figure.
 
 Clean-checkout run
 ~~~~~~~~~~~~~~~~~~
 
-``make signoff THREADS=8`` from a clean checkout of commit ab3b9ec rebuilt
-all five releases in 91 minutes. It ended in ``SIGNOFF PASS`` for 1.0 (30
-passed) and 1.1 (31 passed) with the release bars, ``SIGNOFF OPEN`` for 1.2
-and 1.3 (30 passed, open on their tool rows) and ``SIGNOFF OPEN`` for 2.0
-(27 passed, open on the ``ahb`` run of the locked bench), with the lock and
-the records compared for all five. The own checks, both four-state runs,
-the spare, window and abstract checks and the stand-ins passed on every
-layout, and no committed file changed (run record 17).
+``make signoff THREADS=8`` from a clean checkout of commit 70ed478 rebuilt
+all five releases in 82 minutes. It ended in ``SIGNOFF PASS`` for 1.0 (30
+passed), 1.1 (31 passed) and 2.0 (31 passed) with the release bars, and
+``SIGNOFF OPEN`` for 1.2 and 1.3 (30 passed, open on their tool rows), with
+the lock and the records compared for all five. The own checks, both
+four-state runs, the spare, window and abstract checks, the stand-ins, the
+grade's project bench with its late runs and the comparison of its bench at
+1 ns with the 1.3 bench passed, and no committed file changed (run record
+18).
 
 Release 1.3
 -----------

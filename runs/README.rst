@@ -56,6 +56,10 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 17   2.0 with patch 40, placement         placement          -40.5  -745                                     9633
 17   2.0 release build, record            SIGNOFF OPEN       +30.3  0       +4.8 (FF)         2         0    10476
 17   make signoff, five, at ab3b9ec       SIGNOFF OPEN       +30.3  0       +4.8 (FF)         2         0    10476
+18   2.0 with patch 50, placement         placement          -39.2  -594.5                                   9683
+18   patch 50, first layout, record       stopped, crossing  +18.7  0       +6.0 (FF)                   0    10502
+18   2.0 with the grade's scan script     SIGNOFF PASS       +25.9  0       +6.6 (FF)         1         0    10511
+18   make signoff, five, at 70ed478       SIGNOFF PASS       +25.9  0       +6.6 (FF)         1         0    10511
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,
@@ -81,8 +85,14 @@ the grade with patch 40 of row Y, its whole run with the record, whose
 global route left two gcell edges over by one track that the detailed route
 cleared, and the clean-checkout run of all five releases. The grade's whole
 runs are open on the locked bench's ``ahb`` run, which ``tb/pending`` lists
-as an ordinary miss of the grade, not a tool row. Slack in the rows of
-records 16 and 17 is against 833 ps.
+as an ordinary miss of the grade, not a tool row. Record 18's rows are the
+grade with patch 50 and its bench patches: the placement, the first layout,
+whose run with the record was stopped after its crossing check failed on a
+scan link (its slack is the router's), the layout with the grade's own scan
+script and its whole run with the record, whose global route left one gcell
+edge over by one track that the detailed route cleared, and the
+clean-checkout run of all five releases. Slack in the rows of records 16 to
+18 is against 833 ps.
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first three rows of record 09 were scratch
 layouts checked only by sign-off's timing and electrical checks, with the
