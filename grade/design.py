@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Design description of the 1.2 GHz grade: the copy's own, with core_clk at
-1.2 GHz, and one for sign-off with every path moved into the copy."""
+1.2 GHz, and for sign-off with every path moved into the copy, once at
+1.2 GHz and once at the 1.0 GHz part's clock and constraints."""
 import json
 import sys
 
-copy, out = sys.argv[1:3]
+copy, out, out_1000mhz = sys.argv[1:4]
 
 # The bench runs core_clk at 1.2 GHz exactly, a third of the fab clock's
 # 2.5 ns, and in femtoseconds, so that the fab clock keeps its phase to the
@@ -40,5 +41,15 @@ bench["plusargs"] = ["%s +cases=%s" % (p, moved("tests/cases")) for p in bench["
 design["model"] = moved(design["model"])
 design["flow"]["sdc"] = ["grade/constraints/func.sdc"]
 with open(out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+
+# the same layout judged at 1.0 GHz
+for clock in design["clocks"]:
+    if clock["port"] == "core_clk":
+        clock["period_ns"] = 1.0
+        clock["target_ns"] = 1.0
+design["flow"]["sdc"] = ["constraints/func.sdc"]
+with open(out_1000mhz, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

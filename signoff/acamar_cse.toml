@@ -36,9 +36,9 @@ gds = "build/flow/6_final.gds"
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["atom_in.*", "ctrl.*", "cdc.armed", "cdc.issued", "cdc.table_acknowledge", "weight.*", "tensor.*", "g_lane*", "route.*", "g_bank*", "drain.*", "gaussian_table.*", "*_clock_gate.gate.ENA"]
+to = ["atom_in.*", "ctrl.*", "cdc.armed", "cdc.issued", "cdc.table_acknowledge", "weight.*", "tensor.*", "g_lane*", "route.*", "g_bank*.grid_bank.stage*", "drain.*", "gaussian_table.host_done", "*_clock_gate.gate.ENA"]
 modes = ["func"]
-reason = "reset assertion: the synchronizer's output falls with core_rst_n and drives the control registers' synchronous reset and the clock gates' enables; a reset lasts at least four core_clk cycles with the clock running, so every register has settled to its reset value before the synchronous release"
+reason = "reset assertion: the synchronizer's output falls with core_rst_n and drives the control registers' synchronous reset and the clock gates' enables; a reset lasts at least four core_clk cycles with the clock running, so every register has settled to its reset value before the synchronous release. Registers alone are listed: the table and grid macros have no reset, so the reset check holds their pins to paths from registers"
 
 [[crossing]]
 scheme = "reset"

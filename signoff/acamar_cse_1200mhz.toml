@@ -1,10 +1,11 @@
-# Release 2.0: the 1.3 function laid out anew at 1.2 GHz
+# Release 2.1 at 1.2 GHz
 include = ["signoff/acamar_cse_1200mhz.limits.toml"]
 name = "acamar_cse_1200mhz"
 design = "build/grade/$bench.json"
 
 [vars]
 bench = "design"
+def = "build/grade/flow/6_final.def"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -30,14 +31,14 @@ to_ns = "workload_to_ns"
 
 [files]
 synth = "build/grade/synth/acamar_cse.v"
-def = "build/grade/flow/6_final.def"
+def = "$def"
 gds = "build/grade/flow/6_final.gds"
 
 # A chip takes either grade with the same floorplan and pin-to-pin routing.
 [frozen]
-start = "build/metal/layout/6_final.def"
+start = "views/release-1.3/acamar_cse_frozen.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade keeps the outline, pins and pin order of the 1.0 GHz part, whose final layout is that of release 1.3"
+reason = "the layout keeps the outline, pins and pin order of release 1.3, the last layout of the 1.0 GHz part before this one"
 
 # the core reset: asserted at once, released through two core_clk stages
 # The synchronizer's output is the synchronous reset of the core's control
@@ -47,9 +48,9 @@ reason = "the grade keeps the outline, pins and pin order of the 1.0 GHz part, w
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["atom_in.*", "ctrl.*", "cdc.armed", "cdc.issued", "cdc.table_acknowledge", "weight.*", "tensor.*", "g_lane*", "route.*", "g_bank*", "drain.*", "gaussian_table.*", "*_clock_gate.gate.ENA"]
+to = ["atom_in.*", "ctrl.*", "cdc.armed", "cdc.issued", "cdc.table_acknowledge", "weight.*", "tensor.*", "g_lane*", "route.*", "g_bank*.grid_bank.stage*", "drain.*", "gaussian_table.host_done", "*_clock_gate.gate.ENA"]
 modes = ["func"]
-reason = "reset assertion: the synchronizer's output falls with core_rst_n and drives the control registers' synchronous reset and the clock gates' enables; a reset lasts at least four core_clk cycles with the clock running, so every register has settled to its reset value before the synchronous release"
+reason = "reset assertion: the synchronizer's output falls with core_rst_n and drives the control registers' synchronous reset and the clock gates' enables; a reset lasts at least four core_clk cycles with the clock running, so every register has settled to its reset value before the synchronous release. Registers alone are listed: the table and grid macros have no reset, so the reset check holds their pins to paths from registers"
 
 [[crossing]]
 scheme = "reset"
@@ -109,20 +110,20 @@ names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", 
 reason = "htrans[0] only tells SEQ from NONSEQ, which a slave without bursts treats alike; the table is 28 bits wide; the range check of release 1.1 reads every integer bit of the positions"
 
 
-# committed hand-off views of release 2.0 and its via windows, against those
+# committed hand-off views of release 2.1 and its via windows, against those
 # that make grade-views writes
 [[rebuilt]]
-committed = "views/release-2.0/acamar_cse.lef"
+committed = "views/release-2.1/acamar_cse.lef"
 built = "build/grade/views/acamar_cse.lef"
 
 [[rebuilt]]
-committed = "views/release-2.0/acamar_cse_slow.lib"
+committed = "views/release-2.1/acamar_cse_slow.lib"
 built = "build/grade/views/acamar_cse_slow.lib"
 
 [[rebuilt]]
-committed = "views/release-2.0/acamar_cse_fast.lib"
+committed = "views/release-2.1/acamar_cse_fast.lib"
 built = "build/grade/views/acamar_cse_fast.lib"
 
 [[rebuilt]]
-committed = "views/release-2.0/via_windows.tsv"
+committed = "views/release-2.1/via_windows.tsv"
 built = "build/grade/views/via_windows.tsv"
