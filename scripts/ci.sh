@@ -26,14 +26,13 @@ step() {
 }
 
 
-# The function checks of release 1.0 and 1.3, the long bench run and the
-# early sign-off of 1.0 run in make signoff: their sources are locked or
-# released, and the grade's function checks cover the RTL of 1.3 with its
-# own patches.
+# Release 2.1 is judged here by its function checks at both clocks, its
+# synthesis, placement, early sign-off and floorplan check. The 1.0 steps
+# keep the base flow, which the release's copy takes over, in working order.
 step tools          make tools-present
 step model          make check-model check-cases
-step release-2.0    make grade-function
-step release-1.2    make spares-function
+step release-2.1    make grade-function
+step release-2.1-1000mhz make grade-function-1000mhz
 step bench          make bench
 step unit           make unit
 step synthesis      make synth
