@@ -346,7 +346,10 @@ same way and adds rows here.
      - One rule in the interface and the integration notes: software sets
        ``CTRL.discard`` if the import block still holds part of the cut step,
        and in every case the import block then sends the cut step again from
-       its start, as a new step.
+       its start, as a new step. Release 2.1 adds how the cut step is found
+       after a lost done event and the case of a next step already offered
+       (*Acamar-CSE integration notes*, section "Bricks cut by a core
+       reset").
      - ``+test=cut_step`` follows the rule end to end: a reset in a drain, a
        step cut in mid-step, and a step whose marker alone is left, each
        discarded where the rule says and sent again, bit-exact once, with the
@@ -673,9 +676,9 @@ same way and adds rows here.
        four-cycle core reset's fall in every gap between the edges of both
        clocks around a TABLE access, passes plain and at ten late seeds. The
        same run fails on the grade without patch 40, and on the 1.3 RTL at
-       1 ns, plain and at every late seed, an open item of releases 1.0 to
-       1.3 (run record 18, *Acamar-CSE interface*, section "Windows between
-       the clocks").
+       1 ns, plain and at every late seed, which row AD takes up for the
+       1.0 GHz part (run record 18, *Acamar-CSE interface*, section "Windows
+       between the clocks").
    * - Z
      - Found by reading the whole grade's bench after release 2.0 landed,
        not by the review. The locked bench holds figures of the 1 ns period
@@ -696,6 +699,65 @@ same way and adds rows here.
        copy prints the same 132 logs as the 1.3 bench. ``make
        grade-bench``: every run of the grade, ``reset_table`` included,
        passes at 833 ps, plain and at ten late seeds (run record 18).
+   * - AA
+     - Found by verification at the ports of 1.3 and 2.0, not by the review.
+       Software clears and sets ``CTRL.enable`` back to back while the core
+       still finishes its atoms, so the fab side holds the high level back,
+       and a core reset follows. After the clear the core reports idle, the
+       fab side sends the held level, and the core enables itself and drains
+       the rest of the cut step as a whole brick with a done event, before
+       software has written anything.
+     - high
+     - The fab side holds enable low after taking a core reset event that
+       met ``CTRL.enable`` high, until software writes 0, and the core counts
+       a low level only once that event's handshake has ended (patch 60,
+       *Acamar-CSE specification*, section "Release 2.1").
+     - ``+test=reset_enable``, eight points over the writes' position, the
+       reset's delay and length, one with the pulse written again inside the
+       reset. Passes on 2.1 at 833 ps and 1 ns, plain and at ten late seeds,
+       and fails on the RTL of 2.0 and of 1.3 (``make grade-before``, run
+       record 19).
+   * - AB
+     - Found with row AA. Software disables the core after 8 to 20 atoms of
+       a step, then enables it with ``CTRL.discard``. The step's marker
+       drains nothing, but the next step's brick holds the atoms spread
+       before the disable, 719 to 846 of its 1,024 words wrong, and drains
+       whole with a done event. The same follows a second discard written
+       while a resent step streams, the variant of row S.
+     - high
+     - A discard taken while the banks hold atoms spread since the last
+       drain or clear sends the step controller to CLEAR first (patch 70).
+     - ``+test=discard_partial``, five points of the case and four of the
+       variant, two of them after a core reset. Passes on 2.1 at both
+       clocks, plain and late, and fails on the RTL of 2.0 and of 1.3.
+   * - AC
+     - Found with row AA, by reading. The table macro's ``ce_in``,
+       ``we_in`` and ``addr_in`` follow the reset synchronizer's output,
+       which ``core_rst_n`` clears at once, through logic, so a reset near
+       the edge that serves a TABLE write can change them inside the macro's
+       setup and hold window. The reset entry of every sign-off
+       configuration listed ``gaussian_table.*``, which waived those pins.
+     - medium
+     - The host request no longer takes the synchronizer's output, so the
+       pins come from registers alone (patch 80), and the reset entry lists
+       registers alone in every configuration.
+     - Sign-off's crossing check with the narrowed entry passes on the 2.1
+       layout and fails at the table macro's pins on the 2.0 netlist
+       (``make grade-before``) and on the 1.3 layout (run record 19).
+       ``reset_table`` accepts a write that lands on the reset's first core
+       edge and fails any that lands later (bench patch 75).
+   * - AD
+     - Row Y in the 1.0 GHz part, found on 1.3 by ``reset_table`` and
+       listed as open in release 2.0. A TABLE write that a four-cycle core
+       reset ends with ERROR still lands, and a reset of nine cycles, the
+       rule given to integration, is not enough with ``fab_clk`` at 5 ns.
+     - medium
+     - Release 2.1 signs off the layout of the grade, patch 40 included, at
+       1.0 GHz with the 1.0 GHz part's limits and constraints, so the part
+       takes the fix, and the integration rule goes.
+     - ``reset_table`` at 1 ns on 2.1 passes, plain and at ten late seeds
+       (``make grade-bench-1000mhz``), and fails on the 1.3 RTL (``make
+       grade-before``).
 
 The remaining budgets were recomputed and found within their limits: the cell
 count (about 47,000 to 52,000), the outline, the pin counts, the route's limit
@@ -786,3 +848,8 @@ grade's copy and layout, and run records 16 and 17 give their results.
 Row Y was found afterwards by the project bench's late synchronizers on the
 grade's RTL, and row Z by reading the grade's bench and by its new
 ``reset_table`` run.
+
+Rows AA to AD were found by verification of releases 1.3 and 2.0 at their
+ports and by reading, after 2.0 had landed. Release 2.1 carries each fix in
+both grades, and its runs are on the grade's copy at 833 ps and at 1 ns
+(run record 19). Row AB also closes the variant of row S.

@@ -2,7 +2,8 @@ Acamar-CSE
 ==========
 
 Acamar-CSE is the Gaussian charge-spreading engine of the molecular dynamics
-ASIC, one flat ASAP7 macro at 1.0 GHz, with a 1.2 GHz grade in release 2.0. These pages describe it, starting with
+ASIC, one flat ASAP7 macro at 1.0 GHz, with a 1.2 GHz grade; release 2.1 is one
+layout for both. These pages describe it, starting with
 the specification.
 
 =====================================  ==================================================
@@ -27,6 +28,9 @@ Page                                   Content
 *Integration notes of release 2.0*     the 1.2 GHz grade: what carries over from the
                                        1.0 GHz part, the via windows, timing models,
                                        power and figures
+*Integration notes of release 2.1*     the current release of both grades: what a
+                                       chip with 1.3 or 2.0 changes, what software
+                                       sees, and figures at both clocks
 *Release notes*                        each release by commit, with its views, figures
                                        and sign-off runs, and what the figures leave out
 *Design review*                        faults found in the design and the runs that

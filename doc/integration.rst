@@ -21,8 +21,11 @@ Clocks and resets
    * - ``core_clk``
      - The core clock of the node, the same clock that clocks the port
        registers of the import block and the mesh block. The chip balances its
-       tree so that the block's clock pin and the neighbours' registers see the
-       same edge. The block's insertion delay is in its Liberty views.
+       tree so that the neighbours' port registers see each edge at the mean
+       clock arrival of the block's own registers. The edge therefore reaches
+       the block's clock pin earlier by the block's mean insertion delay,
+       which the Liberty views and the integration figures give for each
+       corner.
    * - ``fab_clk``
      - The clock of the AHB fabric. It needs no phase relation with
        ``core_clk``.
@@ -50,14 +53,6 @@ A core reset drops the step in progress, and software recovers as section
 "Bricks cut by a core reset" describes. A core reset also ends a TABLE access
 that is waiting for the core with ERROR. Software then reloads that entry,
 because a write that took ERROR may already have reached the table.
-
-A core reset that falls just as a TABLE access starts can let the core of
-releases 1.0 to 1.3 serve the access during the clear that follows the
-reset, after the fab side has answered it with ERROR. To avoid it, the chip
-holds ``core_rst_n`` low for at least nine ``core_clk`` cycles whenever a
-TABLE access may be under way, or keeps software from TABLE accesses while a
-core reset may come. *Acamar-CSE interface*, section "Windows between the
-clocks", gives the rule, and release 2.0 needs neither.
 
 Ports and neighbours
 --------------------
@@ -108,18 +103,26 @@ that follows a cut one is kept whole.
 
 A core reset in mid-step loses the atoms already taken, while the import block
 may still hold the rest of the step and its marker. One rule covers every
-case. The cut step is the step whose done event software has not seen when
-``IRQ.core_reset`` is set. After ``IRQ.core_reset``, software writes
-``CTRL.enable`` low and then sets it again. If the import block still holds any
-part of the cut step (atoms, its marker, or both), software sets
-``CTRL.discard`` in that write or an earlier one. The core takes the request
-before it takes anything more, then drops the rest of the cut step with its
-marker and drains nothing for it. In every case the import block then sends the
-cut step again from its start, as a new step. The import block's own state
-tells software whether it still holds part of the step. Because the block takes
-no transfer behind a marker until the marker's drain has finished, a step
-whose marker was taken before the reset has nothing left at the import block,
-so it is sent again without a discard.
+case. The cut step is the first step of which the mesh block has not taken a
+whole brick, from ``grid_first`` to ``grid_last``. A done event can be lost
+after a whole brick, so ``IRQ.done`` alone does not tell. After
+``IRQ.core_reset``, software writes ``CTRL.enable`` low and then sets it
+again, and no earlier write enables the core (*Acamar-CSE interface*, section
+"Registers"). If the import block still holds any part of the cut step (atoms,
+its marker, or both), software sets ``CTRL.discard`` in that write or an
+earlier one. The core takes the request after the clear and before it takes
+anything more, then drops the rest of the cut step with its marker and drains
+nothing for it. In every case the import block then sends the cut step again
+from its start, as a new step. The import block's own state tells software
+whether it still holds part of the step.
+
+The block takes no transfer behind a marker until the marker's drain has
+finished, so a cut step whose marker was taken before the reset has nothing
+left at the import block. It is sent again without a discard, unless the
+import block has already offered the first transfer of the next step. The
+import block must hold that offer, and the core takes it first once enabled
+again, so that step is cut as well. Software then sets ``CTRL.discard``, and
+the import block sends both steps again in order.
 
 Software
 --------

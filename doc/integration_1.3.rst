@@ -44,7 +44,9 @@ the second discard (*Verification plan*, section "Release 1.3"). The stray
 discard drops whatever the core meets next, so with other timing it can
 instead drop a later step, or, when the write lands while the resent step is
 streaming, leave that step's spread atoms in the banks to be added into the
-next step's brick, which then drains as if whole.
+next step's brick, which then drains as if whole. Release 2.1 clears the banks when it
+takes a discard, so there the stray discard drops a step but adds no atom
+to another.
 
 Spares used
 -----------

@@ -77,10 +77,11 @@ Core reset
 A core reset of four ``core_clk`` cycles, the shortest that the
 specification allows, serves at 833 ps as at 1 ns. The grade serves a TABLE
 access only while the core reports itself idle (row Y of *Design review*),
-so the nine-cycle reset that *Acamar-CSE integration notes* ask of releases
-1.0 to 1.3 around a TABLE access is not needed, and the fab side reads a
-copy of the core's reset that is held two core cycles longer (row Z), so
-it sees every reset of four cycles.
+so it needs no longer core reset around a TABLE access, and the fab side
+reads a copy of the core's reset that is held two core cycles longer (row
+Z), so it sees every reset of four cycles. Release 2.0 keeps the faults of
+rows AA to AC of *Design review*, which release 2.1 mends, and a chip at
+833 ps takes 2.1 in its place (*Integration notes of release 2.1*).
 
 Power
 -----

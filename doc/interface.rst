@@ -9,13 +9,13 @@ reset and scan ports sit at the north edge, except ``fab_clk`` and
 ``fab_rst_n``, which sit with the AHB port. The number formats of the data
 fields are those of *Arithmetic and unit boundaries*.
 
-The page covers release 1.0 and release 1.1, which adds a range guard at the
-particle input with one register and one interrupt bit. Ports and timing are
-the same in both. Wherever the two releases differ, the text names the
-release and says what release 1.0 does. Release 1.3 adds one control bit,
-and release 2.0 has the ports and behaviour of 1.3 with ``core_clk`` at
-833 ps, for which section "Windows between the clocks" gives every window
-between the two clocks.
+The page describes release 2.1, which serves both grades, the 1.0 GHz part
+(``core_clk`` at 1 ns) and the 1.2 GHz grade (833 ps), with the same ports.
+Release 1.1 added a range guard at the particle input with one register and
+one interrupt bit, and release 1.3 one control bit. Where an earlier release
+behaves differently in a way that software sees, the text names the release
+and says what it does. Section "Windows between the clocks" gives every
+window between the two clocks at both periods.
 
 Ports
 -----
@@ -172,8 +172,9 @@ Control port
 
 The slave takes a transfer when ``ahb_hsel`` and ``ahb_hready`` are high and
 ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get OKAY with no wait
-state and no action. An access must be a word (``ahb_hsize`` = 2) at an
-address with bits 1:0 clear.
+state and no action. Outside its own data phases the slave drives
+``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. An access must be a word
+(``ahb_hsize`` = 2) at an address with bits 1:0 clear.
 
 ======================  ===========================================================
 Access                  Response
@@ -239,9 +240,18 @@ that the core has seen it: a high level until idle has fallen, and a low level
 until idle has risen again, which the core does only once it is empty. A
 ``CTRL.enable`` that software sets and clears at once therefore always reaches
 the core, and an enable set while the core is still finishing earlier work
-reaches it once the core is idle. After a core reset the core waits until it
-has seen enable low and then high. ``CTRL.irq_enable`` lets the ``IRQ`` bits
-drive ``irq_done``.
+reaches it once the core is idle, unless a core reset comes first.
+
+A core reset leaves the core disabled. If ``CTRL.enable`` is 1 on the fab edge
+that sets ``IRQ.core_reset``, the fab side holds enable low at the core from
+that edge until software writes ``CTRL.enable`` 0. After a core reset the core
+is therefore enabled only by a write that changes ``CTRL.enable`` from 0 to 1
+on or after that edge. A 1 written before it never enables the core, whether
+it had reached the core or was held back. Software that has read
+``IRQ.core_reset`` as 1 writes ``CTRL.enable`` 0 and then 1, which serves in
+every case.
+
+``CTRL.irq_enable`` lets the ``IRQ`` bits drive ``irq_done``.
 
 ``CTRL.range_irq_enable`` is new in release 1.3. It lets ``IRQ.range`` drive
 ``irq_done`` and changes nothing else: ``IRQ.range`` and ``DROP_COUNT`` are
@@ -249,18 +259,24 @@ set and cleared as in 1.1 whatever it holds. A fab reset clears it and a core
 reset keeps it. In releases 1.0 to 1.2 bit 3 reads 0 and a write to it is
 ignored.
 
-``CTRL.discard`` is a request to the core to drop transfers, up to and
-including the next end-of-step marker. A write of 1 sets it, a write of 0
-leaves it, and it reads 1 until the core has taken the request. The core takes
-it while it is disabled and empty, and enable is held low at the core until
-then, so software may set it in the same write as ``CTRL.enable`` or in any
-write before, and later writes of ``CTRL`` cannot lose it. From the moment it
-is taken, the core takes transfers and drops them. The dropped atoms reach no
-bank and no count, and the marker starts no drain and raises no done event.
-The core then goes on normally with the transfers that follow. Discarding
-lasts until that marker, across any clearing and setting of ``CTRL.enable``,
-and ``STATUS.discarding`` shows it. Only a core reset ends it early. Software
-sets the bit when it enables the core again after a core reset that cut a step
+``CTRL.discard`` is a request to the core to drop the current step, with its
+atoms already spread and the transfers up to and including the next
+end-of-step marker. A write of 1 sets it, a write of 0
+leaves it, and it reads 1 until the core has taken the request. Software writes
+1 only while ``CTRL.discard`` and ``STATUS.discarding`` read 0. The core takes
+the request while it is disabled and empty, and enable is held low at the core
+until then, so software may set it in the same write as ``CTRL.enable`` or in
+any write before, and later writes of ``CTRL`` cannot lose it. A request that
+``CTRL.discard`` still shows after a core reset is taken after the clear. If
+the banks hold atoms spread since the last drain or clear when the core takes
+the request, it first clears them (``STATUS.clearing``, 128 core cycles), which
+drops the atoms of the step that were spread before, and only then takes
+transfers, which it drops. The dropped atoms reach no bank and
+no count, and the marker starts no drain and raises no done event. The core
+then goes on normally with the transfers that follow. Discarding lasts until
+that marker, across any clearing and setting of ``CTRL.enable``, and
+``STATUS.discarding`` shows it. Only a core reset ends it early. Software sets
+the bit when it enables the core again after a core reset that cut a step
 short, as *Acamar-CSE integration notes*, section "Bricks cut by a core reset",
 describes.
 
@@ -273,12 +289,19 @@ Bit    Field              Meaning
 0      ``idle``           The core is out of reset, has seen enable low and is
                           disabled, holds no transfer, has nothing in flight and
                           is neither draining nor clearing. It reads 0 while a
-                          low enable has not yet reached the core.
-1      ``busy``           The core is out of reset and neither clearing nor idle,
-                          as the core reports it. Both bits can read 0 while a
-                          change of enable is on its way.
+                          low enable has not yet reached the core. After a core
+                          reset it reads 1 once the core has seen the low level
+                          that the fab side holds, even while ``CTRL.enable``
+                          still reads 1.
+1      ``busy``           The core is out of reset, not clearing, and enabled or
+                          not yet empty. Outside a reset and a clear, both bits
+                          read 0 only while a change of enable is on its way. In
+                          releases 1.0 to 2.0 they also read 0 after a core
+                          reset until the core has seen enable low.
 2      ``draining``       The brick is being drained.
-3      ``clearing``       The banks are being cleared after a core reset.
+3      ``clearing``       The banks are being cleared, after a core reset or
+                          when the core has taken a discard request with
+                          atoms in the banks.
 4      ``core_in_reset``  The core is in reset.
 5      ``discarding``     The core has taken a discard request and has not yet
                           met the marker that ends it.
@@ -294,7 +317,7 @@ ignored. Writing 1 to a bit clears it, and writing 0 leaves it, so a write of
 0x4 clears ``IRQ.range`` alone. ``irq_done`` is a register, high while
 ``CTRL.irq_enable`` is set together with ``IRQ.done``, ``IRQ.core_reset`` or
 ``IRQ.range``. In releases 1.1 and 1.2 ``IRQ.range`` counts whenever it is
-set, and in release 1.3 only while ``CTRL.range_irq_enable`` is set. It
+set, and from release 1.3 on only while ``CTRL.range_irq_enable`` is set. It
 follows them one fab cycle later.
 
 ``ORIGIN`` holds the brick origin in grid units on each axis, for software and
@@ -340,8 +363,7 @@ Where requests meet
      - The point holds their sum modulo 2^32, so the order is free.
    * - Drain or clear against contributions
      - They never meet. The marker barrier holds contributions back until the
-       drain has finished, and no atom is taken before the post-reset clear has
-       ended.
+       drain has finished, and no atom is taken before a clear has ended.
    * - TABLE access against the weight unit
      - They never meet. A TABLE access is served only while the core is
        disabled and idle, and a CTRL write that follows a TABLE access on the
@@ -388,7 +410,9 @@ Where requests meet
      - The drain and the done event go ahead. Nothing more is taken.
    * - ``CTRL.enable`` cleared in mid-step
      - The atoms already taken are finished and the partial brick is kept.
-       The step goes on after the next enable.
+       The step goes on after the next enable, unless the core takes a
+       discard request first, whose clear drops the partial brick with the
+       rest of the step.
    * - Done event while ``IRQ.done`` is still set
      - ``IRQ.done`` stays set, and ``ATOM_COUNT`` and ``LAST_TAG`` take the
        newer step's values. In release 1.1 so does ``DROP_COUNT``, and
@@ -447,17 +471,18 @@ edge at which the reset input is sampled high.
      - The access ends with ERROR once the fab domain sees the core reset,
        unless its acknowledge has already arrived. The core never serves a
        request that was pending across its reset, so the access is not
-       repeated afterwards. A write that the core had served just before the
-       reset stays in the table, so software must reload an entry whose write
-       took ERROR. An acknowledge that the fab domain sees in the same cycle
-       as the core reset completes the access with OKAY.
+       repeated afterwards. A write that the reset meets lands whole at its
+       own address or not at all, and one that the core had served just
+       before the reset stays in the table, so software must reload an entry
+       whose write took ERROR. An acknowledge that the fab domain sees in the
+       same cycle as the core reset completes the access with OKAY.
    * - Core in reset
      - ``atom_ready`` and ``grid_valid`` are low. Register accesses are
        answered normally, and TABLE accesses and ORIGIN writes take ERROR.
    * - First cycles after a core reset
-     - ``atom_ready`` stays low until the clear has ended and the core has seen
-       ``CTRL.enable`` low and then high. An atom offered meanwhile waits and is
-       not lost. ``IRQ.core_reset`` is set.
+     - ``atom_ready`` stays low until the clear has ended and software has
+       enabled the core again by the rule of section "Registers". An atom
+       offered meanwhile waits and is not lost. ``IRQ.core_reset`` is set.
    * - ``fab_rst_n`` falls during an AHB transfer
      - The transfer is abandoned. ``ahb_hreadyout`` is high and ``ahb_hresp``
        is OKAY while the reset lasts.
@@ -474,6 +499,9 @@ edge at which the reset input is sampled high.
        through a reset mark that the fab side holds high from the reset until
        the core's copy of it comes back, and raises again every event still
        in flight.
+   * - Both resets with a done or core reset event in flight
+     - The event may be lost. ``IRQ.core_reset`` is set after the core reset
+       in any case.
    * - ``fab_rst_n`` falls in mid-step
      - ``CTRL.enable`` is cleared and the core stops taking transfers a few
        core cycles later. Transfers taken before that are processed normally
@@ -490,13 +518,14 @@ Windows between the clocks
 
 Every window that the testbench checks at a crossing between the two clocks
 is given here once, as a count of ``core_clk`` cycles (period P) and
-``fab_clk`` cycles (period F, 2.5 ns), so that it holds at either grade. The
-last two columns give its value at 1 ns, the period of releases 1.0 to 1.3,
-and at 833 ps, that of release 2.0. A flop samples the level that its input
-had just before its edge, so a ``fab_clk`` edge that falls on the
-``core_clk`` edge where a level rises still sees it low. A synchronizer that
-resolves late holds a change off for one cycle of its receiving clock, which
-silicon can do and the bench's late runs model.
+``fab_clk`` cycles (period F), so that it holds at either grade. ``core_clk``
+runs at its rated period (1 ns, or 833 ps in the 1.2 GHz grade) or longer and
+``fab_clk`` at 2.5 ns or longer, at any ratio of the two. The last two columns
+give the value with F at 2.5 ns and P at 1 ns and at 833 ps. A flop samples
+the level that its input had just before its edge, so a ``fab_clk`` edge that
+falls on the ``core_clk`` edge where a level rises still sees it low. A
+synchronizer that resolves late holds a change off for one cycle of its
+receiving clock, which silicon can do and the bench's late runs model.
 
 .. list-table::
    :header-rows: 1
@@ -529,40 +558,36 @@ silicon can do and the bench's late runs model.
      - The request rises on the second fab edge of the data phase and the
        core acknowledges less than 4P after it (5P late). The fab side takes
        the acknowledge one or two edges later and ends the data phase two
-       edges after that. A lone access waits 4 + ceil(4P/F) cycles (late
-       5 + ceil(5P/F), one more where a fab edge falls on a core edge). An
-       access behind another, with one register transfer between them, first
-       waits for the previous acknowledge to fall, and no data phase waits
-       more than 4 + ceil(4P/F) + ceil(5P/F) cycles.
+       edges after that. A lone access waits 4 + ceil(4P/F) cycles, late
+       5 + ceil(5P/F), and one more in either case where a fab edge falls on
+       a core edge. An access is lone when the previous TABLE access
+       completed at least ceil(4P/F) + 2 fab edges before its address phase
+       ends, the time in which the previous acknowledge falls at the fab
+       side. An access behind another, with one register transfer between
+       them, first waits for the previous acknowledge to fall, and no data
+       phase waits more than 4 + ceil(4P/F) + ceil(5P/F) cycles.
      - 6, late up to 8, at most 8
      - 6, late up to 7, at most 8
    * - Core reset during a TABLE access
      - A ``core_rst_n`` that falls before the second fab edge of the data
-       phase ends the access with ERROR and without effect. Any core reset
+       phase, counting the edge that ends the data phase's first cycle as the
+       first, ends the access with ERROR and without effect. Any core reset
        ends a waiting access by the 4th ``fab_clk`` edge after it falls, or
        the 5th with the core reset's synchronizer into the fab domain late.
+       A write that took ERROR lands only if ``core_rst_n`` fell in the core
+       cycle that ends on the edge serving it, the third core edge after the
+       request rises at the earliest.
      - 4th, 5th
      - 4th, 5th
    * - Core reset seen by the fab side
      - The fab side reads the core's reset state through a synchronizer, so
        it sees a reset for certain only if the state stays low across two fab
-       edges, 2F. Releases 1.0 to 1.3 release that state with the core's own
-       reset, on the second core edge at which ``core_rst_n`` is high, and
-       release 2.0 two core edges later, so a ``core_rst_n`` low for N core
-       cycles keeps it low for at least (N + 1)P, or (N + 3)P in 2.0.
+       edges, 2F. That state is released two core edges after the core's own
+       reset, which ends on the second core edge at which ``core_rst_n`` is
+       high, so a ``core_rst_n`` low for N core cycles keeps it low for at
+       least (N + 3)P.
      - N of 4 or more
      - N of 4 or more
-   * - Core reset against a TABLE access that starts as it falls (releases
-       1.0 to 1.3)
-     - The fab side can take the access on its stale view of the core and
-       raise the request after the fall, and the request then reaches the
-       core after m fab cycles and k core edges (m and k both 2, or both 3
-       with late synchronizers). The core serves it during the clear that
-       follows the reset unless the reset lasts at least ceil(mF/P) + k - 2
-       core cycles. Release 2.0 serves a TABLE access only while the core is
-       idle, so no reset length is needed there.
-     - 5, late 9
-     - none
    * - ``core_rst_n`` release to ``IRQ.core_reset``
      - The core leaves reset on the second core edge at which ``core_rst_n``
        is high and raises its request on the next, and ``IRQ.core_reset`` is

@@ -1,21 +1,195 @@
 Release notes
 =============
 
-Acamar-CSE has five releases, each a routed layout of the flat macro
+Acamar-CSE has six releases, each a routed layout of the flat macro
 ``acamar_cse`` with its own hand-off views and its own sign-off
 configuration. Release 1.0 is built from ``rtl/``, which stays as released.
 Releases 1.1 to 1.3 are each a stage on the final database of the release
 before it, built from a patched copy of the sources, and are signed off with
 the same locked limits. Release 2.0 is a 1.2 GHz grade of 1.3, laid out anew
 from a patched copy of the 1.3 sources and signed off with the grade's own
-locked limits. Each release is named by its commit, because only the branch
-lands and not its tags.
+locked limits. Release 2.1 repairs faults of all earlier releases and is one
+layout signed off at both clocks, so it is the current release of the
+1.0 GHz part and of the 1.2 GHz grade. ``make signoff`` builds release 2.1;
+releases 1.0 to 2.0 are built by the same make rules at commit 5c907ef. Each
+release is named by its commit, because only the branch lands and not its
+tags.
 
 In the tables of results, the column "From" gives the source of each figure.
 ``S`` is the release's whole sign-off run, ``O`` the own checks on its layout
 (``make checks`` and its counterparts), ``B`` the testbench runs inside the
 whole run and ``F`` the floorplan. Figures that touch the SRAMs rest on their
 typical-only timing and power views and are estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 is the current release of both grades: one layout, laid out at
+833 ps with the outline, pins and pin order of 1.3, and signed off twice,
+at 1.2 GHz with the grade's locked limits (``signoff/acamar_cse_1200mhz.toml``)
+and at 1.0 GHz with the locked limits and constraints of the 1.0 GHz part
+(``signoff/acamar_cse_1000mhz.toml``). It is the RTL of 2.0 with three more
+RTL patches of ``grade/rtl/``, each the repair of a fault that releases 1.0
+to 2.0 have (rows AA to AC of *Design review*):
+
+* After a core reset the core is enabled only by a write of ``CTRL.enable``
+  from 0 to 1 made after the reset (patch 60, row AA). Earlier releases let
+  an enable level written before the reset enable the core after its clear.
+* A discard taken while the banks hold atoms of the step clears them first,
+  so the whole step is dropped (patch 70, row AB). Earlier releases left the
+  atoms spread before the discard in the banks, to be drained with the next
+  brick; this is also the variant of case S.
+* The table macro's request pins come from registers that the core reset
+  does not clear asynchronously (patch 80, row AC), so a write that a core
+  reset meets lands whole at its own address or not at all.
+
+With the TABLE access served only while the core is idle (row Y, from 2.0),
+the 1.0 GHz part also loses the fault of 1.0 to 1.3 in which a write that
+took ERROR could land after a core reset of four cycles (row AD), and needs
+no longer core reset around TABLE accesses. Its bench adds the runs
+``reset_enable`` and ``discard_partial`` (bench patches 80 and 90, each run
+after the run that sets it up) and lets ``reset_table`` accept a write that
+lands on the reset's first core edge (patch 75). ``make grade-before`` shows
+that both new runs fail on the 2.0 RTL and on the 1.3 RTL, that
+``reset_table`` fails on the 1.3 RTL, and that the crossing check fails on
+the placed 2.0 netlist at the table macro's pins. *Integration notes of
+release 2.1* say what a chip with 1.3 or 2.0 changes, and run record 19
+gives the runs.
+
+Views
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - View
+     - File
+     - Make target
+   * - Layout
+     - ``build/grade/views/acamar_cse.gds``
+     - ``make grade-views``
+   * - Abstract, timing models and via windows
+     - ``views/release-2.1/``, committed; the same files at both clocks
+     - ``make grade-views``, then ``make grade-views-commit``
+   * - Netlist and parasitics
+     - ``build/grade/views/acamar_cse.v``, ``build/grade/views/acamar_cse.spef``
+     - ``make grade-views``
+   * - What a chip changes, power, figures at both clocks
+     - *Integration notes of release 2.1*
+     - ``make grade-integration-figures``
+   * - Picture of the routed layout
+     - ``doc/layout-2.1.png``
+     - ``make grade-layout-picture``
+
+Sign-off
+~~~~~~~~
+
+The whole runs of both configurations with the record, on the working tree
+of the commit that landed release 2.1's build, ended ``SIGNOFF PASS`` with
+30 checks passed each (antenna, levels, faults and record not applicable),
+and ``tb/pending`` holds no row of 2.1. Sign-off's bench ran its 12 runs at
+each clock, its equivalence check proved all 9,989 registers, and the
+crossing check passed with the reset entry narrowed to registers. The
+figures below come from those runs (``S``), the own checks on the same
+layout (``O``) and the bench (``B``); run record 19 has the excerpts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Target
+     - Limit
+     - 1.2 GHz (833 ps)
+     - 1.0 GHz (1 ns)
+   * - Setup at SS, functional mode
+     - the clock's period
+     - +28.1 ps, in the tensor unit (S)
+     - +195.1 ps, the same path (S)
+   * - Hold at the fast corner, both modes
+     - 8 ps uncertainty
+     - +4.2 ps, on a scan link in bank 2 (S)
+     - +4.2 ps (S)
+   * - Port registers against the mean arrival
+     - 41.7 ps (1.2 GHz), 50 ps (1.0 GHz)
+     - within 12.4 ps (S)
+     - within 12.4 ps (S)
+   * - Reset force to the port outputs, from the pin
+     - 433 and 333 ps at 833 ps
+     - 277.8 ps (``atom_ready``), at most 212.6 ps (grid) (O)
+     - the same, within 1 ns bounds (O)
+   * - Sustained throughput
+     - 18 cycles an atom
+     - 18.000, 15 ns an atom (B, S)
+     - 18.000 (B, S)
+   * - Testbench runs
+     - every run passes
+     - 12 of 12 in sign-off; 13 of 13 with ``reset_table`` and 130 late runs
+       in ``make grade-bench`` (B, S)
+     - 12 of 12 in sign-off; 13 of 13 and 130 late runs in ``make
+       grade-bench-1000mhz`` (B, S)
+   * - Scan shift mode
+     - 16 balanced chains
+     - 16 chains of 623 and 624 flops shift in simulation (O)
+     - the same layout
+   * - Cells
+     - about 45,000 placed
+     - 38,027 synthesized (S)
+     - the same
+   * - Utilization
+     - die as 1.0
+     - 68.2% routed (O)
+     - the same
+   * - SLVT share, clock-gated flops
+     - at most 28%, at least 90%
+     - 8.2%, 98.0% (O)
+     - the same
+   * - Idle standard-cell power
+     - at most 15%
+     - 3.2% (1.017 of 32.163 mW) (O)
+     - 3.3% (0.885 of 26.837 mW) (O)
+   * - Power under the workload, typical
+     - none
+     - 101.5 mW (S)
+     - 84.8 mW (S)
+   * - Static IR drop
+     - at most 2%
+     - 0.90% worst rail (S)
+     - 0.75% worst rail (S)
+   * - Clock slew at registers, typical
+     - 60 ps
+     - 39.3 ps (S)
+     - 39.3 ps (S)
+   * - Via windows
+     - every M6 strap
+     - 768 open in the abstract (O)
+     - the same
+   * - Equivalence
+     - with the synthesized netlist and the RTL
+     - passed, 9,989 registers (S)
+     - passed (S)
+   * - Coverage, mutants
+     - 90% each, 85% and 70%
+     - 100% and 98.1%, 29 of 30 and 18 of 20 (S)
+     - the same (S)
+   * - DRC, LVS, router
+     - no marker
+     - passed, 0 router markers (S)
+     - passed (S)
+   * - Outline, pins, pin order
+     - those of 1.3
+     - frozen check passed against the final 1.3 DEF (S)
+     - passed (S)
+
+Clean-checkout run
+~~~~~~~~~~~~~~~~~~
+
+No clean-checkout ``make signoff`` of release 2.1 has run yet: the figures
+above come from the build of the working tree described in run record 19,
+and the continuous integration run of the landing commit is the only run
+from a clean clone. Releases 1.0 to 2.0 were last rebuilt from a clean
+checkout at commit 5c907ef (run record 18), where their make rules and
+sign-off configurations run as released.
 
 Release 2.0
 -----------
@@ -849,23 +1023,19 @@ What the figures leave out
 
 Two items are pending, in ``tb/pending``. They are the register checks of
 the equivalence of releases 1.2 and 1.3, tool rows that the sections on those
-releases explain. Nothing else is pending in any release. The figures and
+releases explain. Nothing else is pending in any release. The sign-off
+configurations of 1.0 to 1.3 now hold the crossing check to the macros'
+pins, so at this commit they fail it at the table macro, row AC's fault;
+at commit 5c907ef they run as released. The figures and
 checks have these known limits:
 
-* Releases 1.0 to 1.3 have an open fault, found by the grade's bench run
-  ``reset_table`` on the 1.3 RTL at 1 ns (run record 18). A core reset of
-  four core cycles, the shortest that the specification allows, that falls
-  just as a TABLE access starts lets the fab side take the access on its
-  stale view of the core, and the core, out of reset, serves the request
-  during the clear that follows the reset while the fab side answers it
-  with ERROR. A write can then land in the table after ERROR. The run failed
-  with synchronizers on time and at all ten late seeds. Integration avoids
-  the fault by holding ``core_rst_n`` low for at least nine core cycles
-  whenever a TABLE access may be under way (five would do with
-  synchronizers that never resolve late, with no margin), as *Acamar-CSE
-  integration notes* say, or by keeping TABLE accesses away from core
-  resets. Release 2.0 has the fix (row Y). For the 1.0 GHz part it would
-  be a release of its own, since the fix changes the RTL.
+* Releases 1.0 to 2.0 have the faults of rows AA to AC of *Design review*
+  (an enable written before a core reset enables the core after it, a
+  discard leaves the atoms spread before it in the banks, and a core reset
+  can cut a table write at the macro's pins), and 1.0 to 1.3 also that of
+  row AD (a write that took ERROR can land after a core reset of four
+  cycles). Release 2.1 mends all four; a chip with an earlier release takes
+  2.1.
 * The released scan script finds a synchronizer's first stages only among
   flops fed by scan flops of the other clock, so it never counts the fab
   flop fed by the reset synchronizer, which stays off the chains. The
@@ -914,10 +1084,9 @@ checks have these known limits:
   that it holds, because the checker pairs registers by name and found no
   proof without it.
 * Case S of the review (a driver that sets bit 3 by read, modify and write
-  starts a second discard) has a worse variant. With other timing the stray
-  discard leaves a resent step's atoms in the banks, and the next brick
-  drains as if whole. Only the rule of the integration notes guards against
-  it, and no bench run keeps that timing.
+  starts a second discard) stays in every release: the stray discard drops
+  the step that the core meets next. In releases 1.3 and 2.0 it can instead
+  leave a resent step's atoms in the banks, which release 2.1 clears.
 * The fix puts two more gates on ``ahb_hrdata[3]``, up to 125 ps at the slow
   corner, within the AHB budget, and the 1.3 timing models show it.
 * A second mutant draw on the 1.3 copy (seed 13) left one survivor in

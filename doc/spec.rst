@@ -15,7 +15,9 @@ the top of the accepted range, synthesizes to about 36,800 cells and places
 45,096 (run record *Third review, signed off*), and run record *Trial netlist
 and first placements* counts the first netlist unit by unit. No function was
 padded or cut to reach either figure.
-It runs at 1.0 GHz on ``core_clk``, and its control port runs on ``fab_clk``.
+It runs at 1.0 GHz on ``core_clk``, or at 1.2 GHz in the grade of section
+"Release 2.0", and its control port runs on ``fab_clk``. The page describes
+release 2.1, which serves both grades (section "Release 2.1").
 Number formats and rounding are fixed in *Arithmetic and unit boundaries*, the
 ports and registers in *Acamar-CSE interface*, and the placement on the die in
 *Floorplan and power grid*.
@@ -72,7 +74,7 @@ Unit               Function                                    Main state
                    and drain access                            ``cse_grid_ram``
 ``cse_drain``      Drain sequencer, credit-counted FIFO,       7 x 64-bit FIFO and the port
                    grid port                                   register, 8 credits
-``cse_ctrl``       Enable, marker barrier, post-reset clear,   step count and last tag
+``cse_ctrl``       Enable, marker barrier, bank clear,         step count and last tag
                    done event
 ``cse_ahb``        AHB-Lite slave, registers, table access,    fab domain
                    interrupt
@@ -161,8 +163,8 @@ the acceptance of the last atom, divided by the number of atoms between them,
 over a run of at least 200 atoms with the input and output at full rate. It must
 not exceed 18 at 12 lanes. Starting at atom 16 keeps the skid buffer, which
 takes the first atoms at once, out of the figure. The overlapping-atom run also
-reports ``overlap_cycles``, its cycle count from the first atom accepted to the
-last grid word.
+reports ``overlap_cycles``, counted in ``core_clk`` edges from the edge that
+takes the first atom to the edge that takes the last grid word.
 
 Lane count
 ----------
@@ -302,8 +304,10 @@ The step controller in ``cse_ctrl`` runs the engine through these states.
 ========  ===============================================================
 State     Operation
 ========  ===============================================================
-CLEAR     After a core reset, zero is written to all addresses of
-          the eight banks in parallel, in 128 cycles.
+CLEAR     After a core reset, and when the core takes a discard request
+          while the banks hold atoms of an unfinished step, zero is
+          written to all addresses of the eight banks in parallel, in
+          128 cycles.
 RUN       Atoms are taken while the core is enabled.
 BARRIER   A marker is at the head of the input buffer. The controller
           waits until the weight unit, tensor, lanes, route and banks are
@@ -338,10 +342,12 @@ and each event is reported exactly once after the reset.
 
 The core is enabled when it sees ``CTRL.enable`` high after having seen it low
 since its last reset, in two cycles running, and only while the engine is
-empty. When it sees enable low it stops taking transfers, finishes the atoms
-and the marker it has already accepted with the table it started with, and
-then reports idle. The partial brick stays in the banks, and the step goes on
-when software enables the engine again.
+empty. A low level counts as seen only once the handshake of the core reset
+event has finished. When it sees enable low it stops taking transfers,
+finishes the atoms and the marker it has already accepted with the table it
+started with, and then reports idle. The partial brick stays in the banks,
+and the step goes on when software enables the engine again, unless the core
+takes a discard request first.
 
 The core reports ``idle`` when it sees enable low, is disabled, holds no
 transfer, has nothing in flight and is neither draining nor clearing. This
@@ -350,20 +356,27 @@ that it sends only while the answer matches it (idle low for a high level,
 idle high for a low one), so each level is held until the core has seen it.
 ``STATUS.idle``, and with it the TABLE and ORIGIN guards, reads the answer
 only while the sent level is low, and such a reading always postdates the
-core's last sight of enable, at any ratio of the two clocks. The other status
-levels reach the fab domain through synchronizers.
+core's last sight of enable, at any ratio of the two clocks. When the fab
+domain takes a core reset event while ``CTRL.enable`` is 1, it sends enable
+low from then on until software writes ``CTRL.enable`` 0, so a level written
+before the reset, held back or not, never enables the core after it. The
+other status levels reach the fab domain through synchronizers.
 
 ``CTRL.discard`` is a four-phase request of its own. The fab domain sends it
 while the core's acknowledge is low and clears the register when the
 acknowledge comes, and it holds the enable level low while the register is
 set. The core takes the request while it is disabled and empty, so before any
-enabling that follows. From then on the input buffer hands its atoms to
-nothing. They are popped at once, reach no unit and are not counted, and the
-next marker is popped in the RUN state without a drain or a done event. The
-core then runs normally. Discarding is kept across changes of enable, shows
-in ``STATUS.discarding``, and ends early only at a core reset. This lets
-software drop the rest of a step that a core reset cut short, which the
-import block may still hold.
+enabling that follows, and a request still set after a core reset is taken
+once the clear has ended. If atoms have been spread since the last drain or
+clear, taking it sends the controller to CLEAR, so the atoms of the step that
+are already spread are dropped as well, and the enable level can rise only
+after that clear. From then on the input buffer
+hands its atoms to nothing. They are popped at once, reach no unit and are
+not counted, and the next marker is popped in the RUN state without a drain
+or a done event. The core then runs normally. Discarding is kept across
+changes of enable, shows in ``STATUS.discarding``, and ends early only at a
+core reset. This lets software drop the rest of a step that a core reset cut
+short, which the import block may still hold.
 
 Resets
 ------
@@ -393,13 +406,17 @@ Core reset alone
   gets ERROR, and so does one that is waiting for the core when the reset
   comes, unless its acknowledge has already arrived. As soon as the reset
   ends the core raises the sticky ``IRQ.core_reset`` through its own
-  handshake and starts to clear the banks. It stays disabled until it sees
-  ``CTRL.enable`` low and then high again. If the import block still holds
-  the rest of the cut step, software sets ``CTRL.discard`` in the write that
-  enables the core again or before it, and the core drops those atoms and
-  their marker, so a step that a reset cut short is never drained as if it
-  were whole. The import block then sends the cut step again from its start.
-  The table macro has no reset and keeps its contents.
+  handshake and starts to clear the banks. It stays disabled until software,
+  once ``IRQ.core_reset`` is set, changes ``CTRL.enable`` from 0 to 1, and a
+  1 written before never enables it (*Acamar-CSE interface*, section
+  "Registers"). If the import block still holds the rest of the cut step,
+  software sets ``CTRL.discard`` in the write that enables the core again or
+  before it, and the core takes the request after the clear and drops those
+  atoms and their marker, so a step that a reset cut short is never drained
+  as if it were whole. The import block then sends the cut step again from
+  its start. The table macro has no reset and keeps its contents. Its control
+  and address pins are driven from registers alone, so a TABLE write that the
+  reset meets lands whole at its own address or not at all.
 
 Fab reset alone
   The AHB registers return to their reset values, which clears
@@ -424,6 +441,10 @@ Clock           Period     Domain
 ``fab_clk``     2500 ps    AHB slave, registers, fab side of
                            the handshakes
 ==============  =========  ==================================
+
+The table gives the rated periods, and in the 1.2 GHz grade ``core_clk`` is
+rated at 833 ps. ``core_clk`` runs at its rated period or longer and
+``fab_clk`` at 2.5 ns or longer, at any ratio of the two.
 
 The two clocks are asynchronous. Setup is timed at the slow corner (SS,
 0.63 V, 100 C) and hold at the slow and fast (FF, 0.77 V, 0 C) corners. The
@@ -1036,6 +1057,41 @@ hand-off views are in ``views/release-2.0/`` with the list of via windows.
 *Integration notes of release 2.0* give what carries over from the 1.0 GHz
 part and what does not.
 
+Release 2.1
+-----------
+
+Release 2.1 is the RTL of release 2.0 with three more patches of
+``grade/rtl/``, laid out once at 1.2 GHz with the outline, pins and pin
+order of 1.3 and 2.0, and signed off twice: at 1.2 GHz with the grade's
+limits and at 1.0 GHz with the limits and constraints of the 1.0 GHz part.
+One layout thus serves both grades, and the 1.0 GHz part takes patch 40 of
+release 2.0 with it, so that in both a TABLE access that a core reset ends
+with ERROR is never served after the reset. Its hand-off views are in
+``views/release-2.1/``.
+
+#. ``60-enable-after-core-reset.patch``. When the fab domain takes a core
+   reset event while ``CTRL.enable`` is 1, it holds the enable level low
+   until software writes ``CTRL.enable`` 0, and the core counts enable as
+   seen low only once the handshake of that event has finished (section
+   "Step sequencing"). Before, a high level that the fab domain held back
+   while the core finished its last atoms went out once the core was idle
+   after the clear, and the core enabled itself from it.
+#. ``70-discard-clears-banks.patch``. The core clears the banks when it
+   takes a discard request while they hold atoms spread since the last
+   drain or clear, so a discard drops the whole step. Before, the atoms of
+   the step spread before the core was disabled stayed in the banks and
+   were drained with the next step.
+#. ``80-table-port-from-registers.patch``. The table's host request no
+   longer takes the reset synchronizer's output, whose clear is
+   asynchronous, so the table macro's control and address pins are driven
+   from registers alone and a TABLE write that a core reset meets lands
+   whole at its own address or not at all (section "Resets").
+
+The bench patches of ``grade/tb/`` add the tests ``reset_enable`` and
+``discard_partial``, which fail on the RTL of 2.0 and of 1.3 and run after
+``reset_core`` and ``cut_step`` in their runs, and correct ``reset_table``
+for patch 80 (*Verification plan*, section "Release 2.1").
+
 Figures fixed by the RTL
 ------------------------
 
@@ -1056,8 +1112,10 @@ Drain issue to FIFO                            5 cycles (issued in cycle
                                                ``D``, in the FIFO from
                                                ``D+5``, on the port from
                                                ``D+6``)
-Marker at the head of the buffer to the first  8 cycles
-grid word, with the engine empty
+Marker at the head of the buffer to the first  8 cycles (marker taken at
+grid word, with the engine empty               the end of cycle ``a``, first
+                                               word on the port in cycle
+                                               ``a+9``)
 Last grid word to done request                 3 cycles (last word taken at the
                                                end of cycle ``G``, request high
                                                from ``G+3``)

@@ -750,6 +750,46 @@ and the grade's design description runs ``core_clk`` at 1.2 GHz exactly
 * ``make bank-survivor`` runs on the 1.3 copy, whose ``cse_bank`` the grade
   keeps unchanged.
 
+Release 2.1
+-----------
+
+Release 2.1 is verified on the same copy, now with the RTL patches 60 to 80
+and the bench patches 75 to 90, at 833 ps as the 1.2 GHz grade and at 1 ns
+as the 1.0 GHz part. Sign-off allows twelve bench runs, so bench patch 78
+lets a run take a second test (``+then``), which starts from both resets
+once the first has passed, and the two new tests follow ``reset_core`` and
+``cut_step``. Sign-off's bench runs the twelve runs at each clock, and
+coverage and mutants are judged on them.
+
+* ``reset_enable`` (row AA of *Design review*) pulses ``CTRL.enable`` low
+  and high while the core finishes its atoms, then resets the core at eight
+  points across the writes' position, the reset's delay and its length, one
+  of them with the pulse written again inside the reset. For 3,000 core
+  cycles with no ``CTRL`` write it requires ``atom_ready`` low, then
+  ``STATUS`` idle alone with ``CTRL.enable`` still 1, then the documented
+  recovery with a discard and a bit-exact resent step.
+* ``discard_partial`` (row AB) disables the core after 8 to 20 atoms of a
+  step and enables it with a discard, at five points, and writes a second
+  discard while the resent step streams at four more, two of them after a
+  core reset. It requires ``STATUS.clearing`` where atoms were spread, no
+  atom taken during the clear, and the next brick equal to its model.
+* ``reset_table`` accepts a write that took ERROR and landed only where the
+  reset fell in the core cycle that ends on the edge serving it, which the
+  table port driven from registers allows (row AC, bench patch 75).
+* ``make grade-bench`` and ``make grade-bench-1000mhz`` run every run of the
+  design description and ``reset_table``, with the white-box checks, plain
+  and at late seeds 1 to 10, at 833 ps and at 1 ns.
+* ``make grade-before`` builds the RTL of 2.0 (the grade's patches up to 50)
+  and of 1.3, each with the grade's bench, and requires ``reset_enable`` and
+  ``discard_partial`` to fail on both and ``reset_table`` to fail on 1.3. It
+  then places the 2.0 netlist and requires sign-off's crossing check, with
+  the reset entry narrowed to registers, to fail at the table macro's pins.
+* ``make grade-bench-compare`` compares the released 1.3 runs only, since
+  the runs that the patches add are not in the 1.3 bench.
+* ``make grade-reset-x-1000mhz`` and ``make grade-check-idle-power-1000mhz``
+  run the four-state reset runs and the idle power check at 1 ns, with the
+  1.0 GHz part's constraints for the power.
+
 Not tested, or only in part
 ---------------------------
 

@@ -60,6 +60,9 @@ Run  What changed                         Stage reached      WNS    TNS     Hold
 18   patch 50, first layout, record       stopped, crossing  +18.7  0       +6.0 (FF)                   0    10502
 18   2.0 with the grade's scan script     SIGNOFF PASS       +25.9  0       +6.6 (FF)         1         0    10511
 18   make signoff, five, at 70ed478       SIGNOFF PASS       +25.9  0       +6.6 (FF)         1         0    10511
+19   2.1 repairs, layout at 833 ps        GDS                +22.5  0       +4.6 (FF)         10        0    10449
+19   2.1 sign-off, 1.2 GHz, record        SIGNOFF PASS       +28.1  0       +4.2 (FF)         10        0    10449
+19   2.1 sign-off, 1.0 GHz, record        SIGNOFF PASS       +195  0       +4.2 (FF)         10        0    10449
 ===  ===================================  =================  =====  ======  ================  ========  ===  ==========
 
 The first row of record 11 ran only sign-off's timing, electrical,
@@ -92,7 +95,8 @@ scan link (its slack is the router's), the layout with the grade's own scan
 script and its whole run with the record, whose global route left one gcell
 edge over by one track that the detailed route cleared, and the
 clean-checkout run of all five releases. Slack in the rows of records 16 to
-18 is against 833 ps.
+18 is against 833 ps, and so is that of record 19 but its 1.0 GHz row,
+against 1 ns.
 The rows of record 04 were run on one placement of the earlier netlist and
 not taken through sign-off. The first three rows of record 09 were scratch
 layouts checked only by sign-off's timing and electrical checks, with the

@@ -19,6 +19,27 @@ acamar_cse,setup_slack_ns,0.027997
 acamar_cse,synth_cells,36829
 acamar_cse,timed_endpoints,44581
 acamar_cse,wire_length_um,302520
+acamar_cse_1000mhz,bench_cycles,5697
+acamar_cse_1000mhz,bench_cycles_per_atom,18
+acamar_cse_1000mhz,bench_idle_from_ns,2024.5
+acamar_cse_1000mhz,bench_idle_to_ns,5024.5
+acamar_cse_1000mhz,bench_overlap_cycles,4977
+acamar_cse_1000mhz,bench_range_mixed_cycles,5284
+acamar_cse_1000mhz,bench_workload_from_ns,1831
+acamar_cse_1000mhz,bench_workload_to_ns,7528
+acamar_cse_1000mhz,cell_area_um2,8030.62
+acamar_cse_1000mhz,core_area_um2,15318.7
+acamar_cse_1000mhz,die_area_um2,16423
+acamar_cse_1000mhz,excepted_endpoints,1969
+acamar_cse_1000mhz,exceptions,11
+acamar_cse_1000mhz,hold_slack_ns,0.004185
+acamar_cse_1000mhz,max_delays_ns,3
+acamar_cse_1000mhz,period_ns,1
+acamar_cse_1000mhz,power_mw,84.7845
+acamar_cse_1000mhz,setup_slack_ns,0.195109
+acamar_cse_1000mhz,synth_cells,38027
+acamar_cse_1000mhz,timed_endpoints,45436
+acamar_cse_1000mhz,wire_length_um,306790
 acamar_cse_1200mhz,bench_cycles,5697
 acamar_cse_1200mhz,bench_cycles_per_atom,18
 acamar_cse_1200mhz,bench_idle_from_ns,1961.3
@@ -27,19 +48,19 @@ acamar_cse_1200mhz,bench_overlap_cycles,4977
 acamar_cse_1200mhz,bench_range_mixed_cycles,5284
 acamar_cse_1200mhz,bench_workload_from_ns,1800
 acamar_cse_1200mhz,bench_workload_to_ns,6547.5
-acamar_cse_1200mhz,cell_area_um2,8092.34
+acamar_cse_1200mhz,cell_area_um2,8030.62
 acamar_cse_1200mhz,core_area_um2,15318.7
 acamar_cse_1200mhz,die_area_um2,16423
-acamar_cse_1200mhz,excepted_endpoints,1992
+acamar_cse_1200mhz,excepted_endpoints,1973
 acamar_cse_1200mhz,exceptions,13
-acamar_cse_1200mhz,hold_slack_ns,0.006616
+acamar_cse_1200mhz,hold_slack_ns,0.004185
 acamar_cse_1200mhz,max_delays_ns,2.833
 acamar_cse_1200mhz,period_ns,0.833
-acamar_cse_1200mhz,power_mw,101.69
-acamar_cse_1200mhz,setup_slack_ns,0.025947
-acamar_cse_1200mhz,synth_cells,38455
-acamar_cse_1200mhz,timed_endpoints,45430
-acamar_cse_1200mhz,wire_length_um,306847
+acamar_cse_1200mhz,power_mw,101.465
+acamar_cse_1200mhz,setup_slack_ns,0.028109
+acamar_cse_1200mhz,synth_cells,38027
+acamar_cse_1200mhz,timed_endpoints,45436
+acamar_cse_1200mhz,wire_length_um,306790
 acamar_cse_eco,bench_cycles,5697
 acamar_cse_eco,bench_cycles_per_atom,18
 acamar_cse_eco,bench_idle_from_ns,2024.5
