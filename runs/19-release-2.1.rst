@@ -112,3 +112,9 @@ What was not run
 No clean-checkout ``make signoff`` of 2.1 ran in this record; the runs above
 are on the working tree's build. Releases 1.0 to 2.0 were not rebuilt, and
 at this commit their configurations fail the narrowed crossing check.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` in a clean clone of c554c0a with an empty ``HOME`` ended
+``15 passed, 0 failed`` in 592 s.

@@ -170,10 +170,10 @@ Verilator, gcc, Python 3, Tcl and GNU make do the rest. The ASAP7 kit is read
 where the installed flow keeps it (`$FLOW_HOME/platforms/asap7`).
 `bash .ci/run` installs make, gcc, Python 3, git and Tcl from the
 distribution when they are missing, and fails at once when `signoff`,
-Verilator, OpenROAD or Yosys is missing. In a clean clone of baba295, with
-an empty `HOME`, it ended `15 passed, 0 failed` in 8 minutes (476 s, run
-record 18), about 200 s of them the grade's function checks on its whole
-bench.
+Verilator, OpenROAD or Yosys is missing. In a clean clone of c554c0a, with
+an empty `HOME`, it ended `15 passed, 0 failed` in 10 minutes (592 s, run
+record 19), most of them the function checks of release 2.1 at both clocks
+on its whole bench.
 
 ## Documents
 
